@@ -1,0 +1,321 @@
+Ports and registers
+===================
+
+The block takes up to four descriptors a cycle on the west edge and returns one decision for each on the east edge,
+on the same lane. The buffer manager sends the fill level and the epoch tick on the north edge, and software reaches
+the registers through an APB port on the south edge. Every rule of the function, the pipeline and the issue stage
+that these behaviours rest on is given in the plan of the Igilgili-ADM admission block. This page gives what is seen
+at the ports.
+
+Ports
+-----
+
+Lane i of a bus is bits [i*W +: W], where W is the width of one lane. Budgets are the delay outside the block,
+counted from the mean clock arrival at the block's registers, with 0 as the minimum for hold. Every port is driven by
+a ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 9 15 40
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget
+   * - ``desc_valid``
+     - in
+     - 4
+     - west
+     - ``clk``
+     - input 0.45 ns, mode func
+   * - ``desc_hash``
+     - in
+     - 128 (4 x 32)
+     - west
+     - ``clk``
+     - input 0.45 ns, mode func
+   * - ``desc_queue``
+     - in
+     - 36 (4 x 9)
+     - west
+     - ``clk``
+     - input 0.45 ns, mode func
+   * - ``desc_length``
+     - in
+     - 56 (4 x 14)
+     - west
+     - ``clk``
+     - input 0.45 ns, mode func
+   * - ``desc_tag``
+     - in
+     - 32 (4 x 8)
+     - west
+     - ``clk``
+     - input 0.45 ns, mode func
+   * - ``desc_ready``
+     - out
+     - 4
+     - west
+     - ``clk``
+     - output 0.45 ns, mode func
+   * - ``dec_valid``
+     - out
+     - 4
+     - east
+     - ``clk``
+     - output 0.50 ns, mode func
+   * - ``dec_data``
+     - out
+     - 40 (4 x 10)
+     - east
+     - ``clk``
+     - output 0.50 ns, mode func
+   * - ``bm_fill``
+     - in
+     - 4
+     - north
+     - ``clk``
+     - input 0.55 ns, mode func
+   * - ``bm_tick``
+     - in
+     - 1
+     - north
+     - ``clk``
+     - input 0.55 ns, mode func
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - south
+     - ``pclk``
+     - input 4.0 ns, mode func
+   * - ``apb_addr``
+     - in
+     - 12
+     - south
+     - ``pclk``
+     - input 4.0 ns, mode func
+   * - ``apb_wdata``
+     - in
+     - 32
+     - south
+     - ``pclk``
+     - input 4.0 ns, mode func
+   * - ``apb_rdata``
+     - out
+     - 32
+     - south
+     - ``pclk``
+     - output 4.0 ns, mode func
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1 each
+     - south
+     - ``pclk``
+     - output 4.0 ns, mode func
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - ``clk``
+     - input 4.0 ns, mode shift
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - south
+     - ``clk``
+     - input 4.0 ns, mode shift, 0 in mode func
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - ``clk``
+     - output 4.0 ns, mode shift
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - 1.0 ns in mode func, 10 ns in mode shift
+   * - ``pclk``
+     - in
+     - 1
+     - south
+     -
+     - 10 ns, asynchronous to ``clk``
+   * - ``rst_n``, ``presetn``
+     - in
+     - 1 each
+     - south
+     - none
+     - asynchronous, active low, at most 1.0 ns to the reset synchronizer
+
+Lane i of ``dec_data`` is {drop, new_flow, tag[7:0]}, so drop is bit 10i+9 and new_flow bit 10i+8. The block reads
+hash bits [31:16] and [8:0] of each lane and ignores bits [15:9].
+
+Descriptors
+-----------
+
+Lane i takes a descriptor at every rising edge of ``clk`` at which ``desc_valid[i]`` and ``desc_ready[i]`` are both
+high. ``desc_ready`` comes from a register, so it never depends on ``desc_valid`` in the same cycle, and the block
+sets no rule on ``desc_valid`` or the data in cycles without a transfer. A lane holds up to eight waiting
+descriptors. It can take one in every cycle as long as one of its entries is picked in every cycle, and
+``desc_ready[i]`` falls before the entries would overflow. When the four lanes always find distinct flow banks and
+distinct queue banks, ``desc_ready`` stays high. It is low during the core reset and until initialization is done.
+
+Decisions
+---------
+
+Every accepted descriptor gets exactly one decision, on its own lane and carrying its tag, unless a core reset comes
+first. ``dec_valid[i]`` is high for one cycle per decision and there is no backpressure. The buffer writer samples
+the decision at edge s = n + 14 + w, where n is the edge that accepted the descriptor and w is the number of cycles
+it waited in its lane window beyond its first candidate cycle. Decisions on one lane leave in the order in which the
+issue stage picked them. A descriptor may pass older ones of its lane that are on other flow banks, so decisions can
+leave in another order than the descriptors came in. Descriptors of one lane on one flow bank, and therefore the
+descriptors of one flow on one lane, keep their order.
+
+new_flow is 1 when the descriptor found its bucket aged out and started it, which also counted one new active flow
+on its queue. drop follows the decision rule of the plan, with the fill level described below.
+
+Fill level and tick
+-------------------
+
+``bm_fill`` is sampled at every edge. A decision sampled at edge s uses the value of ``bm_fill`` sampled at edge s-5.
+
+Every edge at which ``bm_tick`` is sampled high brings one tick, so a tick held high for k cycles brings k ticks. A
+tick sampled at edge t is counted at edge t+1. Once the count reaches EPOCH_LEN the advance is due, and the epoch
+advances at the first edge from t+2 on at which no bank owes a sweep visit. An operation that enters the issue
+register at the edge after the advance, or later, carries the new epoch. Ticks are not counted while the advance is
+due. The advance is due whenever the count is at least EPOCH_LEN, so a write of EPOCH_LEN at or below the ticks
+already counted in the epoch makes it due at once.
+
+APB transfers
+-------------
+
+The APB port follows APB3 on ``pclk``. A setup phase (``apb_sel`` high, ``apb_enable`` low) is followed by an access
+phase (``apb_sel`` and ``apb_enable`` high) that lasts until ``apb_ready`` is high. ``apb_rdata`` and ``apb_slverr``
+are valid in the cycle in which ``apb_ready`` is high. Every access crosses to the core clock and back, so it takes
+several ``pclk`` cycles, and accesses are handled one at a time in the order they come. A register read or write
+completes once the core has done it. A threshold write completes once the write has been issued into the pipeline,
+which happens within 9 core cycles even when its queue bank is busy in every cycle.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 16 18 8 16 42
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - EPOCH_LEN
+     - RW
+     - 1024
+     - ticks per epoch in bits [15:0], 0 stops the epoch
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x10
+     - bit 0 initialization done, bits [7:4] current epoch
+   * - 0x010, 0x014, 0x018, 0x01C
+     - DROP_COUNT0 to DROP_COUNT3
+     - RO
+     - 0
+     - drops decided on lanes 0 to 3, 32 bits, wrapping
+   * - 0x800 to 0xFFC
+     - THRESHOLD[q]
+     - WO
+     - 0x3FFFFFF
+     - threshold of queue q = (address - 0x800) >> 2 in bits [25:0]
+
+The registers are decoded from ``apb_addr[11:2]``, so the low two address bits are ignored. Unused bits read as 0
+and are ignored on write. A read of THRESHOLD returns 0, a write to a read-only register is ignored, and an address
+outside the table reads 0 and ignores writes. None of these raise ``apb_slverr``. The reset values are those of the
+core reset. The threshold of every queue is all ones after initialization. Because an access during initialization
+ends with an error, a read of STATUS that completes without error always shows bit 0 set.
+
+A read of DROP_COUNTi takes the counter at one core edge during the access. It includes every drop sampled on lane
+i before the access began and none sampled after it completed, and which drops in between it includes is free. A
+write of EPOCH_LEN reaches the core register at a core edge that the crossing sets. Every advance after the write has
+completed uses the new length.
+
+Requests that meet
+------------------
+
+Operations on one bank are done in issue order, one per cycle, and each one sees the word as left by every operation
+issued before it. The table gives the outcome wherever requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - two descriptors on one bucket in flight
+     - The later one sees the bucket after the earlier one's update, also in the next cycle, when forwarding supplies
+       the word. Its count includes the units of both, and it is not a new flow if the earlier one made the bucket
+       current.
+   * - two descriptors on one word, other buckets
+     - Each updates its own bucket and neither loses the other's update.
+   * - two descriptors of one lane on one flow bank
+     - The older one is issued first. Two descriptors never share a flow bank in one cycle.
+   * - descriptors of two lanes on one flow bank
+     - They are issued in different cycles, in the order that the issue rules give. The order is fixed by the rules,
+       not free.
+   * - picks on one queue in one cycle
+     - They merge into one queue-bank operation. New flows are added in ascending lane number, so lane l sees the
+       current count after the new flows of every merged lane up to and including l.
+   * - picks on two queues of one queue bank
+     - They are issued in different cycles.
+   * - a sweep visit and a descriptor on one word
+     - The visit is an operation in issue order like any other and changes no decision.
+   * - a threshold write racing descriptors to its queue
+     - The write takes effect at issue and never shares its queue bank with a pick in that cycle. Descriptors issued
+       before it use the old threshold and descriptors issued after it the new one. Which descriptors are issued
+       after it depends on the crossing timing and is free. Once a decision has used the new value, every later
+       descriptor on that queue uses it, and so does every descriptor accepted after the access completed.
+   * - an epoch advance with operations in flight
+     - Every operation uses the epoch stamped at its issue in both banks, even when it reaches a bank after the
+       advance. A bank never sees a stamp older than one it has already seen.
+   * - EPOCH_LEN = 0
+     - The epoch stops and no sweep visits are owed after the last one. Buckets of the current epoch keep counting
+       up to 4095, and the flow counts of every queue stay in the current epoch. The tick count goes on and wraps
+       at 65,536, and it counts toward the next non-zero length that is written.
+   * - APB access while the core is in reset or initializing
+     - The access completes at once with ``apb_slverr`` high. A read returns 0 and a write has no effect. An access
+       that is already waiting when the core reset begins ends in the same way. The core's state reaches the
+       ``pclk`` side through a synchronizer, so an access that starts within two ``pclk`` cycles of a change of that
+       state may end either way.
+
+Scan
+----
+
+In mode shift, ``scan_mode`` and ``scan_en`` are held at 1 and ``clk`` runs at 100 MHz. Every rising edge of ``clk``
+moves each chain by one flop, with ``scan_in[c]`` entering chain c and ``scan_out[c]`` showing its last flop. A
+capture is one edge of ``clk`` with ``scan_en`` low and ``scan_mode`` still high. Seven chains hold core flops and
+one holds the flops of the APB domain, which the test clock mux then clocks from ``clk``. In mode func both inputs
+must be 0.
+
+Resets
+------
+
+Each domain has its own reset. Each is asserted asynchronously and released two edges of its own clock after the
+port rises. While ``rst_n`` is low, ``desc_ready`` and ``dec_valid`` are low, and while ``presetn`` is low,
+``apb_ready`` is low. Each falls as soon as its reset is asserted, so no transfer completes at an edge at which the
+reset is low.
+
+Core reset alone
+   Every core register and bank returns to its reset state. Descriptors accepted before the reset that have not been
+   decided get no decision. Thresholds return to all ones, flow counts to 0, EPOCH_LEN to 1024, the drop counters to
+   0 and the epoch to 1. APB accesses end with an error until initialization is done. Initialization writes every
+   word once, one per cycle, and ``desc_ready`` rises about 130 cycles after the reset is released. A descriptor
+   offered in the first cycle in which ``desc_ready`` is high is accepted like any other.
+
+APB reset alone
+   Only the ``pclk`` half of the bridge resets. The core keeps running and keeps every register, threshold and
+   count, and decisions go on unchanged. An access in progress is abandoned. A write that was in flight when
+   ``presetn`` fell may or may not have taken effect, and either outcome is allowed. The next access, even one that
+   starts at the first ``pclk`` edge after ``presetn`` rises, completes normally. The bridge waits until the
+   acknowledge of the abandoned access has dropped before it sends a new request.
