@@ -21,25 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "adm_tb",
-    "files": ["tb/adm_model.sv", "tb/adm_tb.sv"],
+    "files": [
+      "tb/adm_model.sv",
+      "tb/adm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=distinct", "+test=hot_queue"]
+    "plusargs": [
+      "+test=workload",
+      "+test=distinct",
+      "+test=hot_queue",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=epoch",
+      "+test=bank",
+      "+test=merge",
+      "+test=threshold",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/adm_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/adm_func.sdc"]},
-  "goal": {"figure": "bench_uniform_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/adm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uniform_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
