@@ -1,0 +1,25 @@
+# Tools of the adm flow
+
+# Threads
+SYNTH_THREADS ?= 4
+NUM_THREADS ?= 8
+
+# Synthesis: tools/synth.tcl, settings from the environment
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+
+# Place and route: plain OpenROAD Tcl, one script a stage
+PNR = laypnr -exit -no_splash -threads $(NUM_THREADS)
+PNR_LOG = -log
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Four-state simulation
+SIM = poppy
+SIM_RUN = $(SIM) sim -f build/tb/files.f --top adm_tb --seed $(SIM_SEED)
+
+# Equivalence of a netlist with the RTL
+EQUIV = eqcheck
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
+
+include tools/eqcheck.mk
