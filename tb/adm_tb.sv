@@ -6,7 +6,7 @@ module adm_tb;
 
   import adm_model_pkg::*;
 
-  localparam int FLOW_BANKS = 12;
+  localparam int FLOW_BANKS = 16;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE = 3.37;
   localparam real PCLK_LEAD = 1.0;
