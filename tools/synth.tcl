@@ -60,6 +60,11 @@ set clock_gates [get_cells -hierarchical *u_icg]
 puts "synthesis: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
+# Keep the hand-built test clock mux and reset bypass cells as written
+set hand_cells [get_cells -hierarchical {*u_select *u_select_inv *u_bypass *u_bypass_inv}]
+puts "synthesis: keeping [llength $hand_cells] hand-built mux cells"
+set_dont_touch $hand_cells
+
 # Synthesize
 set stages $results/1_synth_stages
 if {[info exists ::env(SYNTH_STAGES)]} {
