@@ -1,0 +1,70 @@
+# Clock tree of adm
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_scenes $results_dir/4_place.odb
+set block [ord::get_db_block]
+
+# Take the register files off the clock nets, so that the tree builder does
+# not give them a macro tree of their own; each is hung on the leaf of its
+# nearest register once the tree stands. Remember that register now.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match $macro_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set best ""
+    foreach sink [$net getITerms] {
+      set register [$sink getInst]
+      if {![$sink isClocked] || [string match $macro_pattern [[$register getMaster] getName]]} {
+        continue
+      }
+      set box [$register getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $sink
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register shares the clock of [$inst getName]/$pin"
+    }
+    lappend macro_clocks $iterm $best
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] register file clock pins taken off the tree"
+
+# Build the tree. The platform prices clock wires at 51 ohm/um; the tree is
+# routed on M5 and above, at about 19.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# Hang the register files on the register tree
+foreach {iterm register_pin} $macro_clocks {
+  $iterm connect [$register_pin getNet]
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+reread_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_stage 5_cts_tree
+
+# Repair hold at both corners and in both modes. Nearly every scan link from
+# QN to the next SI misses hold at the fast corner, so free the delay cells,
+# which the platform's weak-cell pattern bars, to pad them with fewer cells.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_cts
+save_stage 5_cts

@@ -1,0 +1,3 @@
+# Signal routing allowed up to M8
+
+set signal_layers M2-M8
