@@ -10,7 +10,8 @@ Outline
 -------
 
 The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization from the measured cell area as the
-plan's Floorplan section derives it. It is fixed at RTL freeze and does not change afterwards.
+plan's Floorplan section derives it. It is fixed at RTL freeze and does not change afterwards. The figures below
+are those of the layout at 16 flow banks.
 
 .. list-table::
    :header-rows: 1
@@ -18,14 +19,16 @@ plan's Floorplan section derives it. It is fixed at RTL freeze and does not chan
 
    * - Figure
      - Value
-   * - core width x height
-     - to be measured at the first synthesis
    * - die width x height
-     - to be measured at the first synthesis
+     - 193.86 x 130.68 um (25,334 um²)
+   * - core width x height
+     - 189.54 x 126.36 um, 2.16 um inside the die on every side
+   * - macros
+     - 24, in two rows of 12 along the north and south core edges
    * - signal layers
-     - M1 to M7
+     - M2 to M7, with M1 for cell pins and rails only
    * - power layers
-     - M8 and M9, with the VDD and VSS pins on M9
+     - M8 and M9 mesh over sparse M7 straps, with the VDD and VSS pins on M9
 
 Pins
 ----
@@ -50,9 +53,11 @@ Pins
      - ``apb_*``, ``scan_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - APB bus, scan controller, clock and reset sources
 
-The north and south pins stand at the mouths of the channels between the macro pairs, and ``clk`` stands at the mouth
-of the middle channel of the south row. The order of the pins along each edge and their coordinates are set by the
-floorplan stage and given by the LEF view.
+The north and south pins stand at the mouths of the channels between the macro pairs, on M5. The west and east
+pins are on M4. ``clk`` stands at x = 112.67 um on the south edge, at the mouth of the south channel between flow
+banks 14 and 15, which is the channel nearest the middle. The six region clock gates sit in that channel beside it.
+The order of the other pins along each edge and their coordinates are set by the floorplan stage and given by the
+LEF view.
 
 Clocks and resets
 -----------------
@@ -67,7 +72,8 @@ needs no synchronizer of its own. Note that ``desc_ready`` and ``dec_valid`` fal
 these outputs drop in the middle of a cycle.
 
 In function, ``scan_mode`` and ``scan_en`` must be held at 0. During shift both are 1, the eight chains run on
-``clk``, and the APB domain is clocked from ``clk`` through the test clock mux.
+``clk``, and the APB domain is clocked from ``clk`` through the test clock mux. The functional ports carry no budget
+in shift, as the Scan section of Ports and registers describes.
 
 Hand-off views
 --------------

@@ -160,9 +160,13 @@ Descriptors
 Lane i takes a descriptor at every rising edge of ``clk`` at which ``desc_valid[i]`` and ``desc_ready[i]`` are both
 high. ``desc_ready`` comes from a register, so it never depends on ``desc_valid`` in the same cycle, and the block
 sets no rule on ``desc_valid`` or the data in cycles without a transfer. A lane holds up to eight waiting
-descriptors. It can take one in every cycle as long as one of its entries is picked in every cycle, and
-``desc_ready[i]`` falls before the entries would overflow. When the four lanes always find distinct flow banks and
-distinct queue banks, ``desc_ready`` stays high. It is low during the core reset and until initialization is done.
+descriptors. During a cycle let F be the number of entries in the lane's FIFO, I be 1 when its input register holds
+a descriptor, R be the ready register and P be 1 when the lane is picked in that cycle. At the next edge the ready
+register loads 1 when initialization is done and F + I + R - P is at most 7, and 0 otherwise. ``desc_ready[i]`` is
+this register ANDed with the output of the core reset synchronizer. The transfer at the edge at which ready falls
+still fits. A lane that is picked in every cycle therefore takes a descriptor in every cycle, and when the four
+lanes always find distinct flow banks and distinct queue banks, ``desc_ready`` stays high. It is low during the core
+reset and until initialization is done.
 
 Decisions
 ---------
@@ -183,20 +187,26 @@ Fill level and tick
 
 ``bm_fill`` is sampled at every edge. A decision sampled at edge s uses the value of ``bm_fill`` sampled at edge s-5.
 
-Every edge at which ``bm_tick`` is sampled high brings one tick, so a tick held high for k cycles brings k ticks. A
-tick sampled at edge t is counted at edge t+1. Once the count reaches EPOCH_LEN the advance is due, and the epoch
-advances at the first edge from t+2 on at which no bank owes a sweep visit. An operation that enters the issue
-register at the edge after the advance, or later, carries the new epoch. Ticks are not counted while the advance is
-due. The advance is due whenever the count is at least EPOCH_LEN, so a write of EPOCH_LEN at or below the ticks
-already counted in the epoch makes it due at once.
+Every edge at which ``bm_tick`` is sampled high brings one tick, so a tick held high for k cycles brings k ticks.
+The timer counts from the end of the core reset on, so ticks during initialization count. A tick sampled at edge t
+is counted at edge t+1. The advance is due whenever EPOCH_LEN is not 0 and the count is at least EPOCH_LEN, and
+ticks are not counted while it is due. A write of EPOCH_LEN at or below the ticks already counted in the epoch
+therefore makes it due at once.
+
+The epoch advances at the first edge at which the advance is due and no bank owed a sweep visit in the cycle before.
+With nothing owed, a tick sampled at edge t that completes EPOCH_LEN advances the epoch at edge t+2. Operations that
+enter the issue register at edge t+2 carry the old epoch, and those at edge t+3 and later carry the new one. When
+visits are still owed, the advance waits. If the last owed visit enters the issue register at edge x, the earliest
+advance is at edge x+1.
 
 APB transfers
 -------------
 
 The APB port follows APB3 on ``pclk``. A setup phase (``apb_sel`` high, ``apb_enable`` low) is followed by an access
 phase (``apb_sel`` and ``apb_enable`` high) that lasts until ``apb_ready`` is high. ``apb_rdata`` and ``apb_slverr``
-are valid in the cycle in which ``apb_ready`` is high. Every access crosses to the core clock and back, so it takes
-several ``pclk`` cycles, and accesses are handled one at a time in the order they come. A register read or write
+are valid in the cycle in which ``apb_ready`` is high. ``apb_ready`` is ANDed with ``apb_enable``, so it is never
+high in a setup phase. Every access crosses to the core clock and back, so it takes several ``pclk`` cycles (about six
+on an idle bridge), and accesses are handled one at a time in the order they come. A register read or write
 completes once the core has done it. A threshold write completes once the write has been issued into the pipeline,
 which happens within 9 core cycles even when its queue bank is busy in every cycle.
 
@@ -236,10 +246,11 @@ outside the table reads 0 and ignores writes. None of these raise ``apb_slverr``
 core reset. The threshold of every queue is all ones after initialization. Because an access during initialization
 ends with an error, a read of STATUS that completes without error always shows bit 0 set.
 
-A read of DROP_COUNTi takes the counter at one core edge during the access. It includes every drop sampled on lane
-i before the access began and none sampled after it completed, and which drops in between it includes is free. A
-write of EPOCH_LEN reaches the core register at a core edge that the crossing sets. Every advance after the write has
-completed uses the new length.
+A read returns the value that its register held at one core edge after the setup edge and before the edge at which
+the access completes. A read of DROP_COUNTi therefore includes every drop sampled on lane i before the access began
+and none sampled after it completed, and which drops in between it includes is free. A write of EPOCH_LEN reaches
+the core register at a core edge that the crossing sets. Every advance after the write has completed uses the new
+length.
 
 Requests that meet
 ------------------
@@ -284,19 +295,29 @@ issued before it. The table gives the outcome wherever requests can meet on one 
        up to 4095, and the flow counts of every queue stay in the current epoch. The tick count goes on and wraps
        at 65,536, and it counts toward the next non-zero length that is written.
    * - APB access while the core is in reset or initializing
-     - The access completes at once with ``apb_slverr`` high. A read returns 0 and a write has no effect. An access
-       that is already waiting when the core reset begins ends in the same way. The core's state reaches the
-       ``pclk`` side through a synchronizer, so an access that starts within two ``pclk`` cycles of a change of that
-       state may end either way.
+     - The access completes with ``apb_slverr`` high, and ``apb_ready`` is high at the first or second edge of its
+       access phase when its setup phase comes three or more ``pclk`` cycles after ``rst_n`` fell, or during
+       initialization. A read returns 0 and a write has no effect. An access that is already waiting when the core
+       reset begins also ends with ``apb_slverr``, about three ``pclk`` cycles after ``rst_n`` falls. The core's
+       state reaches the ``pclk`` side through a synchronizer, so an access that starts within two ``pclk`` cycles
+       of a change of that state may end either way.
 
 Scan
 ----
 
 In mode shift, ``scan_mode`` and ``scan_en`` are held at 1 and ``clk`` runs at 100 MHz. Every rising edge of ``clk``
 moves each chain by one flop, with ``scan_in[c]`` entering chain c and ``scan_out[c]`` showing its last flop. A
-capture is one edge of ``clk`` with ``scan_en`` low and ``scan_mode`` still high. Seven chains hold core flops and
-one holds the flops of the APB domain, which the test clock mux then clocks from ``clk``. In mode func both inputs
-must be 0.
+capture is one edge of ``clk`` with ``scan_en`` low and ``scan_mode`` still high. In mode func both inputs must
+be 0.
+
+The chains are stitched after placement, so the layout sets which port pair serves which chain. In the layout at 16
+flow banks, chain 4 holds the 78 flops of the APB domain, which the test clock mux then clocks from ``clk``. Chain 7
+holds 1,201 core flops and the other six chains 1,200 each. Every link runs from a flop's inverted output, so a bit
+leaves a chain of odd length inverted. The synchronizer flops are on no chain.
+
+The specification's limits give the functional ports no budget in mode shift. The constraints bound every path from
+or to them by 1 ns there and check no hold on them, so the tester must change and strobe them only between capture
+edges.
 
 Resets
 ------
@@ -316,6 +337,10 @@ Core reset alone
 APB reset alone
    Only the ``pclk`` half of the bridge resets. The core keeps running and keeps every register, threshold and
    count, and decisions go on unchanged. An access in progress is abandoned. A write that was in flight when
-   ``presetn`` fell may or may not have taken effect, and either outcome is allowed. The next access, even one that
-   starts at the first ``pclk`` edge after ``presetn`` rises, completes normally. The bridge waits until the
-   acknowledge of the abandoned access has dropped before it sends a new request.
+   ``presetn`` fell may or may not have taken effect, and either outcome is allowed. A threshold write that the core
+   half has already taken is issued exactly once. The next access, even one whose setup phase falls on the first
+   ``pclk`` edge after ``presetn`` rises, completes without ``apb_slverr`` within 16 edges of its access phase. The
+   bridge leaves its reset two ``pclk`` edges after ``presetn`` rises and then waits for four ``pclk`` cycles in a row
+   with the acknowledge low before it sends a request, so that a late acknowledge of the abandoned access is never
+   taken for the new one. The first access after an APB reset therefore waits up to six cycles longer than one on an
+   idle bridge. The bridge waits in the same way after an access that a core reset cut short.

@@ -12,8 +12,8 @@ holds more than its fair share of the queue's threshold, and the share shrinks a
 
 Up to four descriptors enter on the west edge in each cycle. Each decision leaves on the east edge, on the lane its
 descriptor came in on, a fixed number of cycles after the descriptor was picked. The block is one level with top
-module ``adm``, placed flat in ASAP7 and clocked at 1.0 GHz. At the planned 12 flow banks it holds about 50,000
-standard cells and 20 SRAM macros.
+module ``adm``, placed flat in ASAP7 and clocked at 1.0 GHz. With its 16 flow banks it holds 38,612 standard cells
+and 24 SRAM macros.
 
 .. list-table:: Units
    :header-rows: 1
@@ -55,9 +55,8 @@ standard cells and 20 SRAM macros.
 
 The SRAMs, clock gates, synchronizers, the test clock mux and the reset synchronizers stand behind the wrappers
 ``adm_sram_flow``, ``adm_sram_queue``, ``adm_clock_gate``, ``adm_sync``, ``adm_clock_mux`` and ``adm_reset_sync``.
-FLOW_BANKS is the sizing parameter. It may take any value from 8 to 16 and is planned at 12. After the first
-synthesis it is set to the value whose cell count comes nearest 50,000, since each flow bank with its share of the
-crossbars adds about 1,600 cells.
+FLOW_BANKS is the sizing parameter. Any value from 8 to 16 is legal, and the block uses 16, the legal value whose
+cell count comes nearest 50,000. The trial synthesis that chose it is given under Floorplan.
 
 Pipeline
 --------
@@ -121,31 +120,40 @@ leaves room for six more stations should placement ask for them. Each bank drive
 combinationally from the read data in the cycle after the read, through forwarding, epoch compare and add. This
 loop must close in one cycle against the macro's pins.
 
-A cycle model of the issue rules with uniformly hashed flows gives these rates in descriptors per cycle:
+A cycle model of the issue rules with uniformly hashed flows gives the planned rates in descriptors per cycle
+below. The last column holds the rates that the testbench measured on the RTL at 16 flow banks with seed 1, each
+with the run that measured it.
 
-.. list-table:: Planned throughput
+.. list-table:: Throughput
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 11 11 11 33
 
    * - Traffic
      - 8 banks
      - 12 banks
      - 16 banks
+     - measured, 16 banks
    * - random queues
      - 3.73
      - 3.85
      - 3.89
+     - 3.887, ``+test=workload``
    * - one hot queue
      - 3.97
      - 3.99
      - 4.00
+     - 3.970, ``+test=hot_queue``
    * - queue numbered port x 8 + class, one class
      - 3.78
      - 3.89
      - 3.92
+     -
 
 Traffic whose four lanes always find distinct flow banks and distinct queue banks runs at 4.0 per cycle, which is
-line rate for 80-byte frames. 3.5 per cycle is line rate for frames of 96 bytes and up.
+line rate for 80-byte frames, and ``+test=distinct`` measures 4.00. 3.5 per cycle is line rate for frames of 96
+bytes and up. When lane i always sends to flow bank i and queue bank i, those banks never idle and the sweep takes
+its visits from them. With EPOCH_LEN 256 and a tick every 4 cycles the same run measures 3.977 per cycle in that
+case, with a worst latency of 20 cycles.
 
 Known limit
 ~~~~~~~~~~~
@@ -257,11 +265,13 @@ reserves one of its banks.
 Epoch and sweep
 ---------------
 
-The epoch timer counts ``bm_tick`` pulses after a register at the north edge. Its 16-bit tick count goes up at every
-edge at which the registered tick is 1 and the advance is not yet due. With EPOCH_LEN not 0, the advance is due when
-the count reaches EPOCH_LEN. The epoch advances at the first edge at which the advance is due and no bank owes a
-sweep visit. At that edge the tick count returns to 0, every flow bank comes to owe 10 visits and every queue bank 5.
-EPOCH_LEN = 0 stops the epoch. The reset value of EPOCH_LEN is 1024.
+The epoch timer counts ``bm_tick`` pulses after a register at the north edge, from the end of the core reset on,
+so ticks during initialization count. Its 16-bit tick count goes up at every edge at which the registered tick is 1
+and the advance is not yet due. With EPOCH_LEN not 0, the advance is due while the count is at least EPOCH_LEN. The
+epoch advances at the first edge at which the advance is due and no bank owes a sweep visit. At that edge the tick
+count returns to 0, every flow bank comes to owe 10 visits and every queue bank 5. EPOCH_LEN = 0 stops the epoch,
+and the count then goes on and wraps at 16 bits. The reset value of EPOCH_LEN is 1024. Ports and registers gives
+the exact edges.
 
 A flow bank's sweep visit takes the word at the bank's own 7-bit sweep pointer, empties every bucket whose tag
 differs from the visit's stamp, writes the whole word and moves the pointer on by one. A queue bank's visit rolls
@@ -325,74 +335,118 @@ kit gives these macros a typical Liberty view only, so every timing figure throu
 Floorplan
 ---------
 
-Data flows from west to east along the long side of the block. The macros stand in two rows along the north and the
-south edges of the core. The north row holds flow banks 0 to FLOW_BANKS/2 - 1 and then queue banks 0 to 3, and the
-south row holds the other flow banks and then queue banks 4 to 7, flow banks to the west. In each row the macros are
-paired, MY then R0, so that the two pin edges of a pair face one channel between them and the blank backs of
-neighboring pairs abut. With an odd count one macro stands alone with its own channel. Each bank's read-modify-write
-logic is placed in its channel against its pins, and every macro carries a halo that is wider on its pin edge. The
-placement script finds the macros by instance name, places them by bank index and derives every position from
-FLOW_BANKS.
+Data flows from west to east along the long side of the block. The 24 macros stand in two rows of 12 along the north
+and the south edges of the core. The north row holds flow banks 0 to 7 and then queue banks 0 to 3, and the south row
+holds flow banks 8 to 15 and then queue banks 4 to 7. In each row the macros are paired, MY then R0, so that the two
+pin edges of a pair face one channel between them and the blank backs of neighboring pairs abut, which gives six
+channels a row. Each bank's read-modify-write logic is placed in its channel against its pins. The placement script
+finds the macros by instance name, places them by bank index and derives every position from the number of
+flow-bank macros in the netlist. An odd count would leave one macro alone with its own channel.
+
+The channels carry no placement blockage. Instead, M5 is kept off a strip 0.12 um wide along the pin edge of every
+macro. Vias dropped from M5 onto the M4 pins at the very edge left shorts that the router could not clear, while the
+pins route clean from the channel side on M4. Standard cells keep 2 um away from the pin edge of a macro and 1 um
+from its other edges.
 
 The central band between the rows holds the lanes at the west end, the issue arbiter beside them, the crossbar
 stations along the middle and the decision units at the east end. The queue crossbar is the longest reach, from the
-westmost flow bank to the eastmost queue bank of the other row, about 230 um over three stations.
+westmost flow bank to the eastmost queue bank of the other row, about 270 um pin to pin over three stations.
 
-The main sizes follow from the measured standard-cell area A\ :sub:`cells` (after the scan swap):
+Sizes
+~~~~~
+
+Trial synthesis of one RTL, with only FLOW_BANKS changed, gave these cell counts:
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - FLOW_BANKS
+     - 8
+     - 11
+     - 12
+     - 13
+     - 14
+     - 16
+   * - cells
+     - 31,141
+     - 33,963
+     - 34,341
+     - 35,417
+     - 36,491
+     - 38,634
+
+Each flow bank with its share of the crossbars adds about 940 to 1,070 cells, not the 1,600 of the planning
+estimate, so every legal value falls well short of 50,000, which would take about 27 flow banks. The sizing rule
+therefore picks 16, the legal value nearest 50,000, and no logic is added to reach a size. Synthesis of the final RTL
+at 16 flow banks gives 38,612 cells, of which 8,493 are flops, with 5,480.7 um² of standard cells and 6,237.6 um² of
+macros by their Liberty area. The floorplan stage swaps the flops for scan flops, measures the standard-cell area
+A\ :sub:`cells` again and takes the macro area A\ :sub:`macro` from the LEF outlines. The outline follows from these
+two areas:
 
 .. list-table:: Derivation of the outline
    :header-rows: 1
-   :widths: 26 74
+   :widths: 18 44 38
 
    * - Size
      - Rule
+     - At 16 flow banks
    * - macro area
-     - A\ :sub:`macro` = FLOW_BANKS x 8.36 x 33.6 + 8 x 8.36 x 28.0 um², which is 12 x 280.90 + 8 x 234.08 =
-       5,243.4 um² at 12 flow banks
+     - A\ :sub:`macro` = FLOW_BANKS x 8.36 x 33.6 + 8 x 8.36 x 28.0 um²
+     - 16 x 280.90 + 8 x 234.08 = 6,367.0 um²
+   * - cell area
+     - A\ :sub:`cells`, measured after the scan swap
+     - 6,098.8 um²
    * - core area
      - (A\ :sub:`cells` + A\ :sub:`macro`) / 0.52
+     - 12,465.8 / 0.52 = 23,972.7 um²
    * - core height H
      - square root of (core area / 1.5), snapped to the 0.27 um rows
+     - 126.42, so 468 rows, 126.36 um
    * - core width W
      - 1.5 x H, snapped to the 0.054 um sites
+     - 189.54 um
+   * - die
+     - the core with 2.16 um on every side
+     - 193.86 x 130.68 um, 25,334 um²
    * - longer row
      - n = ceil(FLOW_BANKS / 2) + 4 macros, in ceil(n / 2) channels
+     - 12 macros, 6 channels
    * - channel width
-     - (W - 8.36 n) / ceil(n / 2), at least 12 um
+     - (W - 8.36 n) / ceil(n / 2), snapped down to the sites, at least 12 um
+     - (189.54 - 100.32) / 6 = 14.87, so 14.85 um
    * - central band
      - H - 2 x 33.6 between the flow banks, 11.2 um more between the queue banks
+     - 59.14 um and 70.35 um as placed
 
-With the planning estimate of 6,000 um² of cells at 12 flow banks, the core comes to 21,622 um², or 180.1 x 120.1
-um. Each row then holds 10 macros in 5 channels of 19.3 um, and the central band is 52.9 um tall. At 13 to 16 flow
-banks the longer row holds 11 or 12 macros in 6 channels, and the channels shrink to about 15 um. The outline is
-fixed at RTL freeze from the measured area. The floorplan check holds the placed design to 52% utilization, the 1.5
-aspect, the 12 um channel minimum, the pin sides and the macro orientations.
+The core then holds 12,465.8 / (189.54 x 126.36) = 52.0% at the floorplan, with an aspect of 1.500. These are the
+figures of the layout run at 16 flow banks. The outline is fixed at RTL freeze from the measured area in the same
+way. The floorplan check holds the floorplan to 52% utilization within one point, and the placed design to the 1.5
+aspect, the bank order, the macro orientations, the 12 um channel minimum, the pin-edge keep-outs, the pin sides, the
+clock pin, the routing layers and the scan chains.
 
-.. list-table:: Sizes of the first synthesis
+.. list-table:: Plan against the built block
    :header-rows: 1
-   :widths: 40 24 36
+   :widths: 40 30 30
 
    * - Figure
-     - Plan estimate
-     - Measured
-   * - FLOW_BANKS
-     - 12
-     - to be measured at the first synthesis
+     - Plan estimate, 12 flow banks
+     - Built, 16 flow banks
    * - standard cells
      - 48,000
-     - to be measured at the first synthesis
+     - 38,612
    * - standard-cell area after the scan swap
      - 6,000 um²
-     - to be measured at the first synthesis
+     - 6,098.8 um²
    * - core (W x H)
      - 180.1 x 120.1 um
-     - to be measured at the first synthesis
+     - 189.54 x 126.36 um
    * - channel width
      - 19.3 um
-     - to be measured at the first synthesis
+     - 14.85 um
    * - central band
      - 52.9 um
-     - to be measured at the first synthesis
+     - 59.14 um
 
 Clocking
 --------
@@ -411,17 +465,21 @@ Clocking
      - 10 ns, asynchronous to ``clk``
      - the APB slave and its half of the handshake
 
-The clock pin stands on the south edge at the mouth of the middle channel. Six region clock gates are placed near
-the root so that an idle region stops its whole subtree. They serve the lanes with the issue stage, the flow banks
-of each row, the queue banks of each row, and the queue and return crossbars with the decision units. The epoch
-timer, the sweep counters, the core half of the APB bridge and the input registers of ``bm_fill`` and ``bm_tick``
-stay on the ungated trunk. The SRAM clock pins join the register tree rather than a macro tree of their own.
+The clock pin stands on the south edge at the mouth of the south channel nearest the middle of the core, between
+flow banks 14 and 15. Six region clock gates are fixed at the mouth of that channel beside the pin, so that an idle
+region stops its whole subtree. They serve the lanes with the issue stage, the flow banks of each row, the queue
+banks of each row, and the queue and return crossbars with the decision units. The epoch timer, the core half of
+the APB bridge, the input registers of ``bm_fill`` and ``bm_tick`` and the per-region reset copies stay on the
+ungated trunk. The sweep counters sit in the issue stage behind the gate of the lanes, whose enable includes every
+event that can change them (a sweep visit owed, an advance and a pending threshold write). The SRAM clock pins are
+taken off the clock net while the tree is built, so that they get no macro tree of their own, and each is then hung
+on the leaf of its nearest register.
 
-A region's gate is open while an operation enters or is inside the region, while the core is in reset and until
-initialization is done. Synchronous resets and initialization writes need clock edges, which is why the gates are
-held open then. A region's valid bits are cleared by a clock edge before its gate closes, so that no stale valid
-repeats when the gate opens again. Every gate is an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``, so all
-gates pass the clock during shift.
+A region's gate is open while an operation enters or is inside the region, while the core is in reset, during
+initialization and for two cycles after it. Synchronous resets and initialization writes need clock edges, which is
+why the gates are held open then. A region's valid bits are cleared by a clock edge before its gate closes, so that
+no stale valid repeats when the gate opens again. Every gate is an ``ICGx1_ASAP7_75t_L`` whose test enable is
+``scan_en``, so all gates pass the clock during shift.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted asynchronously and released through
 a two-flop reset synchronizer in its own domain, whose output drives synchronous resets. ASAP7's scan flops have no
@@ -440,71 +498,89 @@ clock mux then feeds ``clk`` to the APB domain, and the reset synchronizers are 
 Scan
 ----
 
-The block has eight chains. Seven core chains of about 1,000 flops each are stitched by location after global
-placement, and one chain holds the APB-domain flops behind the test clock mux. Shift runs at 100 MHz on ``clk``, about
-10 us a pattern. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs
-tied low until the chains are stitched.
+The block has eight chains. After global placement the core flops are cut into seven stripes of equal count from
+west to east, so the seven core chains hold 1,200 or 1,201 flops each. Inside a chain the flops are grouped by their
+gated clock, so that a chain crosses between differently gated clocks, and needs hold buffers there, only a few
+times. The eighth chain holds the 78 flops of the APB domain behind the test clock mux. The six synchronizer flops
+and the reset synchronizers stay off the chains. Shift runs at 100 MHz on ``clk``, about 12 us a pattern. The scan
+ports stand in the RTL with their outputs tied low until the chains are stitched.
 
 The shift constraints leave ``scan_en`` free. Capture paths are then timed as well as shift paths, including the
 crossings between the core and APB domains, which the test mux turns into paths on ``clk`` at 10 ns. Their hold is
-repaired at both corners.
+repaired at both corners. The specification's limits give the functional ports no budget in mode shift, so every
+path from or to them is bounded by a 1 ns maximum delay there, without a hold check.
 
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. Rails run on M1 and M2 along the rows. Straps on M5 cross
-the macros to reach their M4 supply pins, M6 carries straps above them, and a mesh on M8 and M9 carries the block's
-VDD and VSS pins on M9. The static drop must stay within 3% on VDD and on VSS with 1.5 mW drawn by every macro. The
-block is one level, so it takes the whole 3%.
+Signals route on M2 to M7. M1 holds the cell pins and the rails and is reached only inside pins, and M8 and M9 carry
+power only. Rails run on M1 and M2 along the rows. Straps on M5 cross the macros to reach their M4 supply pins, M6
+carries straps above them, and a mesh on M8 and M9 carries the block's VDD and VSS pins on M9. Sparse M7 straps, one
+pair every 10.8 um, connect M6 to the mesh, because M8 straps stacked directly on M6 broke the kit's via spacing and
+M7 width rules. The static drop must stay within 3% on VDD and on VSS with 1.5 mW drawn by every macro. The block is
+one level, so it takes the whole 3%.
 
 Targets
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 20 24
+   :widths: 26 18 16 20 20
 
    * - Target
      - Specification's limit
      - Plan
      - Measured by
+     - Measured
    * - clock at SS (0.63 V, 100 C), hold at SS and FF, uncertainty 30 ps setup and 10 ps hold, 5% OCV
      - 1.0 ns
      - stations, one-cycle bank loops
      - sign-off timing
+     -
    * - latency without contention
      - at most 20 cycles
      - 14
      - bench ``+test=distinct``, figure latency_cycles
+     - 14
    * - rate on distinct banks
      - 4.0 per cycle
      - 4.0
      - bench ``+test=distinct``, figure distinct_rate
+     - 4.00
    * - rate on uniformly hashed flows
      - at least 3.5 per cycle
      - 3.85
      - bench ``+test=workload``, figure uniform_rate
+     - 3.887
    * - rate with all traffic on one queue
      - at least 3.5 per cycle
      - 3.99
      - bench ``+test=hot_queue``, figure hot_queue_rate
+     - 3.970
    * - standard cells
      - about 50,000
      - 48,000
      - first synthesis, then FLOW_BANKS
+     - 38,612 (synthesis at 16 flow banks)
    * - SLVT share
      - at most 28% of cells
      - LVT base
      - project script
+     -
    * - idle power, descriptors stopped, epoch timer running
      - at most 15% of full load
      - region clock gates
      - project script, from the two windows of the workload run
+     -
    * - static IR drop
      - 3% on VDD and VSS
-     - M8 and M9 mesh
+     - M8 and M9 mesh over M7 straps
      - sign-off ir
+     -
    * - outline
      - 52% utilization, 1.5 aspect
      - derived outline
      - floorplan check
+     - 52.0%, 1.500 (layout run)
+
+The testbench figures come from the RTL at 16 flow banks with seed 1. An empty cell has no figure yet.
