@@ -65,7 +65,8 @@
       "+test=bank",
       "+test=merge",
       "+test=threshold",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -171,6 +171,9 @@ package adm_model_pkg;
     decision_t pending [LANES][$];
     bit [31:0] drop_count [LANES];
 
+    // desc_ready expected at the next edge
+    bit ready_next [LANES];
+
     // coverage of the directed cases, not compared between timings
     longint max_latency;
     longint lane_latency [LANES];
@@ -191,6 +194,7 @@ package adm_model_pkg;
     int queue_same_word;
     int passed_entries;
     int shared_bucket_hits;
+    int largest_current;
     int last_flow_word [FLOW_BANKS];
     int last_queue_word [QUEUE_BANKS];
     bit [8:0] bucket_queue [FLOW_BANKS][FLOW_WORDS][4];
@@ -224,6 +228,7 @@ package adm_model_pkg;
         input_valid[l] = 1'b0;
         input_entry[l] = '0;
         drop_count[l] = 32'd0;
+        ready_next[l] = 1'b1;
       end
       rotation = 2'd0;
       epoch = 4'd1;
@@ -263,6 +268,7 @@ package adm_model_pkg;
       queue_same_word = 0;
       passed_entries = 0;
       shared_bucket_hits = 0;
+      largest_current = 0;
     endfunction
 
     function adm_state #(FLOW_BANKS) clone();
@@ -295,6 +301,7 @@ package adm_model_pkg;
       copy.write_complete_time = write_complete_time;
       copy.pending = pending;
       copy.drop_count = drop_count;
+      copy.ready_next = ready_next;
       copy.max_latency = max_latency;
       copy.lane_latency = lane_latency;
       copy.decisions_seen = decisions_seen;
@@ -314,6 +321,7 @@ package adm_model_pkg;
       copy.queue_same_word = queue_same_word;
       copy.passed_entries = passed_entries;
       copy.shared_bucket_hits = shared_bucket_hits;
+      copy.largest_current = largest_current;
       copy.last_flow_word = last_flow_word;
       copy.last_queue_word = last_queue_word;
       copy.bucket_queue = bucket_queue;
@@ -352,6 +360,8 @@ package adm_model_pkg;
       end
       for (int l = 0; l < LANES; l++) begin
         if (input_valid[l] != other.input_valid[l] || drop_count[l] != other.drop_count[l])
+          return 1'b0;
+        if (ready_next[l] != other.ready_next[l])
           return 1'b0;
         if (fifo[l].size() != other.fifo[l].size() || pending[l].size() != other.pending[l].size())
           return 1'b0;
@@ -449,6 +459,8 @@ package adm_model_pkg;
             drop_count[l] = drop_count[l] + 32'd1;
           decisions_seen++;
           queue_decisions[decision.queue]++;
+          if (int'(decision.current) > largest_current)
+            largest_current = int'(decision.current);
           if (data[9]) begin
             drops_seen++;
             queue_drops[decision.queue]++;
@@ -473,8 +485,16 @@ package adm_model_pkg;
       return drop_count[lane];
     endfunction
 
+    // Compare desc_ready with the value predicted at the previous edge
+    function string check_ready(bit [3:0] seen_ready);
+      for (int l = 0; l < LANES; l++)
+        if (seen_ready[l] != ready_next[l])
+          return $sformatf("lane %0d: desc_ready %0d, expected %0d", l, seen_ready[l], ready_next[l]);
+      return "";
+    endfunction
+
     // Advance the registers by one clock edge
-    function string step(longint edge_index, real edge_time, bit tick);
+    function string step(longint edge_index, real edge_time, bit tick, bit [3:0] ready);
       bit flow_reserved [FLOW_BANKS];
       bit flow_forced [FLOW_BANKS];
       bit flow_used [FLOW_BANKS];
@@ -678,6 +698,13 @@ package adm_model_pkg;
         last_queue_word[j] = this_word;
       end
 
+      // Keep room for the input register and one more transfer, less the entry picked now
+      for (int l = 0; l < LANES; l++) begin
+        int held;
+        held = fifo[l].size() + int'(input_valid[l]) + int'(ready[l]) - int'(pick[l] >= 0);
+        ready_next[l] = (held < FIFO_DEPTH);
+      end
+
       // Decisions leave a fixed number of edges after issue
       for (int l = 0; l < LANES; l++) begin
         if (pick[l] >= 0) begin
@@ -869,7 +896,8 @@ package adm_model_pkg;
 
     // One core clock edge: check the outputs, then advance every timing
     function bit core_edge(longint edge_index, real edge_time, bit [3:0] accepted, descriptor_t descriptor [LANES],
-                           bit tick, bit [3:0] fill, bit [3:0] seen_valid, bit [39:0] seen_data);
+                           bit tick, bit [3:0] fill, bit [3:0] seen_valid, bit [39:0] seen_data,
+                           bit [3:0] seen_ready, bit ready_known);
       state_t alive [$];
       string deaths [$];
       fill_history[edge_index % HISTORY] = fill;
@@ -903,6 +931,8 @@ package adm_model_pkg;
         string message;
         message = timings[t].check_decisions(edge_index, seen_valid, seen_data,
                                              fill_history[(edge_index - FILL_AGE) % HISTORY]);
+        if (message == "" && ready_known)
+          message = timings[t].check_ready(seen_ready);
         if (message == "")
           alive.push_back(timings[t]);
         else
@@ -914,7 +944,7 @@ package adm_model_pkg;
       // Step the survivors, then load the input registers with this edge's transfers
       foreach (timings[t]) begin
         string message;
-        message = timings[t].step(edge_index, edge_time, tick);
+        message = timings[t].step(edge_index, edge_time, tick, seen_ready);
         for (int l = 0; l < LANES; l++)
           if (accepted[l])
             timings[t].accept(l, entry_of(descriptor[l], FLOW_BANKS, edge_index));

@@ -12,6 +12,7 @@ module adm_tb;
   localparam real PCLK_LEAD = 1.0;
   localparam int APB_LIMIT = 16;
   localparam int APB_ERROR_LIMIT = 2;
+  localparam int APB_RESET_DRAIN = 6;
   localparam int INIT_MIN = 128;
   localparam int INIT_LIMIT = 400;
   localparam int LATENCY_LIMIT = 20;
@@ -25,6 +26,7 @@ module adm_tb;
   localparam int MODE_FIXED = 4;
   localparam int MODE_ONE_BANK = 5;
   localparam int MODE_HEAVY = 6;
+  localparam int MODE_CROWD = 7;
 
   // Ports
   logic clk;
@@ -118,6 +120,10 @@ module adm_tb;
   int queue_spread;
   int tick_period;
   int tick_phase;
+  int tick_pulses;
+  int fixed_base;
+  int crowd_banks [$];
+  int crowd_queues [$];
   int fill_mode;
   bit [3:0] fill_value;
 
@@ -240,7 +246,9 @@ module adm_tb;
         descriptor = make_descriptor(hash_in_bank(slot % FLOW_BANKS), queue_in_bank(slot % QUEUE_BANKS),
                                      random_length());
       end
-      MODE_FIXED: descriptor = make_descriptor(hash_in_bank(lane), queue_in_bank(lane), random_length());
+      MODE_FIXED: descriptor = make_descriptor(hash_in_bank(fixed_base + lane), queue_in_bank(lane), random_length());
+      MODE_CROWD: descriptor = make_descriptor(hash_in_bank(crowd_banks[random_below(crowd_banks.size())]),
+                                               9'(crowd_queues[random_below(crowd_queues.size())]), random_length());
       MODE_ONE_BANK: descriptor = make_descriptor(hash_in_bank(one_bank), 9'(random_below(512)), random_length());
       MODE_HEAVY: descriptor = make_descriptor(heavy_hash, heavy_queue, random_length());
       default: return 1'b0;
@@ -293,6 +301,10 @@ module adm_tb;
         tick_phase = 0;
         bm_tick = 1'b1;
       end
+    end
+    if (tick_pulses > 0 && core_ready && rst_n) begin
+      tick_pulses--;
+      bm_tick = 1'b1;
     end
     case (fill_mode)
       1: fill_value = 4'(random32());
@@ -357,8 +369,9 @@ module adm_tb;
     end
     if (ready_required && ready != 4'hF)
       fail($sformatf("desc_ready %b under distinct traffic", ready));
-    if (!model.core_edge(index, edge_time, accepted, offer, bm_tick, bm_fill, seen_valid, seen_data)) begin
-      fail($sformatf("decision mismatch: %s", model.failure));
+    if (!model.core_edge(index, edge_time, accepted, offer, bm_tick, bm_fill, seen_valid, seen_data, ready,
+                         core_ready)) begin
+      fail($sformatf("model mismatch: %s", model.failure));
       finish_bench();
     end
     for (int l = 0; l < LANES; l++) begin
@@ -856,6 +869,7 @@ module adm_tb;
     bit [31:0] read_data;
     bit error;
     bit aborted;
+    int idle_cycles;
     phase("traffic with EPOCH_LEN 40");
     apb_write_register(12'h000, 32'd40);
     build_flows(512, -1);
@@ -886,10 +900,19 @@ module adm_tb;
     wait_edges(300);
 
     phase("APB reset with no access in flight");
+    apb_read_register(12'h004, read_data);
+    idle_cycles = apb_last_cycles;
+    wait_edges(100);
     @(negedge pclk);
     presetn = 1'b0;
     repeat (4) @(negedge pclk);
     apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted, 0, 1'b1);
+    $display("FIGURE apb_idle_pclk_cycles %0d", idle_cycles);
+    $display("FIGURE apb_after_reset_pclk_cycles %0d", apb_last_cycles);
+    // The bridge leaves its reset two edges after presetn, then waits four quiet cycles before its first request
+    if (apb_last_cycles != idle_cycles + APB_RESET_DRAIN)
+      fail($sformatf("first access after the APB reset took %0d pclk cycles, %0d on an idle bridge, expected %0d more",
+                     apb_last_cycles, idle_cycles, APB_RESET_DRAIN));
     write_threshold(77, 32'd400);
     wait_edges(300);
     drain();
@@ -1245,6 +1268,72 @@ module adm_tb;
     read_drop_counts();
   endtask
 
+  task automatic test_limits();
+    bit [31:0] hash;
+    int queue;
+    int flows;
+    phase("4200 new flows on one queue in one epoch");
+    queue = 3;
+    flows = 4200;
+    write_threshold(queue, 32'd2000);
+    fill_mode = 0;
+    fill_value = 4'd0;
+    clear_measurements();
+    set_lanes(MODE_SCRIPT);
+    // Give every descriptor its own bucket, and the four lanes distinct flow banks in every cycle
+    for (int n = 0; n < flows; n++) begin
+      hash = hash_in_bank(n % FLOW_BANKS);
+      hash[6:0] = 7'((n / FLOW_BANKS) % 128);
+      hash[8:7] = 2'(n / (FLOW_BANKS * 128));
+      script[n % LANES].push_back(make_descriptor(hash, 9'(queue), 14'(1 + random_below(64))));
+    end
+    drain();
+    $display("FIGURE largest_flow_count %0d", model.primary().largest_current);
+    if (model.primary().largest_current < 4096)
+      fail($sformatf("the flow count of queue %0d reached only %0d", queue, model.primary().largest_current));
+
+    phase("fifteen epochs without traffic bring the tag of the queue word round again");
+    apb_write_register(12'h000, 32'd1);
+    clear_measurements();
+    for (int e = 0; e < 15; e++) begin
+      tick_pulses = 1;
+      wait_edges(40);
+    end
+    if (model.primary().epoch_advances != 15 || model.primary().epoch != 4'd1)
+      fail($sformatf("%0d epoch advances to epoch %0d instead of 15 back to epoch 1",
+                     model.primary().epoch_advances, model.primary().epoch));
+    for (int l = 0; l < LANES; l++)
+      script[l].push_back(make_descriptor(hash_in_bank(4 * l + 1), 9'(queue), 14'd64));
+    drain();
+
+    phase("lanes held on flow banks 12 to 15 while the sweep is owed");
+    apb_write_register(12'h000, 32'd32);
+    tick_period = 4;
+    fill_mode = 1;
+    fixed_base = FLOW_BANKS - LANES;
+    clear_measurements();
+    set_lanes(MODE_FIXED);
+    wait_edges(1200);
+    drain();
+    fixed_base = 0;
+    if (model.primary().forced_flow_sweeps < 2 * LANES)
+      fail($sformatf("only %0d forced sweep visits on the busy flow banks", model.primary().forced_flow_sweeps));
+
+    phase("deep windows on five flow banks and queues one word bit apart");
+    crowd_banks = '{2, 5, 9, 11, 14};
+    crowd_queues = '{3, 39, 3, 39, 11, 47};
+    write_threshold(39, 32'd5000);
+    write_threshold(47, 32'd800);
+    clear_measurements();
+    set_lanes(MODE_CROWD);
+    wait_edges(2500);
+    drain();
+    $display("FIGURE crowd_passed_entries %0d", model.primary().passed_entries);
+    if (model.primary().passed_entries == 0)
+      fail("no entry passed an older one of its lane");
+    read_drop_counts();
+  endtask
+
   // Main sequence
   initial begin : main
     longint seed;
@@ -1267,6 +1356,8 @@ module adm_tb;
     queue_spread = 64;
     tick_period = 0;
     tick_phase = 0;
+    tick_pulses = 0;
+    fixed_base = 0;
     fill_mode = 0;
     fill_value = 4'd0;
     flow_count = 1;
@@ -1339,6 +1430,7 @@ module adm_tb;
       "merge": test_merge();
       "threshold": test_threshold();
       "mixed": test_mixed();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
