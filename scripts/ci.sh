@@ -39,10 +39,9 @@ signoff_step() {
 mkdir -p build/ci
 
 step function signoff_step build/ci/function --only lock,design,bench,mutants
+# The flow target also runs the floorplan check and the early sign-off on the placed design
 step flow make ci-flow NUM_THREADS="$jobs"
 step equivalence make equiv
-step early signoff_step build/ci/early --early build/adm/4_place_global.def
-step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad
 
 echo "ci: failed steps:${failures:- none}"

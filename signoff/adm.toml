@@ -34,3 +34,26 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["desc_hash[9]", "desc_hash[10]", "desc_hash[11]", "desc_hash[12]", "desc_hash[13]", "desc_hash[14]",
+         "desc_hash[15]", "desc_hash[16]", "desc_hash[17]", "desc_hash[18]", "desc_hash[19]", "desc_hash[20]",
+         "desc_hash[21]", "desc_hash[22]", "desc_hash[23]", "desc_hash[24]", "desc_hash[25]", "desc_hash[26]",
+         "desc_hash[27]",
+         "desc_hash[41]", "desc_hash[42]", "desc_hash[43]", "desc_hash[44]", "desc_hash[45]", "desc_hash[46]",
+         "desc_hash[47]", "desc_hash[48]", "desc_hash[49]", "desc_hash[50]", "desc_hash[51]", "desc_hash[52]",
+         "desc_hash[53]", "desc_hash[54]", "desc_hash[55]", "desc_hash[56]", "desc_hash[57]", "desc_hash[58]",
+         "desc_hash[59]",
+         "desc_hash[73]", "desc_hash[74]", "desc_hash[75]", "desc_hash[76]", "desc_hash[77]", "desc_hash[78]",
+         "desc_hash[79]", "desc_hash[80]", "desc_hash[81]", "desc_hash[82]", "desc_hash[83]", "desc_hash[84]",
+         "desc_hash[85]", "desc_hash[86]", "desc_hash[87]", "desc_hash[88]", "desc_hash[89]", "desc_hash[90]",
+         "desc_hash[91]",
+         "desc_hash[105]", "desc_hash[106]", "desc_hash[107]", "desc_hash[108]", "desc_hash[109]", "desc_hash[110]",
+         "desc_hash[111]", "desc_hash[112]", "desc_hash[113]", "desc_hash[114]", "desc_hash[115]", "desc_hash[116]",
+         "desc_hash[117]", "desc_hash[118]", "desc_hash[119]", "desc_hash[120]", "desc_hash[121]", "desc_hash[122]",
+         "desc_hash[123]",
+         "apb_addr[0]", "apb_addr[1]",
+         "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "hash bits 9 to 27 of each lane take no part in the indices at 16 flow banks (the bank is the top four bits of hash[31:16] times 16); registers are word-aligned and at most 26 bits wide"
