@@ -57,3 +57,38 @@ names = ["desc_hash[9]", "desc_hash[10]", "desc_hash[11]", "desc_hash[12]", "des
          "apb_addr[0]", "apb_addr[1]",
          "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "hash bits 9 to 27 of each lane take no part in the indices at 16 flow banks (the bank is the top four bits of hash[31:16] times 16); registers are word-aligned and at most 26 bits wide"
+
+# clock-domain crossings and asynchronous inputs, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["init_done_all", "u_apb.ack", "u_apb.req"]
+reason = "core-ready flag, request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held stable in the APB domain while the request is up; the core half samples them only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata"]
+reason = "held in the core domain while the acknowledge is up; the APB half loads it only after the acknowledge has passed its synchronizer"
+
+# shift mode: the tester holds every functional input
+[[crossing]]
+scheme = "other"
+from = ["desc_valid", "desc_hash", "desc_queue", "desc_length", "desc_tag", "bm_fill", "bm_tick", "apb_sel", "apb_enable", "apb_write", "apb_addr", "apb_wdata", "rst_n", "presetn"]
+modes = ["shift"]
+reason = "the functional inputs, resets included, are held constant by the tester while chains shift; only scan_in moves"
