@@ -420,8 +420,11 @@ two areas:
      - 59.14 um and 70.35 um as placed
 
 The core then holds 12,465.8 / (189.54 x 126.36) = 52.0% at the floorplan, with an aspect of 1.500. These are the
-figures of the layout run at 16 flow banks. The outline is fixed at RTL freeze from the measured area in the same
-way. The floorplan check holds the floorplan to 52% utilization within one point, and the placed design to the 1.5
+figures of the layout run at 16 flow banks.
+
+The RTL is frozen at commit ``ebc359f``, the last change to rtl/, and the outline is fixed with it: a die of
+193.86 x 130.68 um (25,334 um²) around a core of 189.54 x 126.36 um. From now on an RTL change needs a reason from a
+report, a review or a failing test. The floorplan check holds the floorplan to 52% utilization within one point, and the placed design to the 1.5
 aspect, the bank order, the macro orientations, the 12 um channel minimum, the pin-edge keep-outs, the pin sides, the
 clock pin, the routing layers and the scan chains.
 
