@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
+
+# Pin one thread count for every stage, since it is part of each stage's key
+export NUM_THREADS=$jobs
 passed=0
 failed=0
 failures=""
@@ -40,7 +43,7 @@ mkdir -p build/ci
 
 step function signoff_step build/ci/function --only lock,design,bench,mutants
 # The flow target also runs the floorplan check and the early sign-off on the placed design
-step flow make ci-flow NUM_THREADS="$jobs"
+step flow make ci-flow
 step equivalence make equiv
 step floorplan-bad-input make check-floorplan-bad
 
