@@ -41,7 +41,7 @@ signoff_step() {
 
 mkdir -p build/ci
 
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 # The flow target also runs the floorplan check and the early sign-off on the placed design
 step flow make ci-flow
 step equivalence make equiv
