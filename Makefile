@@ -29,7 +29,7 @@ export FLOW_BANKS
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final ci-flow equiv bench early signoff check-floorplan check-floorplan-bad picture sim clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final ci-flow equiv bench early signoff check-floorplan check-floorplan-bad picture sim clean FORCE
 
 all: final
 
@@ -79,13 +79,19 @@ cts: $(RESULTS_DIR)/5_cts.odb
 
 # Routing
 $(eval $(call stage_key,6_route,$(RESULTS_DIR)/5_cts.odb flow/settings.tcl flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
-$(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.def &: $(RESULTS_DIR)/6_route.key
+$(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.def $(RESULTS_DIR)/6_route.spef &: $(RESULTS_DIR)/6_route.key
 	$(PNR) $(PNR_LOG) $(RESULTS_DIR)/6_route.log flow/route.tcl
 route: $(RESULTS_DIR)/6_route.odb
 
+# Hold ECO on the routed database with its extracted parasitics
+$(eval $(call stage_key,6_eco,$(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.spef flow/settings.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
+$(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.def &: $(RESULTS_DIR)/6_eco.key
+	$(PNR) $(PNR_LOG) $(RESULTS_DIR)/6_eco.log flow/eco.tcl
+eco: $(RESULTS_DIR)/6_eco.odb
+
 # Final database, netlist, parasitics and constraints of both modes
 FINAL_PRODUCTS = $(addprefix $(RESULTS_DIR)/7_final,.odb .def .v .spef .sdc _shift.sdc)
-$(eval $(call stage_key,7_final,$(RESULTS_DIR)/6_route.odb flow/settings.tcl flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
+$(eval $(call stage_key,7_final,$(RESULTS_DIR)/6_eco.odb flow/settings.tcl flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
 $(FINAL_PRODUCTS) &: $(RESULTS_DIR)/7_final.key
 	$(PNR) $(PNR_LOG) $(RESULTS_DIR)/7_final.log flow/final.tcl
 
@@ -157,6 +163,8 @@ FORCE:
 # ===========================================================================
 # Own checks: scan shift, reset from X, SLVT share, idle power and floorplan
 # ===========================================================================
+# These read the layout's products as they stand and never remake them: no
+# rule below names a file of $(RESULTS_DIR) as a prerequisite.
 .PHONY: cell-models scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad idle-power idle-power-bad \
 	own-checks own-checks-bad
 
@@ -189,8 +197,8 @@ scan-sim: $(CELL_MODELS)
 
 # The same simulation must fail on a netlist whose scan enable misses a flop
 scan-sim-bad: $(CELL_MODELS)
-	! bash scripts/scan_sim.sh tests/cases/scan_enable_cut.v build/scan_sim/bad > build/scan_sim_bad.log
-	grep -q '^scan-sim: chain 5: .* [1-9][0-9]* wrong' build/scan_sim_bad.log
+	! bash scripts/scan_sim.sh tests/cases/scan_enable_cut.v build/scan_sim/bad > build/scan_sim/bad.log
+	grep -q '^scan-sim: chain 5: .* [1-9][0-9]* wrong' build/scan_sim/bad.log
 	@echo "scan-sim-bad: the cut scan enable fails as it must"
 
 # Reset from X in the four-state simulator, on the RTL and the synthesized netlist
@@ -217,21 +225,16 @@ vt-share-bad:
 	@echo "vt-share-bad: half the cells in SLVT fail as they must"
 
 # Idle against full-load power: the workload on the final netlist, one dump
-# for each window, and power at the typical corner with parasitics
+# for each window, and power at the typical corner with parasitics. A copy of
+# the final views keeps every step on one layout while the flow runs on.
 POWER_DIR := build/power
-POWER_SOURCES := scripts/power_trace.vlt tb/adm_model.sv tb/adm_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) \
-	tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v scripts/power_harness.cpp
-$(POWER_DIR)/obj/adm_power: $(POWER_SOURCES)
-	@mkdir -p $(POWER_DIR)
-	@echo "idle-power: building the gate-level workload with $(CHECK_THREADS) threads"
-	verilator --cc --exe --build --timing --trace -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-		--timescale 1ns/1ps --x-initial unique --x-assign unique --top-module adm_tb -Mdir $(@D) -o adm_power \
-		$(POWER_SOURCES) > $(POWER_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(POWER_DIR)/build.log; \
-		echo "FAIL idle-power: build failed, see $(POWER_DIR)/build.log"; exit 1; }
-
-idle-power: $(POWER_DIR)/obj/adm_power
-	python3 scripts/idle_power.py --simulation $< --build $(POWER_DIR) --openroad openroad \
-		--limit-pct $(IDLE_POWER_LIMIT_PCT)
+idle-power: $(CELL_MODELS)
+	@echo "idle-power: taking a copy of the final netlist, parasitics and constraints"
+	mkdir -p $(POWER_DIR)/final
+	cp -p $(addprefix $(RESULTS_DIR)/7_final,.v .spef .sdc) $(POWER_DIR)/final/ || { echo "FAIL idle-power: no final netlist"; exit 1; }
+	bash scripts/power_build.sh $(POWER_DIR)/final/7_final.v $(POWER_DIR)
+	RESULTS_DIR=$(POWER_DIR)/final python3 scripts/idle_power.py --simulation $(POWER_DIR)/obj/adm_power \
+		--build $(POWER_DIR) --sta sta --netlist $(POWER_DIR)/final/7_final.v --limit-pct $(IDLE_POWER_LIMIT_PCT)
 
 idle-power-bad:
 	@mkdir -p $(POWER_DIR)/bad
@@ -240,13 +243,16 @@ idle-power-bad:
 	grep -q '^FAIL idle-power: idle' $(POWER_DIR)/bad/judge.log
 	@echo "idle-power-bad: an idle window at 30% of full load fails as it must"
 
-# Run every own check, and every bad case, and count them
+# Run every own check, and every bad case, and count them. The floorplan
+# check runs on the databases as they stand (-o), so that it never remakes a
+# layout stage.
 OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan
+HOLD_LAYOUT := -o $(RESULTS_DIR)/2_floorplan.odb -o $(RESULTS_DIR)/4_place.odb NUM_THREADS=$(CHECK_THREADS)
 own-checks:
 	@passed=0; failed=0; failures=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "own-checks: $$check"; \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $(HOLD_LAYOUT) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	done; \
 	echo "own-checks: failed:$${failures:- none}"; \
@@ -258,7 +264,7 @@ own-checks-bad:
 	@passed=0; failed=0; failures=""; \
 	for check in $(OWN_CHECKS_BAD); do \
 		echo "own-checks-bad: $$check"; \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $(HOLD_LAYOUT) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	done; \
 	echo "own-checks-bad: failed:$${failures:- none}"; \

@@ -475,8 +475,9 @@ banks of each row, and the queue and return crossbars with the decision units. T
 the APB bridge, the input registers of ``bm_fill`` and ``bm_tick`` and the per-region reset copies stay on the
 ungated trunk. The sweep counters sit in the issue stage behind the gate of the lanes, whose enable includes every
 event that can change them (a sweep visit owed, an advance and a pending threshold write). The SRAM clock pins are
-taken off the clock net while the tree is built, so that they get no macro tree of their own, and each is then hung
-on the leaf of its nearest register.
+taken off the clock net while the tree is built, so that they get no macro tree of their own. Each register file is
+then hung on the leaf of its nearest register through a buffer of its own beside its clock pins, because the two
+pins load 50 fF and would slow the leaf's edges past the clock slew limit.
 
 A region's gate is open while an operation enters or is inside the region, while the core is in reset, during
 initialization and for two cycles after it. Synchronous resets and initialization writes need clock edges, which is

@@ -49,6 +49,30 @@ foreach {iterm register_pin} $macro_clocks {
   $iterm connect [$register_pin getNet]
 }
 
+# Drive the two clock pins of each register file from a buffer of their own in
+# the channel beside them. Hung straight on a leaf, their 50 fF slowed its edges
+# past the clock slew limit, and the wire to them timed 16 ps later extracted
+# than on the global routes.
+set clock_offset [expr {$halo_pin_side + 1.0}]
+foreach inst [$block getInsts] {
+  if {![string match $macro_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set read_clock [$inst findITerm rclk]
+  set write_clock [$inst findITerm wclk]
+  $write_clock disconnect
+  $write_clock connect [$read_clock getNet]
+  set pin_box [$read_clock getBBox]
+  set side [expr {[$inst getOrient] in {R0 MX} ? -1 : 1}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits] + $side * $clock_offset}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDefUnits]}]
+  insert_buffer -buffer_cell $register_file_clock_buffer \
+    -load_pins [list [sta::find_pin [$inst getName]/rclk] [sta::find_pin [$inst getName]/wclk]] \
+    -location [list $x $y] -buffer_name register_file_clock -net_name register_file_clock
+  [[$inst findITerm rclk] getNet] setSigType CLOCK
+}
+puts "cts: register file clock pins driven by buffers of their own"
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 reread_constraints
@@ -61,6 +85,7 @@ report_stage 5_cts_tree
 # which the platform's weak-cell pattern bars, to pad them with fewer cells.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup
+register_file_hold_margin $register_file_hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_scenes $results_dir/6_route.odb
+load_scenes $results_dir/6_eco.odb
 
 # Write the layout before extraction, which drops the router's patches
 save_stage 7_final

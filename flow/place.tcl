@@ -26,6 +26,29 @@ stitch_scan_chains
 global_connect
 write_def $results_dir/4_place_global.def
 
+# Buffer the ports beside their pins
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Stop if a port other than the clocks still meets logic directly. The clocks
+# get their root buffers from the tree.
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $unbuffered] > 0} {
+  error "[llength $unbuffered] ports have no buffer, such as [lindex $unbuffered 0]"
+}
+puts "place: every port but the clocks has a buffer"
+
 # Legalize and repair
 estimate_parasitics -placement
 repair_design

@@ -14,6 +14,7 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 repair_design
 repair_timing -setup
+register_file_hold_margin $register_file_hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
@@ -31,3 +32,8 @@ global_connect
 check_placement -verbose
 
 save_stage 6_route
+
+# Extract the routed wires for the ECO, after the database is written, since
+# extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_route.spef

@@ -151,6 +151,26 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports_dir/${name}_electrical.rpt
 }
 
+# Ask for more hold slack at the register-file pins than elsewhere. Each of
+# them takes 50 ps of hold from a typical-only Liberty, and a few picoseconds
+# of wire there move between the global routes and the extracted layout.
+proc register_file_hold_margin {margin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::macro_pattern [[$inst getMaster] getName]]} {
+      foreach pin {rclk wclk} {
+        lappend pins [sta::find_pin [$inst getName]/$pin]
+      }
+    }
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $margin}] $pins
+  }
+  set_mode func
+  puts [format "register files: %d clock pins get %.1f ps more hold uncertainty" [llength $pins] $margin]
+}
+
 proc save_stage {name} {
   global_connect
   write_db $::results_dir/$name.odb
@@ -207,12 +227,17 @@ set macro_m5_pitch 2.16
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_ports {clk pclk}
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
+set register_file_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 8
+set clock_hold_uncertainty 10
+set register_file_hold_margin 6
 set hold_cells {*/HB*xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
@@ -226,3 +251,7 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Routed ECO
+set eco_hold_margin 2
+set eco_register_file_margin 3

@@ -1,0 +1,7 @@
+run,commit_or_state,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,notes
+trial_12_banks,12 flow banks; RTL with the OA222 clock mux,place,-3188,,,,,,"placement of the first netlist; the clock mux also passed clk to the APB flops, so APB inputs (4 ns on pclk) missed the 1 ns max_delay; the clk group alone had +107 ps"
+route_16_banks,d48929d; 16 flow banks,final,16.8,0.0,-2.1,0,0,6781.3,"routed database of 08:32 judged by so_full1; flow's own extraction; hold at FF into gen_flow_bank[7] wen_in; cell area from so_full1"
+so_full1,sign-off of route_16_banks,signoff,21.6,0.0,-3.5,,0,6781.3,"whole run (runs/signoff_full1.rst); FAIL structure, crossings, slack (hold at FF), clocks (123 ps at TT on 503 pins), electrical (220 ports without a buffer), record"
+port_buffers_eco,6dc6d54 with uncommitted flow: port buffers; register-file hold margin; stage 6_eco,final,24.0,0.0,7.8,0,0,6827,"before the ECO hold was -2.0 ps at the same wen_in pin; the ECO added 202 hold cells; cell area from the flow's design area; not signed off"
+register_file_clock_buffers,6dc6d54 with uncommitted flow: as port_buffers_eco plus a clock buffer for each register file,final,30.3,0.0,7.6,0,0,6901.4,"before the ECO hold was +6.6 ps; the ECO padded 106 narrow endpoints with 85 hold cells; flow's own extraction"
+so_e2,sign-off of register_file_clock_buffers,signoff,35.0,0.0,7.4,,0,6901.4,"--only slack electrical clocks sdc constrained exceptions routing; every item passes; the checks fail only on pending rows that no longer fail; clock-pin slew 28.9 ps at TT"
