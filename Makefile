@@ -152,8 +152,9 @@ sim:
 	$(SIM_RUN) +test=$(SIM_TEST) +period_ns=1
 
 # Full sign-off from the final database
+# The whole sign-off, then the project's own checks of the targets that it does not measure
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR) $(EARLY_OUT)
