@@ -18,6 +18,9 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 SIM = poppy
 SIM_RUN = $(SIM) sim -f build/tb/files.f --top adm_tb --seed $(SIM_SEED)
 
+# Reset check from X: a file list follows; cells run without their specify blocks
+XCHECK_SIM = $(SIM) sim --top xcheck_tb --seed 1 --timescale 1ns/1ps -nospecify -f
+
 # Equivalence of a netlist with the RTL
 EQUIV = eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
