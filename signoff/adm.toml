@@ -89,6 +89,6 @@ reason = "held in the core domain while the acknowledge is up; the APB half load
 # shift mode: the tester holds every functional input
 [[crossing]]
 scheme = "other"
-from = ["desc_valid", "desc_hash", "desc_queue", "desc_length", "desc_tag", "bm_fill", "bm_tick", "apb_sel", "apb_enable", "apb_write", "apb_addr", "apb_wdata", "rst_n", "presetn"]
+from = ["desc_valid", "desc_hash", "desc_queue", "desc_length", "desc_tag", "bm_fill", "bm_tick", "apb_sel", "apb_write", "apb_addr", "apb_wdata", "rst_n", "presetn"]
 modes = ["shift"]
 reason = "the functional inputs, resets included, are held constant by the tester while chains shift; only scan_in moves"
