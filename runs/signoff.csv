@@ -1,0 +1,40 @@
+name,figure,value
+adm,bench_apb_after_reset_pclk_cycles,11
+adm,bench_apb_idle_pclk_cycles,5
+adm,bench_crowd_passed_entries,2684
+adm,bench_distinct_rate,4
+adm,bench_drop_count_read_pclk_cycles,6
+adm,bench_epoch_advances,137
+adm,bench_epoch_wraps,9
+adm,bench_fair_lane1_latency_cycles,39
+adm,bench_fair_lane1_ready_low_cycles,3
+adm,bench_fixed_bank_epoch_ticks,256
+adm,bench_fixed_bank_latency_cycles,20
+adm,bench_fixed_bank_rate,3.977
+adm,bench_fixed_bank_tick_cycles,4
+adm,bench_hot_queue_rate,3.97
+adm,bench_idle_end_ns,12278.5
+adm,bench_idle_start_ns,8278.5
+adm,bench_largest_flow_count,4200
+adm,bench_latency_cycles,14
+adm,bench_load_end_ns,7963.5
+adm,bench_load_start_ns,3963.5
+adm,bench_model_timings_most,3
+adm,bench_threshold_timings_most,17
+adm,bench_threshold_write_pclk_cycles,6
+adm,bench_uniform_rate,3.887
+adm,bench_workload_decisions,16676
+adm,bench_workload_drops,274
+adm,cell_area_um2,6901.44
+adm,core_area_um2,23950.3
+adm,die_area_um2,25333.6
+adm,excepted_endpoints,1060
+adm,exceptions,17
+adm,hold_slack_ns,0.007374
+adm,max_delays_ns,1
+adm,period_ns,1
+adm,power_mw,193.076
+adm,setup_slack_ns,0.034957
+adm,synth_cells,38588
+adm,timed_endpoints,46282
+adm,wire_length_um,309935
