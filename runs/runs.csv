@@ -5,3 +5,4 @@ so_full1,sign-off of route_16_banks,signoff,21.6,0.0,-3.5,,0,6781.3,"whole run (
 port_buffers_eco,6dc6d54 with uncommitted flow: port buffers; register-file hold margin; stage 6_eco,final,24.0,0.0,7.8,0,0,6827,"before the ECO hold was -2.0 ps at the same wen_in pin; the ECO added 202 hold cells; cell area from the flow's design area; not signed off"
 register_file_clock_buffers,6dc6d54 with uncommitted flow: as port_buffers_eco plus a clock buffer for each register file,final,30.3,0.0,7.6,0,0,6901.4,"before the ECO hold was +6.6 ps; the ECO padded 106 narrow endpoints with 85 hold cells; flow's own extraction"
 so_e2,sign-off of register_file_clock_buffers,signoff,35.0,0.0,7.4,,0,6901.4,"--only slack electrical clocks sdc constrained exceptions routing; every item passes; the checks fail only on pending rows that no longer fail; clock-pin slew 28.9 ps at TT"
+so_full2,sign-off of register_file_clock_buffers (commit 405e884),signoff,35.0,0.0,7.4,,0,6901.4,"whole run with --record; 27 checks pass; crossings failed only on the shift entry naming apb_enable, which reaches no flop; clock slew 28.9 ps, skew 18.4 ps, IR drop 1.65%"

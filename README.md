@@ -9,44 +9,45 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz, and signed off with th
 
 ![Placed adm block: 24 register files in two rows of MY/R0 pairs along the north and south edges, logic in the central band](doc/images/adm_placed.png)
 
-**Status: not signed off.** The last whole sign-off run (run record `runs/signoff_full1.rst`) passed 23 checks and
-failed six; the open items stand in `signoff/pending`. The RTL is frozen at commit `ebc359f`, with a die of
-193.86 x 130.68 um (25,334 um²).
+**Status: not signed off yet.** The second whole sign-off run (run record `runs/signoff_full2.rst`) passed 27
+checks and failed one crossing entry, which has since been corrected and passed on its own in the next run. The RTL
+is frozen at commit `ebc359f`, with a die of 193.86 x 130.68 um (25,334 um²).
 
 ## Targets and results
 
-Figures come from the whole sign-off run so_full1 (routed layout of the flow commit `d48929d`, RTL of `ebc359f`)
-unless the run column names another.
+Figures come from the whole sign-off run so_full2 (layout of commit `405e884`, RTL of `ebc359f`) unless the run
+column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +21.6 ps (func), +596 ps (shift) | so_full1 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | -3.5 ps at FF on 8 register-file pins (open) | so_full1 |
-| Clock slew at the registers (TT) | <= 60 ps | 123 ps behind the region gates (open) | so_full1 |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +35.0 ps (func), +583 ps (shift) | so_full2 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +7.4 ps (FF) | so_full2 |
+| Clock slew at the registers (TT) | <= 60 ps | 28.9 ps, skew 18.4 ps | so_full2 |
 | Latency without contention | <= 20 cycles | 14 | bench `+test=distinct` |
 | Throughput on distinct banks | 4.0 per cycle | 4.00 | bench `+test=distinct` |
 | Throughput on uniform flows | >= 3.5 per cycle | 3.887 | bench `+test=workload` |
 | Throughput with one hot queue | >= 3.5 per cycle | 3.970 | bench `+test=hot_queue` |
-| Standard cells | about 50,000 (flow banks 8 to 16) | 38,588 at 16 flow banks | so_full1 (synthesis) |
-| Static IR drop, 1.5 mW per register file | <= 3% | 1.65% (estimate: typical-only register-file models) | so_full1 |
-| Utilization and aspect at the floorplan | 52%, 1.5 | 52.0%, 1.500 | `make check-floorplan` |
-| SLVT share | <= 28% of cells | 3.7% at placement | layout run of 08:32, 16 banks |
-| Idle power against full load | <= 15% | not yet measured | `make idle-power` |
-| Coverage of lines and branches | >= 90% | 100%, 99.1% | so_full1 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off mutants run after commit `3e866cc` |
+| Standard cells | about 50,000 (flow banks 8 to 16) | 38,588 synthesized at 16 flow banks, 48,040 placed | so_full2 |
+| Static IR drop, 1.5 mW per register file | <= 3% | 1.65% (estimate) | so_full2 |
+| Utilization and aspect at the floorplan | 52%, 1.5 | 52.0%, 1.500 | `make own-checks` on the final layout |
+| SLVT share | <= 28% of cells | 5.22% (2,508 of 48,040 cells) | `make own-checks` on the final layout |
+| Idle power against full load | <= 15% | 4.52% (1.062 of 23.514 mW; estimate at TT) | `make own-checks` on the final layout |
+| Coverage of lines and branches | >= 90% | 100%, 99.1% | so_full2 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | so_full2 |
 
-Timing and power figures that touch the register files rest on their typical-only Liberty and are estimates.
+Timing, power and drop figures that touch the register files rest on their typical-only Liberty and are estimates.
+No flow-bank count from 8 to 16 reaches 50,000 cells; 16 is the legal value nearest it (plan, Sizes).
 
 ## What is closed and what is open
 
-Closed: the full-size RTL with its testbench and reference model (12 runs, every decision checked at its cycle),
-lock, design, bench, coverage, mutants, gate-level simulation, equivalence and RTL checks, setup in both modes at
-every corner, placement, grid, routing, DRC, LVS, IR drop and power, the floorplan check, and the RTL freeze.
+Closed in so_full2: lock, design, bench, coverage, mutants, gate-level simulation, size, structure, equivalence and
+RTL checks, setup and hold in both modes at every corner, clocks, electrical limits, constraints and exceptions,
+placement, macros, grid, routing, DRC, LVS, power, IR drop and goals. The project's own checks (`make own-checks`:
+scan shift through all 8 chains, four-state reset check, SLVT share, idle-power ratio, floorplan) pass on the final
+layout. CI passes (`bash .ci/run`, about 20 minutes).
 
-Open, each in `signoff/pending`: port buffers on 220 ports, 3.5 ps of hold at the fast corner, clock slew behind the
-region gates, and the crossing and unread-input entries added after the run, which wait for the next whole run. The
-project's own scripts for the scan shift, the four-state check, the SLVT share and the idle-power ratio are being
-brought into `make own-checks`.
+Open: the corrected crossing entry waits for a whole run that ends in SIGNOFF PASS. `signoff/pending` also records
+that the locked `cells` ceiling of 100,000 is twice the specification's planned 50,000.
 
 ## Using the repository
 
