@@ -6,3 +6,4 @@ port_buffers_eco,6dc6d54 with uncommitted flow: port buffers; register-file hold
 register_file_clock_buffers,6dc6d54 with uncommitted flow: as port_buffers_eco plus a clock buffer for each register file,final,30.3,0.0,7.6,0,0,6901.4,"before the ECO hold was +6.6 ps; the ECO padded 106 narrow endpoints with 85 hold cells; flow's own extraction"
 so_e2,sign-off of register_file_clock_buffers,signoff,35.0,0.0,7.4,,0,6901.4,"--only slack electrical clocks sdc constrained exceptions routing; every item passes; the checks fail only on pending rows that no longer fail; clock-pin slew 28.9 ps at TT"
 so_full2,sign-off of register_file_clock_buffers (commit 405e884),signoff,35.0,0.0,7.4,,0,6901.4,"whole run with --record; 27 checks pass; crossings failed only on the shift entry naming apb_enable, which reaches no flop; clock slew 28.9 ps, skew 18.4 ps, IR drop 1.65%"
+so_full3,sign-off of register_file_clock_buffers with commit b28c0df,signoff,35.0,0.0,7.4,,0,6901.4,"whole run: SIGNOFF PASS, 29 checks passed, 5 not applicable; own checks 5 of 5 on the same layout"

@@ -9,14 +9,15 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz, and signed off with th
 
 ![Placed adm block: 24 register files in two rows of MY/R0 pairs along the north and south edges, logic in the central band](doc/images/adm_placed.png)
 
-**Status: not signed off yet.** The second whole sign-off run (run record `runs/signoff_full2.rst`) passed 27
-checks and failed one crossing entry, which has since been corrected and passed on its own in the next run. The RTL
-is frozen at commit `ebc359f`, with a die of 193.86 x 130.68 um (25,334 um²).
+**Status: SIGNOFF PASS** in the whole sign-off run so_full3 (run record `runs/signoff_full3.rst`), with the
+project's own checks passing on the same layout. That run was made on the working build folder; `make signoff` from a
+clean checkout has not yet been run in one go. The RTL is frozen at commit `ebc359f`, with a die of
+193.86 x 130.68 um (25,334 um²).
 
 ## Targets and results
 
-Figures come from the whole sign-off run so_full2 (layout of commit `405e884`, RTL of `ebc359f`) unless the run
-column names another.
+Figures come from the whole sign-off runs so_full2 and so_full3, which judged one layout (commit `405e884`, RTL of
+`ebc359f`) and gave equal figures, unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,14 +41,15 @@ No flow-bank count from 8 to 16 reaches 50,000 cells; 16 is the legal value near
 
 ## What is closed and what is open
 
-Closed in so_full2: lock, design, bench, coverage, mutants, gate-level simulation, size, structure, equivalence and
-RTL checks, setup and hold in both modes at every corner, clocks, electrical limits, constraints and exceptions,
-placement, macros, grid, routing, DRC, LVS, power, IR drop and goals. The project's own checks (`make own-checks`:
-scan shift through all 8 chains, four-state reset check, SLVT share, idle-power ratio, floorplan) pass on the final
-layout. CI passes (`bash .ci/run`, about 20 minutes).
+Closed in so_full3: lock, design, bench, coverage, mutants, gate-level simulation, size, structure, equivalence,
+RTL, crossings, setup and hold in both modes at every corner, clocks, electrical limits, constraints and exceptions,
+placement, macros, grid, routing, DRC, LVS, power, IR drop, goals and record. The project's own checks
+(`make own-checks`: scan shift through all 8 chains, four-state reset check, SLVT share, idle-power ratio,
+floorplan) pass on the final layout. CI passes (`bash .ci/run`, about 20 minutes in a fresh clone).
 
-Open: the corrected crossing entry waits for a whole run that ends in SIGNOFF PASS. `signoff/pending` also records
-that the locked `cells` ceiling of 100,000 is twice the specification's planned 50,000.
+Open: a clean-checkout `make signoff`, and hand-off views (LEF, Liberty) that no sign-off check compares yet.
+`signoff/pending` records that the locked `cells` ceiling of 100,000 is twice the specification's planned 50,000.
+Three mutants survive (numbers 5, 11 and 95 of the draw); `runs/mutant_survivors.rst` gives why none of them can change a port value.
 
 ## Using the repository
 
