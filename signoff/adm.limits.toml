@@ -91,3 +91,8 @@ min = 3.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline, fixed at RTL freeze: 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25450
