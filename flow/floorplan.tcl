@@ -57,23 +57,21 @@ set flow_banks [llength $flow_macros]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d flow, %d queue)" \
   $cell_area $macro_area [llength $flow_macros] [llength $queue_macros]]
 
-# Size the core from the measured area
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
-set core_lx $die_margin
-set core_ly $die_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $die_margin}]
-set die_uy [expr {$core_uy + $die_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_ux $die_uy] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+# Take the frozen outline and hold the netlist to its utilization
+lassign $die_box die_lx die_ly die_ux die_uy
+lassign $core_box core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $core_width $core_height [expr {100.0 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "the netlist fills %.1f%% of the frozen core, outside %.0f%% +- %.0f; the outline is not resized" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_tolerance}]]
+}
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Split the banks into the north and south rows
 set north_flow [expr {$flow_banks / 2}]
@@ -165,48 +163,37 @@ foreach channel $channels {
 lassign $clock_channel side clock_x1 clock_x2
 set clock_x [expr {($clock_x1 + $clock_x2) / 2}]
 
-# Place the pins by edge, away from the macro rows
-set south_top 0.0
-foreach item $south {
-  set top [um [[[lindex $item 1] getBBox] yMax]]
-  if {$top > $south_top} {
-    set south_top $top
+# Place every pin where the pin-order file puts it
+set pin_file [open $pin_order]
+set pin_count 0
+set listed {}
+while {[gets $pin_file line] >= 0} {
+  if {[string match #* $line] || [string match pin,* $line]} {
+    continue
   }
-}
-set north_bottom $die_uy
-foreach item $north {
-  set bottom [um [[[lindex $item 1] getBBox] yMin]]
-  if {$bottom < $north_bottom} {
-    set north_bottom $bottom
+  lassign [split $line ,] name group edge layer position
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "the pin order names $name, which is no port"
   }
+  switch $edge {
+    west { set location [list $die_lx $position] }
+    east { set location [list $die_ux $position] }
+    south { set location [list $position $die_ly] }
+    north { set location [list $position $die_uy] }
+    default { error "pin $name has no edge $edge" }
+  }
+  set size [expr {$layer eq $pin_layer_horizontal ? $pin_size_horizontal : $pin_size_vertical}]
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  lappend listed $name
+  incr pin_count
 }
-set excludes [list \
-  -exclude left:0-[expr {$south_top + $halo_core_side}] \
-  -exclude left:[expr {$north_bottom - $halo_core_side}]-$die_uy \
-  -exclude right:0-[expr {$south_top + $halo_core_side}] \
-  -exclude right:[expr {$north_bottom - $halo_core_side}]-$die_uy]
-foreach item [concat $north $south] {
-  set box [[lindex $item 1] getBBox]
-  set edge [expr {[lsearch -exact $north $item] >= 0 ? "top" : "bottom"}]
-  lappend excludes -exclude $edge:[expr {max(0, [um [$box xMin]] - $halo_pin_side)}]-[expr {[um [$box xMax]] + $halo_pin_side}]
-}
-
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
-set edges {left {} right {} top {} bottom {}}
+close $pin_file
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob $name {
-    clk { continue }
-    desc_* { dict lappend edges left $name }
-    dec_* { dict lappend edges right $name }
-    bm_* { dict lappend edges top $name }
-    default { dict lappend edges bottom $name }
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+    error "port [$bterm getName] is missing from $pin_order"
   }
 }
-dict for {edge names} $edges {
-  set_io_pin_constraint -pin_names $names -region $edge:*
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
+puts "floorplan: $pin_count pins placed from $pin_order"
 
 # Place the region clock gates at the clock entry, inside the middle channel
 set gates {}

@@ -178,9 +178,14 @@ proc save_stage {name} {
 }
 
 # Floorplan
+# The outline was frozen with the RTL: a 1.5:1 die on the row and site grid
+# whose core holds the cells and register files at 52%.
+set die_box {0 0 195.21 130.14}
+set core_box {2.16 2.16 193.05 127.98}
 set target_utilization 0.52
+set utilization_tolerance 0.01
 set aspect_ratio 1.5
-set die_margin 2.16
+set pin_order flow/adm_pins.csv
 set site_width 0.054
 set row_height 0.27
 set macro_y_grid 0.048
@@ -195,6 +200,8 @@ set tap_distance 25
 set tie_separation 0.5
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_size_horizontal {0.084 0.024}
+set pin_size_vertical {0.024 0.084}
 set clock_gate_cell ICGx1_ASAP7_75t_L
 
 # Scan

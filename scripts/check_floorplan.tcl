@@ -63,9 +63,21 @@ if {$stage eq "floorplan"} {
 } else {
   puts [format "note utilization: %.1f%% after placement, judged at the floorplan only" [expr {100 * $utilization}]]
 }
-set aspect [expr {$core_width / $core_height}]
-result aspect [expr {abs($aspect - $aspect_ratio) <= $tolerance * $aspect_ratio}] \
-  [format "width over height %.3f, target %.2f" $aspect $aspect_ratio]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+result aspect [expr {abs($aspect - $aspect_ratio) <= 0.001 * $aspect_ratio}] \
+  [format "die %.3f x %.3f um, width over height %.4f, target %.2f" $die_width $die_height $aspect $aspect_ratio]
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_outline [list $core_lx $core_ly $core_ux $core_uy]
+set outline_ok 1
+foreach have [concat $outline $core_outline] want [concat $die_box $core_box] {
+  if {abs($have - $want) > 0.0005} {
+    set outline_ok 0
+  }
+}
+result outline $outline_ok "die {$outline} and core {$core_outline}, frozen die {$die_box} and core {$core_box}"
 
 # Macros: banks by index, rows flush with the north and south core edges
 set flow_banks 0
@@ -261,7 +273,6 @@ result "halos" [expr {$intruders == 0}] \
   [format "%d intruders in keep-outs of %.1f um on pin sides and %.1f um elsewhere" $intruders $halo_pin_side $halo_core_side]
 
 # Pins: each port on its edge, the clock at the mouth of the middle south channel
-set die [$block getDieArea]
 set pins_ok 1
 set clock_x ""
 foreach bterm [$block getBTerms] {
@@ -312,6 +323,53 @@ foreach channel $south_channels {
 }
 result "clock pin" [expr {$clock_x ne "" && $middle ne "" && $clock_x > [lindex $middle 1] && $clock_x < [lindex $middle 2]}] \
   "clk at x [expr {$clock_x eq "" ? "none" : [format %.2f $clock_x]}], middle south channel [lrange $middle 1 2]"
+
+# Pins: each at its place in the pin-order file
+set pin_file [open $pin_order]
+set listed {}
+set misplaced 0
+while {[gets $pin_file line] >= 0} {
+  if {[string match #* $line] || [string match pin,* $line]} {
+    continue
+  }
+  lassign [split $line ,] name group edge layer position
+  lappend listed $name
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    incr misplaced
+    puts "  $name is listed but not placed"
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  switch $edge {
+    west { set ok [expr {[$box xMin] == [$die xMin] && abs($y - $position) < 0.0005}] }
+    east { set ok [expr {[$box xMax] == [$die xMax] && abs($y - $position) < 0.0005}] }
+    south { set ok [expr {[$box yMin] == [$die yMin] && abs($x - $position) < 0.0005}] }
+    north { set ok [expr {[$box yMax] == [$die yMax] && abs($x - $position) < 0.0005}] }
+    default { set ok 0 }
+  }
+  if {!$ok || [[$box getTechLayer] getName] ne $layer} {
+    incr misplaced
+    puts [format "  %s is on %s at (%.3f, %.3f), the pin order puts it on %s at %s %.3f" $name \
+      [[$box getTechLayer] getName] $x $y $layer $edge $position]
+  }
+}
+close $pin_file
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  if {[$bterm getName] ni $listed} {
+    incr misplaced
+    puts "  [$bterm getName] is missing from $pin_order"
+  }
+}
+result "pin order" [expr {$misplaced == 0 && [llength $listed] == $signal_pins}] \
+  "$misplaced of $signal_pins pins away from their place in $pin_order"
 
 # Supply: straps on M8 and M9, block supply pins on M9
 foreach net_name [expr {$stage eq "floorplan" ? {} : {VDD VSS}}] {
