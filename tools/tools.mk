@@ -13,6 +13,8 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR = laypnr -exit -no_splash -threads $(NUM_THREADS)
 PNR_LOG = -log
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+# Timer settings that bring laypnr's reading of a sign-off run to sign-off's own
+PNR_TIMING_HOOK = tools/timing_settings.tcl
 
 # Four-state simulation
 SIM = poppy
