@@ -7,7 +7,7 @@ banks and the active-flow counts and threshold of 512 queues in 8 queue banks, a
 drops a packet whose flow holds more than its fair share of the queue's threshold as the buffer fills. It is
 written in Verilog, implemented flat in ASAP7 at 1.0 GHz, and signed off with the `signoff` command.
 
-![Placed adm block: 24 register files in two rows of MY/R0 pairs along the north and south edges, logic in the central band](doc/images/adm_placed.png)
+![Placed adm block with its cells coloured by unit: 24 register files in two rows of MY/R0 pairs along the north and south edges, the lanes at the west end of the central band and the decision units at the east end](doc/images/adm_placed.png)
 
 **Status: SIGNOFF PASS** in the whole sign-off run so_full3 (run record `runs/signoff_full3.rst`), with the
 project's own checks passing on the same layout. That run was made on the working build folder; `make signoff` from a
