@@ -30,7 +30,7 @@ export FLOW_BANKS
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all pin-order synth floorplan pdn place cts route eco final ci-flow equiv bench early signoff check-floorplan check-floorplan-bad picture sim clean FORCE
+.PHONY: all pin-order synth floorplan pdn place cts route eco final ci-flow equiv bench early signoff check-floorplan check-floorplan-bad pictures sim clean FORCE
 
 all: final
 
@@ -106,20 +106,32 @@ $(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.def flow/gds.py
 
 # Abstract and timing views, one session a corner
 VIEW_CORNERS = SS TT FF
-VIEWS = $(RESULTS_DIR)/views/adm.lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/adm_$(corner).lib)
-$(RESULTS_DIR)/views/adm_TT.lib $(RESULTS_DIR)/views/adm_FF.lib: $(RESULTS_DIR)/views/adm_%.lib: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.spef flow/views.tcl
+VIEWS_DIR ?= $(RESULTS_DIR)/views
+LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl 2>/dev/null)
+export VIEWS_DIR LAYOUT_COMMIT
+VIEWS = $(VIEWS_DIR)/adm.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/adm_$(corner).lib)
+$(VIEWS_DIR)/adm_TT.lib $(VIEWS_DIR)/adm_FF.lib: $(VIEWS_DIR)/adm_%.lib: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.spef flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(PNR) $(PNR_LOG) $(RESULTS_DIR)/views/adm_$*.log flow/views.tcl
-$(RESULTS_DIR)/views/adm.lef $(RESULTS_DIR)/views/adm_SS.lib &: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.spef flow/views.tcl
+	VIEW_CORNER=$* $(PNR) $(PNR_LOG) $(VIEWS_DIR)/adm_$*.log flow/views.tcl
+$(VIEWS_DIR)/adm.lef $(VIEWS_DIR)/adm_SS.lib &: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.spef flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=SS $(PNR) $(PNR_LOG) $(RESULTS_DIR)/views/adm_SS.log flow/views.tcl
+	VIEW_CORNER=SS $(PNR) $(PNR_LOG) $(VIEWS_DIR)/adm_SS.log flow/views.tcl
 
 final: $(FINAL_PRODUCTS) $(RESULTS_DIR)/7_final.gds $(VIEWS)
 
-# Layout picture of the placed design
-picture: $(RESULTS_DIR)/4_place.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/4_place.def PICTURE_PNG=doc/images/adm_placed.png \
-		openroad -no_init -exit scripts/layout_picture.tcl
+# Layout pictures of the routed, placed and globally routed design for doc/images.
+# They read the final and clock-tree layouts as they stand and never remake
+# them. OpenROAD's GUI draws them offscreen from the DEF, since it cannot read
+# the router's database.
+PICTURES_DIR ?= doc/images
+PICTURES_WORK := build/pictures
+PICTURES_THREADS := 4
+PICTURES_RUN = QT_QPA_PLATFORM=offscreen PICTURES_DIR=$(PICTURES_DIR) PICTURES_WORK=$(PICTURES_WORK) \
+	NUM_THREADS=$(PICTURES_THREADS) openroad -no_init -gui -exit scripts/layout_pictures.tcl
+pictures:
+	@mkdir -p $(PICTURES_WORK)
+	PICTURES_STAGE=final $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/final.log
+	PICTURES_STAGE=congestion $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/congestion.log
 
 # Floorplan and placement against the floorplan and scan targets
 check-floorplan: $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/4_place.odb
@@ -163,10 +175,12 @@ sim:
 	ls rtl/*.v tb/models/*.v tb/adm_model.sv tb/adm_tb.sv > build/tb/files.f
 	$(SIM_RUN) +test=$(SIM_TEST) +period_ns=1
 
-# Full sign-off from the final database
 # The whole sign-off, then the project's own checks of the targets that it does not measure
+# SIGNOFF_FLAGS adds options of the run, such as --release or --record.
+SIGNOFF_FLAGS ?=
 signoff: final
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR) $(EARLY_OUT)
@@ -256,10 +270,25 @@ idle-power-bad:
 	grep -q '^FAIL idle-power: idle' $(POWER_DIR)/bad/judge.log
 	@echo "idle-power-bad: an idle window at 30% of full load fails as it must"
 
+# Worst paths of a whole sign-off run, written to runs/worst_paths.rst. Each
+# mode and corner is timed in a session of its own, since a second corner in
+# one session mixes delays.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+PATHS_DIR ?= build/paths
+PATHS_STEPS := func/SS func/FF shift/SS shift/FF report
+.PHONY: paths
+paths: NUM_THREADS = $(CHECK_THREADS)
+paths:
+	@mkdir -p $(PATHS_DIR)
+	@for step in $(PATHS_STEPS); do \
+		SIGNOFF_OUT=$(SIGNOFF_OUT) PATHS_DIR=$(PATHS_DIR) PATHS_STEP=$$step PNR_TIMING_HOOK=$(PNR_TIMING_HOOK) \
+			$(PNR) $(PNR_LOG) $(PATHS_DIR)/$${step/\//_}.log scripts/worst_paths.tcl || exit 1; \
+	done
+
 # Run every own check, and every bad case, and count them. The floorplan
 # check runs on the databases as they stand (-o), so that it never remakes a
 # layout stage.
-OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan
+OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-lef
 HOLD_LAYOUT := -o $(RESULTS_DIR)/2_floorplan.odb -o $(RESULTS_DIR)/4_place.odb NUM_THREADS=$(CHECK_THREADS)
 own-checks:
 	@passed=0; failed=0; failures=""; \
@@ -272,7 +301,7 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-OWN_CHECKS_BAD := scan-sim-bad xcheck-bad vt-share-bad idle-power-bad check-floorplan-bad
+OWN_CHECKS_BAD := scan-sim-bad xcheck-bad vt-share-bad idle-power-bad check-floorplan-bad check-views-bad check-lef-bad
 own-checks-bad:
 	@passed=0; failed=0; failures=""; \
 	for check in $(OWN_CHECKS_BAD); do \
@@ -283,3 +312,61 @@ own-checks-bad:
 	echo "own-checks-bad: failed:$${failures:- none}"; \
 	echo "own-checks-bad: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ===========================================================================
+# Hand-off: the views against the layout, and the hand-off folder
+# ===========================================================================
+# These read the layout and views as they stand and never remake them. Run
+# make final first.
+.PHONY: check-views check-views-bad check-lef check-lef-bad handoff
+
+VIEW_CHECK_DIR ?= build/check_views
+LEF_CHECK_DIR ?= build/check_lef
+HANDOFF_DIR ?= build/handoff
+PIN_ORDER ?= flow/adm_pins.csv
+
+# Each corner in two sessions: the flat layout with its parasitics, then the
+# Liberty view in a top of its own, port by port against the first
+check-views: NUM_THREADS = $(CHECK_THREADS)
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+		for side in layout view; do \
+			if ! VIEW_CORNER=$$corner CHECK_SIDE=$$side CHECK_DIR=$(VIEW_CHECK_DIR) $(PNR) scripts/check_views.tcl \
+				> $(VIEW_CHECK_DIR)/$${corner}_$$side.log 2>&1; then failed="$$failed $$corner"; fi; \
+			grep -v '^read \|^\[INFO ODB\|^generated-by' $(VIEW_CHECK_DIR)/$${corner}_$$side.log; \
+			case " $$failed " in *" $$corner "*) break ;; esac; \
+		done; \
+	done; \
+	echo "check-views: failed corners:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# The same check must fail on a view whose dec_valid[2] is 40 ps late
+check-views-bad: NUM_THREADS = $(CHECK_THREADS)
+check-views-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	VIEW_CORNER=SS CHECK_SIDE=layout CHECK_DIR=$(VIEW_CHECK_DIR)/bad $(PNR) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/bad/layout.log 2>&1
+	! VIEW_CORNER=SS CHECK_SIDE=view CHECK_DIR=$(VIEW_CHECK_DIR)/bad CHECK_CASE=tests/cases/view_late_output.tcl $(PNR) \
+		scripts/check_views.tcl > $(VIEW_CHECK_DIR)/bad/view.log 2>&1
+	grep '^FAIL' $(VIEW_CHECK_DIR)/bad/view.log
+	grep -q '^FAIL dec_valid\[2\]: max@clk differs' $(VIEW_CHECK_DIR)/bad/view.log
+	@echo "check-views-bad: the late dec_valid[2] arc fails as it must"
+
+# Outline, pins, supply pins and obstructions of the abstract against the DEF
+check-lef:
+	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/adm.lef --def $(RESULTS_DIR)/7_final.def
+
+# The same check must fail on a copy of the abstract with one pin moved
+check-lef-bad:
+	@mkdir -p $(LEF_CHECK_DIR)
+	sed -f tests/cases/lef_moved_pin.sed $(VIEWS_DIR)/adm.lef > $(LEF_CHECK_DIR)/moved_pin.lef
+	! python3 scripts/check_lef.py --lef $(LEF_CHECK_DIR)/moved_pin.lef --def $(RESULTS_DIR)/7_final.def > $(LEF_CHECK_DIR)/bad.log
+	grep '^FAIL' $(LEF_CHECK_DIR)/bad.log
+	grep -q '^FAIL pin dec_valid\[2\]: shapes differ' $(LEF_CHECK_DIR)/bad.log
+	@echo "check-lef-bad: the moved dec_valid[2] pin fails as it must"
+
+# The routed database, netlist, parasitics, views, constraints of both modes
+# and the pin order, with a manifest of sizes and SHA-256 sums
+handoff:
+	python3 scripts/handoff.py --results $(RESULTS_DIR) --views $(VIEWS_DIR) --pins $(PIN_ORDER) --out $(HANDOFF_DIR)

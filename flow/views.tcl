@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Time one corner a session, without the neighbours' driving cell, so that
 # the view of the fast corner keeps its own clock-to-output.
 set view_corner [setting VIEW_CORNER SS]
+set views_dir [setting VIEWS_DIR $results_dir/views]
 set ::clock_tree_built 1
 set ::timing_views 1
 read_lef $tech_lef
@@ -19,10 +20,46 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 read_spef $results_dir/7_final.spef
 
-# Write the Liberty view, and the LEF abstract once
-file mkdir $results_dir/views
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $results_dir/views/${design}_$view_corner.lib
-if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results_dir/views/$design.lef
+# Replace the writer's own first line by the generator and the layout's commit,
+# the last commit that changed the design, constraints or flow
+set layout_commit [setting LAYOUT_COMMIT unknown]
+proc stamp_view {path title open close} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub {^(#|/\*) generated-by:[^\n]*\n} $text {} text
+  set file [open $path w]
+  puts $file "$open $title, written by flow/views.tcl from the layout of commit $::layout_commit$close"
+  puts -nonewline $file $text
+  close $file
 }
-puts "views: wrote the $view_corner view"
+
+# Write the Liberty view
+file mkdir $views_dir
+set lib_file $views_dir/${design}_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $lib_file
+stamp_view $lib_file "Timing view of $design at $view_corner" "/*" " */"
+puts "views: wrote the $view_corner timing view"
+if {$view_corner ne "SS"} {
+  exit
+}
+
+# Write the abstract once, every layer in use closed over the die. Keep the
+# pins under the cover: the router reaches them there, while cut-outs around
+# them left it spacing errors at the cover's edges in a trial top.
+set lef_file $views_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+# Allow the block to be mirrored, not turned, since its pins lie on layers
+# of one direction. The writer gives no symmetry, which allows R0 alone.
+set file [open $lef_file]
+set text [read $file]
+close $file
+if {[regsub {\n  CLASS BLOCK ;\n} $text "\n  CLASS BLOCK ;\n  SYMMETRY X Y ;\n" text] != 1} {
+  error "views: no CLASS BLOCK line in $lef_file"
+}
+set file [open $lef_file w]
+puts -nonewline $file $text
+close $file
+stamp_view $lef_file "Abstract of $design" "#" ""
+puts "views: wrote the abstract"
