@@ -15,6 +15,15 @@ sdc = ["constraints/adm_func.sdc"]
 name = "shift"
 sdc = ["constraints/adm_shift.sdc"]
 
+# hand-off views, committed from the layout and made again by make final
+[[rebuilt]]
+committed = "views/adm.lef"
+built = "build/adm/views/adm.lef"
+
+[[rebuilt]]
+committed = "views/adm_*.lib"
+built = "build/adm/views/adm_*.lib"
+
 # own models: the kit's regfile models have other pin names than the LEF
 [[macro]]
 name = "fakeregfile_128x64"
