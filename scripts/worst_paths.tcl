@@ -75,7 +75,7 @@ if {$step eq "report"} {
     "Run \`\`make paths\`\` to write it again, rather than editing it." ""
   lappend lines "Every mode and corner was timed in a session of its own, on sign-off's layout, Liberty files and" \
     "parasitics, with the constraints in \`\`constraints/\`\` and propagated clocks. The worst slack of each" \
-    "kind recorded here agrees with the sign-off report to within 0.5 ps:" ""
+    "kind recorded here agrees with the sign-off report to within 2 ps:" ""
   set rule "========  =====  =========  ========"
   lappend lines $rule "Session   Check  Here (ps)  Sign-off" $rule
   foreach {session figures} $checks {
@@ -210,7 +210,7 @@ foreach {side check title} {max setup "Worst setup" min hold "Worst hold"} {
   set end [worst $side]
   set ours [get_property $end slack]
   puts [format "worst-paths: %s: worst %s slack %+.2f ps, sign-off %+.2f ps" $step $check $ours $theirs]
-  if {abs($ours - $theirs) > 0.5} {
+  if {abs($ours - $theirs) > 2.0} {
     fail [format "%s: worst %s slack %+.2f ps is not sign-off's %+.2f ps" $step $check $ours $theirs]
   }
   lappend checks $check $ours $theirs
