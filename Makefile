@@ -252,9 +252,10 @@ vt-share-bad:
 	@echo "vt-share-bad: half the cells in SLVT fail as they must"
 
 # Idle against full-load power: the workload on the final netlist, one dump
-# for each window, and power at the typical corner with parasitics. A copy of
-# the final views keeps every step on one layout while the flow runs on.
-POWER_DIR := build/power
+# for each window, and power at the typical corner with parasitics, split by
+# class and unit into $(POWER_DIR)/breakdown.csv. A copy of the final views
+# keeps every step on one layout while the flow runs on.
+POWER_DIR ?= build/power
 idle-power: $(CELL_MODELS)
 	@echo "idle-power: taking a copy of the final netlist, parasitics and constraints"
 	mkdir -p $(POWER_DIR)/final
@@ -263,12 +264,20 @@ idle-power: $(CELL_MODELS)
 	RESULTS_DIR=$(POWER_DIR)/final python3 scripts/idle_power.py --simulation $(POWER_DIR)/obj/adm_power \
 		--build $(POWER_DIR) --sta sta --netlist $(POWER_DIR)/final/7_final.v --limit-pct $(IDLE_POWER_LIMIT_PCT)
 
+# The same check must fail on an idle window at 30% of full load, and on an
+# instance report that lost its last row
 idle-power-bad:
 	@mkdir -p $(POWER_DIR)/bad
 	! python3 scripts/idle_power.py --reports tests/cases/idle_power_busy --build $(POWER_DIR)/bad \
 		--limit-pct $(IDLE_POWER_LIMIT_PCT) > $(POWER_DIR)/bad/judge.log
 	grep -q '^FAIL idle-power: idle' $(POWER_DIR)/bad/judge.log
 	@echo "idle-power-bad: an idle window at 30% of full load fails as it must"
+	! python3 scripts/idle_power.py --reports tests/cases/idle_power_truncated --build $(POWER_DIR)/bad \
+		--netlist tests/cases/idle_power_truncated/adm.v --limit-pct $(IDLE_POWER_LIMIT_PCT) \
+		> $(POWER_DIR)/bad/truncated.log
+	grep -q '^idle-power: .*idle_instances.csv lacks 1 instances' $(POWER_DIR)/bad/truncated.log
+	grep -q '^FAIL idle-power: the check could not run' $(POWER_DIR)/bad/truncated.log
+	@echo "idle-power-bad: an instance report short of one row fails as it must"
 
 # Worst paths of a whole sign-off run, written to runs/worst_paths.rst. Each
 # mode and corner is timed in a session of its own, since a second corner in

@@ -35,3 +35,50 @@ report_activity_annotation
 report_power -digits 6
 report_power -digits 6 > $::env(POWER_REPORT)
 puts "power: $window: report in $::env(POWER_REPORT)"
+
+# Classify every instance as the design report groups it, with the ICGs and
+# registers apart. A cell whose outputs are all on the clock network counts
+# as clock tree, as it does in the report's clock group.
+foreach register [all_registers -cells] {
+  set is_register([get_full_name $register]) 1
+}
+set scene [sta::cmd_scene]
+set instances [open $::env(POWER_INSTANCES) w]
+puts $instances "instance,cell,class,outputs,enable_duty,internal,switching,leakage,total"
+set count 0
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  set outputs {}
+  set clock_outputs 0
+  set enable_duty ""
+  foreach pin [get_pins -of_objects $inst] {
+    set direction [get_property $pin direction]
+    if {$direction == "output"} {
+      lappend outputs [get_property $pin lib_pin_name]
+      if {[sta::is_clock $pin]} {
+        incr clock_outputs
+      }
+    } elseif {$direction == "input" && [get_property $pin lib_pin_name] == "ENA"} {
+      set enable_duty [lindex [get_property $pin activity] 1]
+    }
+  }
+  if {[get_property $inst is_memory] || [get_property $inst is_macro]} {
+    set class macro
+  } elseif {[get_property $inst is_clock_gate]} {
+    set class clock_gate
+  } elseif {[info exists is_register($name)]} {
+    set class register
+  } elseif {[llength $outputs] > 0 && $clock_outputs == [llength $outputs]} {
+    set class clock_tree
+  } else {
+    set class logic
+  }
+  if {$class != "clock_gate"} {
+    set enable_duty ""
+  }
+  set fields [list $name [get_property $inst ref_name] $class [join $outputs " "] $enable_duty]
+  puts $instances [join [concat $fields [sta::instance_power $inst $scene]] ","]
+  incr count
+}
+close $instances
+puts "power: $window: $count instances in $::env(POWER_INSTANCES)"
