@@ -42,7 +42,7 @@ simulation pass on the layout at 16 flow banks. The whole sign-off run is ``make
      - The channel width is derived from the core width and the longer row and must be at least 12 um. An odd count
        leaves one macro alone with its own channel. The sizing rule stays.
      - ``make check-floorplan`` in CI (channel width, bank order, orientation, pin sides) on the placed run at
-       16 flow banks, whose channels are 14.85 um wide.
+       16 flow banks, whose channels are 15.066 um wide in the frozen outline.
    * - 4
      - ``rst_n`` falls just after an edge while ``desc_valid`` is high. The ready register resets only at the next
        edge, so a descriptor is accepted on the edge that clears the FIFO. ``apb_ready`` under ``presetn`` did the
@@ -120,5 +120,5 @@ simulation pass on the layout at 16 flow banks. The whole sign-off run is ``make
 The reviewers checked these and found them sound: macro sizes and pins against the kit's LEF and Liberty, the core of
 about 180 x 120 um at 12 flow banks, the pipeline latency, one-deep forwarding, the arithmetic widths, the APB map,
 the pin counts of each edge against its track capacity, and the crossbar reach of about 230 um over three stations.
-The sizing rule later chose 16 flow banks, a count that case 3 had already covered, and the core at that count is
-189.54 x 126.36 um.
+The sizing rule later chose 16 flow banks, a count that case 3 had already covered, and the frozen core at that count
+is 190.89 x 125.82 um.

@@ -3,15 +3,14 @@ Integration notes
 
 The block is one flat level, ``adm``, that the slice's top level places once per slice. It connects to the classifier
 on its west edge, the buffer writer on its east edge, the buffer manager on its north edge, and to the APB bus, the
-scan controller, the clocks and the resets on its south edge. The port list, budgets and transfer rules are in Ports
-and registers.
+scan controller, the clocks and the resets on its south edge. What the ports carry and when a transfer completes is
+given in Ports and registers. This page gives what you need to place, wire and time the block at the top.
 
 Outline
 -------
 
-The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization from the measured cell area as the
-plan's Floorplan section derives it. It is fixed at RTL freeze and does not change afterwards. The figures below
-are those of the layout at 16 flow banks.
+The outline is frozen and committed with the flow. ``flow/settings.tcl`` holds the die and core boxes, and the
+floorplan stage takes them as they stand. The plan's Floorplan section derives them from the measured area.
 
 .. list-table::
    :header-rows: 1
@@ -20,113 +19,352 @@ are those of the layout at 16 flow banks.
    * - Figure
      - Value
    * - die width x height
-     - 193.86 x 130.68 um (25,334 um²)
+     - 195.21 x 130.14 um (25,404.6 um²), exactly 1.5:1, 3,615 sites by 482 rows
    * - core width x height
-     - 189.54 x 126.36 um, 2.16 um inside the die on every side
+     - 190.89 x 125.82 um, 2.16 um inside the die on every side
+   * - utilization at the floorplan
+     - 51.9% (6,098.8 um² of cells after the scan swap and 6,367.0 um² of register files)
    * - macros
-     - 24, in two rows of 12 along the north and south core edges
+     - 24 register files, in two rows of 12 along the north and south core edges, six channels of 15.066 um a row
    * - signal layers
      - M2 to M7, with M1 for cell pins and rails only
    * - power layers
      - M8 and M9 mesh over sparse M7 straps, with the VDD and VSS pins on M9
 
+The LEF view obstructs M1 to M9 over the whole block, so the top routes no wire across it.
+
 Pins
 ----
 
+Every signal pin has a fixed place, given by the committed pin-order file ``flow/adm_pins.csv``. Each line names one
+pin with its group, edge, layer and the position of its centre along the edge in um from the die origin (y on the
+west and east edges, x on the north and south edges). Buses run in rising bit order with rising position. The
+floorplan stage places every pin from the file as FIXED, and the floorplan check fails on any pin away from its place.
+The table summarizes the groups. The positions are those of the frozen outline.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 9 14 37 7 23 10
 
    * - Edge
-     - Pins
-     - Neighbor
+     - Group
+     - Pins in order
+     - Layer
+     - Place
+     - Pitch
    * - west
-     - ``desc_valid``, ``desc_hash``, ``desc_queue``, ``desc_length``, ``desc_tag``, ``desc_ready``
-     - classifier
+     - lane 0 to 3
+     - ``desc_valid[i]``, ``desc_ready[i]``, then lane i's bits of ``desc_tag``, ``desc_length``, ``desc_queue``
+       and ``desc_hash``, 65 pins a lane
+     - M4
+     - band between the macro rows, lane 0 at the south, y 37.692 to 92.412
+     - 0.192 um
    * - east
-     - ``dec_valid``, ``dec_data``
-     - buffer writer
-   * - north
-     - ``bm_fill``, ``bm_tick``
-     - buffer manager, across the slice
+     - lane 0 to 3
+     - ``dec_valid[i]``, then lane i's 10 bits of ``dec_data``, 11 pins a lane
+     - M4
+     - the same band and lane order, y 41.436 to 88.668
+     - 0.48 um
    * - south
-     - ``apb_*``, ``scan_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - APB bus, scan controller, clock and reset sources
+     - scan
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+     - mouth of the channel west of the middle one, x 79.980 to 83.244
+     - 0.192 um
+   * - south
+     - clock
+     - ``rst_n``, ``clk``
+     - M5
+     - middle south channel, ``clk`` at x 113.388 and ``rst_n`` 1.92 um west of it
+     -
+   * - south
+     - APB
+     - ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``,
+       ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - M5
+     - mouth of the channel east of the middle one, x 141.276 to 149.148
+     - 0.096 um
+   * - north
+     - buffer manager
+     - ``bm_fill[3:0]``, ``bm_tick``
+     - M5
+     - middle north channel, x 112.428 to 114.348
+     - 0.48 um
 
-The north and south pins stand at the mouths of the channels between the macro pairs, on M5. The west and east
-pins are on M4. ``clk`` stands at x = 112.67 um on the south edge, at the mouth of the south channel between flow
-banks 14 and 15, which is the channel nearest the middle. The six region clock gates sit in that channel beside it.
-The order of the other pins along each edge and their coordinates are set by the floorplan stage and given by the
-LEF view.
+Lane i's pins are centred on the i-th quarter of the band between the macro rows, counted from the south, so the
+classifier's and the buffer writer's lanes wire straight across when they keep the same order. The middle south
+channel lies between flow banks 14 and 15, and the six region clock gates stand in it beside ``clk``. Every pin shape
+is 0.024 um wide and reaches 0.084 um into the die from its edge. When the ports or the outline change, ``make
+pin-order`` writes the file again from ``scripts/pin_order.py``, and the new file is committed with the change.
 
-Clocks and resets
------------------
+Port budgets
+------------
 
-``clk`` runs at 1.0 GHz in function and at 100 MHz during scan shift. ``pclk`` runs at 100 MHz and is asynchronous
-to ``clk``. Port budgets count from the mean clock arrival at the block's registers, so the top must balance its own
-registers at these ports against the block's insertion delay, which the Liberty views carry.
+Every budget is the delay outside the block, counted from the mean clock arrival at the block's registers, with 0 as
+the minimum for hold. The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 4 fF, in both modes. A weaker driver or a heavier load takes its extra delay out of the budget. The
+Liberty views give the pin capacitance and the arcs as tables over slew and load, so timing at the top can use the
+real drivers and loads. Every connected port but ``clk`` and ``pclk`` has a ``BUFx2_ASAP7_75t_L`` beside its pin.
 
-``rst_n`` and ``presetn`` are active low and asynchronous, and the block synchronizes each in its own domain. The top
-needs no synchronizer of its own. Note that ``desc_ready`` and ``dec_valid`` fall as soon as ``rst_n`` falls, and
-``apb_ready`` as soon as ``presetn`` falls, through the reset synchronizer's asynchronous clear. The neighbors see
-these outputs drop in the middle of a cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 16 17 17
 
-In function, ``scan_mode`` and ``scan_en`` must be held at 0. During shift both are 1, the eight chains run on
-``clk``, and the APB domain is clocked from ``clk`` through the test clock mux. The functional ports carry no budget
-in shift, as the Scan section of Ports and registers describes.
+   * - Ports
+     - Edge
+     - Clock, mode
+     - Input delay
+     - Output delay
+   * - ``desc_valid``, ``desc_hash``, ``desc_queue``, ``desc_length``, ``desc_tag``
+     - west
+     - ``clk``, func
+     - 450 ps
+     -
+   * - ``desc_ready``
+     - west
+     - ``clk``, func
+     -
+     - 450 ps
+   * - ``dec_valid``, ``dec_data``
+     - east
+     - ``clk``, func
+     -
+     - 500 ps
+   * - ``bm_fill``, ``bm_tick``
+     - north
+     - ``clk``, func
+     - 550 ps
+     -
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``
+     - south
+     - ``pclk``, func
+     - 4.0 ns
+     -
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - south
+     - ``pclk``, func
+     -
+     - 4.0 ns
+   * - ``scan_in``, ``scan_en``
+     - south
+     - ``clk``, shift
+     - 4.0 ns
+     -
+   * - ``scan_out``
+     - south
+     - ``clk``, shift
+     -
+     - 4.0 ns
+   * - ``rst_n``, ``presetn``
+     - south
+     - none
+     - at most 1.0 ns to the reset synchronizer, no hold check
+     -
+
+``apb_ready`` is ANDed with ``apb_enable`` inside the block, so there is a combinational arc from ``apb_enable`` to
+``apb_ready`` of about 0.12 ns at SS. The two 4.0 ns budgets cover it within the 10 ns ``pclk`` period. The functional
+ports carry no budget in mode shift, and the scan ports none in mode func.
+
+Clocks and clock insertion
+--------------------------
+
+``clk`` runs at 1.0 GHz in mode func and at 100 MHz in mode shift. ``pclk`` runs at 100 MHz and is asynchronous to
+``clk``. Because the port budgets count from the mean clock arrival at the block's registers, you must balance the
+neighbours' registers at these ports against the block's clock insertion delay. Each Liberty view holds it as the
+earliest and the latest arrival at a register clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``clk`` and ``pclk``), in a table over the slew at the clock pin. The figures below are those of the committed views
+(``views/``), written from the layout of commit ``1689a9c``, for a rising edge without slew at the pin. The latest
+arrival includes the register files' read clock pins. ``make check-views`` prints them with the mean arrival at the
+registers, which the port budgets count from.
+
+.. list-table:: Clock insertion delay from the Liberty views, layout of commit 1689a9c
+   :header-rows: 1
+   :widths: 22 15 15 16 16 16
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``clk`` mean at registers
+     - ``pclk`` earliest
+     - ``pclk`` latest
+   * - SS (0.63 V, 100 C)
+     - 181.1 ps
+     - 278.7 ps
+     - 195.2 ps
+     - 78.6 ps
+     - 86.3 ps
+   * - TT (0.70 V, 25 C)
+     - 135.9 ps
+     - 204.7 ps
+     - 145.7 ps
+     - 59.0 ps
+     - 64.4 ps
+   * - FF (0.77 V, 0 C)
+     - 109.9 ps
+     - 163.4 ps
+     - 118.1 ps
+     - 48.3 ps
+     - 52.4 ps
+
+Resets and ready
+----------------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and asynchronous, and the block
+synchronizes each in its own domain, so the top needs no synchronizer of its own. Each reset is asserted at once and
+released two edges of its own clock after the port rises.
+
+``desc_ready`` and ``dec_valid`` fall as soon as ``rst_n`` falls, and ``apb_ready`` as soon as ``presetn`` falls,
+through the asynchronous clear of the reset synchronizer. The neighbours therefore see these outputs drop in the
+middle of a cycle, and no transfer completes at an edge at which the reset is low. After a core reset the block
+initializes every bank, and ``desc_ready`` rises about 130 cycles after ``rst_n`` is released. Until then an APB
+access completes with ``apb_slverr`` high. An APB reset alone leaves the core running, and the next access completes
+without error within 16 edges of its access phase. Ports and registers gives the exact behaviour of each reset.
+
+Scan
+----
+
+The block has eight chains on ``clk``: seven core chains of about 1,200 flops each and one chain of the 78 flops of
+the APB domain. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains are stitched after placement, so the
+layout sets which port pair serves the APB chain (chain 4 in the layout of so_full3). Shift runs at 100 MHz, about
+12 us a pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 38 38
+
+   * - Port
+     - Width
+     - Mode shift
+     - Mode func
+   * - ``scan_mode``
+     - 1
+     - held at 1
+     - held at 0
+   * - ``scan_en``
+     - 1
+     - 1 while the chains shift, 0 for a capture edge
+     - held at 0
+   * - ``scan_in``
+     - 8
+     - chain inputs, 4.0 ns input budget on ``clk``
+     - unused
+   * - ``scan_out``
+     - 8
+     - chain outputs, 4.0 ns output budget on ``clk``
+     - unused
+   * - ``clk``
+     - 1
+     - test clock, 10 ns
+     - core clock, 1.0 ns
+
+In mode shift a test clock mux feeds ``clk`` to the APB domain, the reset synchronizers are bypassed and every clock
+gate passes the clock while ``scan_en`` is high, so ``pclk`` is unused. The tester must hold the functional inputs and
+both resets steady while the chains shift, and may change or strobe the functional ports only between capture edges.
+
+Supply and IR drop
+------------------
+
+The block's VDD and VSS pins are the M9 straps of its mesh, 1.6 um wide, one of each net every 10.8 um, running the
+height of the core. The grid below them has rails on M1 and M2, straps on M5, M6 and M7, and the M8 and M9 mesh.
+
+The specification's limit is a static drop of 3% on VDD and on VSS, with 1.5 mW drawn by every register file. The
+block is one level, so it takes the whole 3%, measured from its M9 pins as ideal sources. The layout of so_full3
+measured 1.65%, an estimate since it rests on the specification's macro power and not on a macro model. Any drop in
+the slice's grid above those pins adds to the block's and is not part of this figure.
 
 Hand-off views
 --------------
 
-``make final`` runs every stage that it needs and writes the views into ``build/adm/``. The Liberty views are written
-one corner per session, from constraints without the driving cell of the clock port. With several corners loaded at
-once, a view takes the slow corner's clock-to-output, which hides hold misses at the top. A driving cell on the clock
-port would add its delay to every arc.
+``make final`` runs every stage that it needs and writes the layout and the views into ``build/adm``.
+``make handoff`` then gathers the hand-off into ``build/handoff`` with a manifest, ``MANIFEST.txt``, that gives every
+file's size and SHA-256 and the commit of the checkout, marked ``-dirty`` when the work tree has changes. The target
+fails when any file is missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 18 42 40
 
-   * - View
-     - File
+   * - Item
+     - Built as
      - Contents
-   * - GDS
-     - ``7_final.gds``
-     - merged layout
+   * - database
+     - ``build/adm/7_final.odb``, ``7_final.def``, ``7_final.gds``
+     - routed layout, and the GDS with the cells and register files merged in
+   * - netlist
+     - ``build/adm/7_final.v``
+     - routed netlist with the scan chains stitched, without tap and fill cells
+   * - parasitics
+     - ``build/adm/7_final.spef``
+     - extracted parasitics
    * - LEF
-     - ``views/adm.lef``
+     - ``build/adm/views/adm.lef``
      - outline, pins and obstructions
    * - Liberty
-     - ``views/adm_SS.lib``, ``views/adm_TT.lib``, ``views/adm_FF.lib``
-     - timing model of each corner
-   * - netlist
-     - ``7_final.v``
-     - routed netlist with the scan chains stitched
-   * - SPEF
-     - ``7_final.spef``
-     - extracted parasitics
-   * - SDC
-     - ``7_final.sdc``
-     - constraints that the block was closed with
+     - ``build/adm/views/adm_SS.lib``, ``adm_TT.lib``, ``adm_FF.lib``
+     - timing model of mode func at each corner
+   * - constraints
+     - ``constraints/adm_func.sdc``, ``constraints/adm_shift.sdc``, ``build/adm/7_final.sdc``,
+       ``build/adm/7_final_shift.sdc``
+     - the constraints of both modes, as committed and as the flow wrote them
+   * - pin order
+     - ``flow/adm_pins.csv``
+     - place of every signal pin
 
-The constraints of both modes, func and shift, stand in ``constraints/``.
+The committed constraints take the mean clock arrival from a helper of the sign-off command. The two that the flow
+writes refer each budget to the clock pin of the register nearest that mean instead, so they read without it.
 
-Static IR drop
---------------
+The Liberty views are written one corner per session, from the func constraints without the driving cell. With
+several corners loaded at once, a view takes the slow corner's clock-to-output, which hides hold misses at the top,
+and a driving cell on the clock port would add its delay to every arc. Each view holds the setup and hold
+requirement of every timed input, the clock-to-output of every output, the ``apb_enable`` to ``apb_ready`` arc, the
+pin capacitances, the clock insertion delay and the minimum period and pulse width of both clocks. It leaves out
+these:
 
-The specification's limit is a static drop of 3% on VDD and on VSS, with 1.5 mW drawn by every macro. The block is
-one level, so it takes the whole 3%, measured from its M9 supply pins as ideal sources. Any drop in the slice's grid
-above those pins adds to the block's and is not part of this figure.
+- Mode shift. The scan ports appear only with the 1 ns bounds of mode func, so you time scan at the top from the
+  netlist, the parasitics and the shift constraints.
+- The APB-to-core crossing. It lies inside the block, bounded to one core period and checked by the sign-off
+  crossing check, so the views give ``clk`` and ``pclk`` no arc between them. Treat them as asynchronous at the top.
+- Unused inputs and mode pins. ``scan_mode``, ``scan_en`` and the inputs that the block never reads (hash bits 9 to
+  27 of each lane, ``apb_addr[1:0]`` and ``apb_wdata[31:26]``) have no arc. ``rst_n`` and ``presetn`` have a setup
+  arc from their 1 ns bound and no hold arc.
 
-Estimates
----------
+``make check-views`` times the flat block and each Liberty view under the same constraints at SS, TT and FF and
+compares them port by port, within the larger of 2 ps and 2%. ``make check-lef`` compares the LEF view with the final
+DEF. The committed copies of the LEF and Liberty views stand in ``views/`` at the top of the repository, and
+``signoff/adm.toml`` lists them as rebuilt views, so the sign-off run fails when a committed view differs from the one
+just built. To rebuild and check every view from a clean checkout, you run these commands in order:
 
-The kit gives both SRAM macros a typical Liberty view only, and the constraints derate them by 10% at every corner.
-Every timing figure on a path that starts or ends at an SRAM pin is therefore an estimate at SS and at FF. This covers
-the bank loop from read data (218 ps after the read clock) through forwarding, epoch compare and add to the write
-pins, the read address and enable paths from the flow crossbar station and the queue crossbar, hold into the timed
-input pins of every macro, and the block's worst slack whenever its worst path touches a macro. The idle-power ratio
-counts only standard-cell power, but the nets into the macros carry the pin capacitance of the typical view, so the
-ratio is marked as an estimate too. The drop figure rests on the specification's 1.5 mW per macro and not on a macro
-model. No path from or to a port touches a macro pin, so the port arcs of the Liberty views do not rest on the SRAM
-model.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Command
+     - What it does
+   * - ``make final``
+     - synthesis, layout, GDS and the views in ``build/adm``
+   * - ``make check-views``
+     - each Liberty view against the flat block at SS, TT and FF
+   * - ``make check-lef``
+     - the LEF view against the final DEF
+   * - ``make handoff``
+     - the hand-off folder ``build/handoff`` with its manifest
+
+After a layout change, copy the new views into ``views/`` and commit them with the change.
+
+Estimates and known limits
+--------------------------
+
+The kit gives both register files a typical Liberty view only, and the constraints derate them by 10% at every corner.
+Every timing figure on a path that starts or ends at a register-file pin is therefore an estimate at SS and at FF.
+This covers each bank's loop from read data through forwarding, epoch compare and add to the write pins, the read
+address and enable paths from the crossbar stations, hold into the timed input pins of every register file, and the
+block's worst slack and the views' minimum period of ``clk`` whenever the worst path touches one. No path from or to a
+port touches a register-file pin, so the port arcs of the views do not rest on that model. The idle-power ratio
+counts only standard-cell power, but the nets into the register files carry the pin capacitance of the typical view,
+so it is marked as an estimate too, and the drop figure rests on the specification's 1.5 mW per register file.
+
+Picks on two different queues of one queue bank must issue in different cycles. When the traffic is concentrated on
+two busy queues that share a queue bank (queues 1 and 8, for example, both on queue bank 1), the plan's cycle model
+of the issue rules gives 3.42 descriptors per cycle, below the 3.5 of uniformly hashed flows. The testbench does not
+measure this case. One hot queue alone runs at 3.970 (bench ``+test=hot_queue``), and the queue-bank index folds all
+nine queue bits, so the usual numbering of port x 8 + class spreads the queues of one class over the banks.

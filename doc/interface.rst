@@ -151,6 +151,11 @@ a ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF in both modes.
      - none
      - asynchronous, active low, at most 1.0 ns to the reset synchronizer
 
+Every pin stands at the place that the pin-order file ``flow/adm_pins.csv`` gives it, on the edge in the table. On
+the west and east edges the lanes follow each other from lane 0 at the south to lane 3 at the north, and each lane's
+pins stand together, on the west edge in the order valid, ready, tag, length, queue and hash, with buses in rising bit
+order from south to north. The integration notes give every group and its place.
+
 Lane i of ``dec_data`` is {drop, new_flow, tag[7:0]}, so drop is bit 10i+9 and new_flow bit 10i+8. The block reads
 hash bits [31:16] and [8:0] of each lane and ignores bits [15:9].
 

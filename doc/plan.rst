@@ -376,13 +376,17 @@ Trial synthesis of one RTL, with only FLOW_BANKS changed, gave these cell counts
      - 36,491
      - 38,634
 
-Each flow bank with its share of the crossbars adds about 940 to 1,070 cells, not the 1,600 of the planning
-estimate, so every legal value falls well short of 50,000, which would take about 27 flow banks. The sizing rule
-therefore picks 16, the legal value nearest 50,000, and no logic is added to reach a size. Synthesis of the final RTL
-at 16 flow banks gives 38,612 cells, of which 8,493 are flops, with 5,480.7 um² of standard cells and 6,237.6 um² of
-macros by their Liberty area. The floorplan stage swaps the flops for scan flops, measures the standard-cell area
-A\ :sub:`cells` again and takes the macro area A\ :sub:`macro` from the LEF outlines. The outline follows from these
-two areas:
+Each flow bank with its share of the crossbars adds about 940 to 1,070 cells, not the 1,600 of the planning estimate,
+so every legal value falls well short of 50,000, which would take about 27 flow banks. The sizing rule therefore picks
+16, the legal value nearest 50,000, and no logic is added to reach a size. Synthesis of the final RTL at 16 flow banks
+gives 38,612 cells, of which 8,493 are flops, with 5,480.7 um² of standard cells and 6,237.6 um² of macros by their
+Liberty area. The floorplan stage swaps the flops for scan flops and measures the standard-cell area A\ :sub:`cells`
+again, and the macro area A\ :sub:`macro` comes from the LEF outlines. The outline is sized from these two areas for
+52% utilization, and the die, which is the block's rectangle, is made exactly 1.5 times as wide as tall on the kit's
+grid of 0.27 um rows and 0.054 um sites. A die of n rows is 0.27 n um tall and 0.405 n um wide, which is a whole
+number of sites (7.5 n) only when n is even. The die therefore grows in steps of two rows, 0.81 x 0.54 um, and the
+core lies 2.16 um (8 rows, 40 sites) inside it on every side. Of these steps, 482 rows come nearest 52%. 480 rows
+would give 52.35% and 484 rows 51.46%.
 
 .. list-table:: Derivation of the outline
    :header-rows: 1
@@ -397,36 +401,46 @@ two areas:
    * - cell area
      - A\ :sub:`cells`, measured after the scan swap
      - 6,098.8 um²
-   * - core area
+   * - core area wanted
      - (A\ :sub:`cells` + A\ :sub:`macro`) / 0.52
      - 12,465.8 / 0.52 = 23,972.7 um²
-   * - core height H
-     - square root of (core area / 1.5), snapped to the 0.27 um rows
-     - 126.42, so 468 rows, 126.36 um
-   * - core width W
-     - 1.5 x H, snapped to the 0.054 um sites
-     - 189.54 um
+   * - die height
+     - an even number of rows, with the core area nearest the one wanted
+     - 482 rows, 130.14 um
+   * - die width
+     - 1.5 x die height
+     - 195.21 um, 3,615 sites
    * - die
-     - the core with 2.16 um on every side
-     - 193.86 x 130.68 um, 25,334 um²
+     - width x height
+     - 195.21 x 130.14 um, 25,404.6 um²
+   * - core W x H
+     - the die less 2.16 um on every side
+     - 190.89 x 125.82 um, 24,017.8 um²
+   * - utilization
+     - (A\ :sub:`cells` + A\ :sub:`macro`) / (W x H)
+     - 12,465.8 / 24,017.8 = 51.9%
    * - longer row
      - n = ceil(FLOW_BANKS / 2) + 4 macros, in ceil(n / 2) channels
      - 12 macros, 6 channels
    * - channel width
      - (W - 8.36 n) / ceil(n / 2), snapped down to the sites, at least 12 um
-     - (189.54 - 100.32) / 6 = 14.87, so 14.85 um
+     - (190.89 - 100.32) / 6 = 15.095, so 15.066 um
    * - central band
      - H - 2 x 33.6 between the flow banks, 11.2 um more between the queue banks
-     - 59.14 um and 70.35 um as placed
+     - 58.61 um and 69.78 um as placed
 
-The core then holds 12,465.8 / (189.54 x 126.36) = 52.0% at the floorplan, with an aspect of 1.500. These are the
-figures of the layout run at 16 flow banks.
+The RTL is frozen at commit ``ebc359f``, the last change to rtl/, and the outline is frozen with it. From now on an
+RTL change needs a reason from a report, a review or a failing test. The outline is a committed input of the flow.
+``flow/settings.tcl`` holds the die box (0 0 195.21 130.14) and the core box (2.16 2.16 193.05 127.98), and the
+floorplan stage takes them as they stand instead of sizing the core from the netlist. It stops with an error when the
+netlist's utilization of the frozen core lies more than one point from 52%, so an area change that would need another
+outline shows at the floorplan. The specification's locked limits hold the die to at most 25,450 um².
 
-The RTL is frozen at commit ``ebc359f``, the last change to rtl/, and the outline is fixed with it: a die of
-193.86 x 130.68 um (25,334 um²) around a core of 189.54 x 126.36 um. From now on an RTL change needs a reason from a
-report, a review or a failing test. The floorplan check holds the floorplan to 52% utilization within one point, and the placed design to the 1.5
-aspect, the bank order, the macro orientations, the 12 um channel minimum, the pin-edge keep-outs, the pin sides, the
-clock pin, the routing layers and the scan chains.
+The first layouts sized the core, not the die, to 1.5:1, which gave a die of 193.86 x 130.68 um (1.484:1). The
+floorplan check now measures the aspect of the die and compares the die and core with the frozen boxes, and it fails
+on that earlier outline. It also holds the floorplan to 52% utilization within one point, and the placed design to
+the bank order, the macro orientations, the 12 um channel minimum, the pin-edge keep-outs, the pin sides, the place of
+every pin in the pin order, the clock pin, the routing layers and the scan chains.
 
 .. list-table:: Plan against the built block
    :header-rows: 1
@@ -443,13 +457,30 @@ clock pin, the routing layers and the scan chains.
      - 6,098.8 um²
    * - core (W x H)
      - 180.1 x 120.1 um
-     - 189.54 x 126.36 um
+     - 190.89 x 125.82 um
    * - channel width
      - 19.3 um
-     - 14.85 um
+     - 15.066 um
    * - central band
      - 52.9 um
-     - 59.14 um
+     - 58.61 um
+
+Pins
+~~~~
+
+Every signal pin has a fixed place, written by ``scripts/pin_order.py`` (``make pin-order``) into the committed file
+``flow/adm_pins.csv`` from the frozen outline, the macro sizes and the ports of the top module. The floorplan stage
+places every pin from that file. The west and east pins stand on M4 in the band between the macro rows, from 36.76 um
+(the south row's tallest macro and its 1 um halo) to 93.37 um (the same below the north row). The band is cut into
+four quarters of 14.15 um, one a lane from lane 0 at the south, and each lane's pins are centred on its quarter. A
+west lane has 65 pins (valid, ready, tag, length, queue, hash) 4 tracks apart, 0.192 um, so it takes 12.3 um of its
+quarter. An east lane has 11 pins (valid and 10 data bits) 10 tracks apart, 0.48 um. The north and south pins stand on
+M5 at channel mouths, where they reach the central band without crossing a macro. ``clk`` takes the middle south
+channel, with ``rst_n`` beside it, the scan group the channel west of it and the APB group the channel east of it. The
+APB group has 83 pins 2 tracks apart, 0.096 um, and spans 7.9 um of the 15.066 um mouth. The fill level and the tick
+take the middle north channel. The script fails if a group comes within 2 um of a macro at its channel mouth, if two
+pins of an edge stand closer than two tracks, or if the pins and the ports differ. The integration notes give the
+groups with their positions.
 
 Clocking
 --------
@@ -585,6 +616,6 @@ Targets
      - 52% utilization, 1.5 aspect
      - derived outline
      - floorplan check
-     - 52.0%, 1.500 (layout run)
+     - 51.9%, 1.500 (frozen outline, at the floorplan)
 
 The testbench figures come from the RTL at 16 flow banks with seed 1. An empty cell has no figure yet.
