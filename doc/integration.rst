@@ -328,6 +328,12 @@ these:
   27 of each lane, ``apb_addr[1:0]`` and ``apb_wdata[31:26]``) have no arc. ``rst_n`` and ``presetn`` have a setup
   arc from their 1 ns bound and no hold arc.
 
+- The clock latency inside the block for the ports bounded by ``set_max_delay -ignore_clock_latency`` (``rst_n``,
+  ``presetn``, ``scan_in`` and ``scan_out``). A Liberty arc always counts from the clock port, so the view's arcs of
+  these ports include the insertion delay that the constraint leaves out, and a top that uses the same exception
+  reads them 150 to 210 ps apart from flat timing (the ``rst_n`` setup arc shows -151 ps at SS). ``make check-views``
+  adds the latency back on the flat side before it compares them.
+
 ``make check-views`` times the flat block and each Liberty view under the same constraints at SS, TT and FF and
 compares them port by port, within the larger of 2 ps and 2%. ``make check-lef`` compares the LEF view with the final
 DEF. The committed copies of the LEF and Liberty views stand in ``views/`` at the top of the repository, and

@@ -482,6 +482,29 @@ take the middle north channel. The script fails if a group comes within 2 um of 
 pins of an edge stand closer than two tracks, or if the pins and the ports differ. The integration notes give the
 groups with their positions.
 
+Layout pictures
+~~~~~~~~~~~~~~~
+
+The pictures follow the data from the west pins through the lanes, the issue arbiter and the flow crossbar into the
+bank channels, and from the queue and return crossbars through the decision units to the east pins. ``make pictures``
+draws them from the final and the clock-tree layouts. Registers are coloured by instance name, and each synthesized
+logic cell takes the colour of the nearest register that it feeds.
+
+.. figure:: images/adm_units.png
+   :width: 100%
+
+   Placement coloured by unit, layout of commit ``1689a9c``.
+
+.. figure:: images/adm_routed.png
+   :width: 100%
+
+   Routed signal and clock wiring on M2 to M7, with cells, fill and supply nets hidden.
+
+.. figure:: images/adm_congestion.png
+   :width: 100%
+
+   Global-route congestion of the clock-tree database. The register files block M2 to M4, so their areas read full.
+
 Clocking
 --------
 
