@@ -5,3 +5,7 @@ This folder keeps a record of each layout and sign-off run of the adm block that
 included. ``runs.csv`` gives every run a row with the stage it reached and its timing, routing and area figures, and
 each ``.rst`` file tells you the cause, the fix and the figures before and after for one run. Figures that rest on the
 register files' typical-only timing views are estimates.
+
+``release_1.0.rst`` records the clean-checkout ``make signoff`` and the ``--release`` run of release 1.0, with
+``release_1.0_manifest.txt``, the manifest of its hand-off folder. ``worst_paths.rst`` holds the worst paths of the
+clean-checkout run, written by ``make paths``, and ``signoff.csv`` the figures that run recorded.

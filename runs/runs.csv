@@ -7,3 +7,9 @@ register_file_clock_buffers,6dc6d54 with uncommitted flow: as port_buffers_eco p
 so_e2,sign-off of register_file_clock_buffers,signoff,35.0,0.0,7.4,,0,6901.4,"--only slack electrical clocks sdc constrained exceptions routing; every item passes; the checks fail only on pending rows that no longer fail; clock-pin slew 28.9 ps at TT"
 so_full2,sign-off of register_file_clock_buffers (commit 405e884),signoff,35.0,0.0,7.4,,0,6901.4,"whole run with --record; 27 checks pass; crossings failed only on the shift entry naming apb_enable, which reaches no flop; clock slew 28.9 ps, skew 18.4 ps, IR drop 1.65%"
 so_full3,sign-off of register_file_clock_buffers with commit b28c0df,signoff,35.0,0.0,7.4,,0,6901.4,"whole run: SIGNOFF PASS, 29 checks passed, 5 not applicable; own checks 5 of 5 on the same layout"
+outline_route,bc9537d: frozen 1.5:1 die and committed pin order,final,25.5,0.0,7.5,0,0,6937.5,"flow's own extraction; floorplan to views in about 8 minutes at 8 threads on the unchanged netlist"
+so_s2a,sign-off of outline_route on the working build folder,signoff,30.2,0.0,6.4,,0,6937.5,"whole run: SIGNOFF PASS, 29 checks passed; runs/signoff_outline.rst"
+so_rel1,--release run on the same folder,stopped,,,,,,,"stopped after 31 minutes, every finished check passing, to free the cores for the clean-checkout run; not counted"
+clean_try1,make signoff SIGNOFF_FLAGS='--release --record' in a fresh clone of f908b23,stopped,,,,,,,"the sign-off refused the two options together (SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own); stopped during the own checks and started again from an empty build folder"
+clean_signoff,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of f908b23 with an empty build folder,signoff,30.2,0.0,6.4,,0,6937.5,"SIGNOFF PASS, 29 checks passed, record written; layout byte for byte equal to outline_route; own checks 7 of 7; 90 minutes; runs/release_1.0.rst"
+release_1.0,signoff run --release on the layout and record of clean_signoff,signoff,30.2,0.0,6.4,,0,6937.5,"SIGNOFF PASS with nothing open, 30 checks passed, record 41 of 41; runs/release_1.0.rst"

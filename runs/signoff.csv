@@ -25,16 +25,16 @@ adm,bench_threshold_write_pclk_cycles,6
 adm,bench_uniform_rate,3.887
 adm,bench_workload_decisions,16676
 adm,bench_workload_drops,274
-adm,cell_area_um2,6901.44
-adm,core_area_um2,23950.3
-adm,die_area_um2,25333.6
+adm,cell_area_um2,6937.47
+adm,core_area_um2,24017.8
+adm,die_area_um2,25404.6
 adm,excepted_endpoints,1060
 adm,exceptions,17
-adm,hold_slack_ns,0.007374
+adm,hold_slack_ns,0.006402
 adm,max_delays_ns,1
 adm,period_ns,1
-adm,power_mw,193.076
-adm,setup_slack_ns,0.034957
+adm,power_mw,193.053
+adm,setup_slack_ns,0.030156
 adm,synth_cells,38588
 adm,timed_endpoints,46282
-adm,wire_length_um,309935
+adm,wire_length_um,307746
