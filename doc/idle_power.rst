@@ -15,20 +15,20 @@ Region clock gates
 
 Every gate is an ``ICGx1_ASAP7_75t_L`` behind the ``adm_clock_gate`` wrapper, with ``scan_en`` on its test enable.
 The floorplan stage fixes all six at the clock entry, in the south channel nearest the middle of the core, which lies
-between flow banks 14 and 15. In the layout of commit ``6065d99`` the gates stand at x = 112.16 um, one in every
-second row from y = 2.43 um to y = 5.13 um, directly above the ``clk`` pin at x = 112.67 um. The root buffer of the
+between flow banks 14 and 15. In the release layout (commit ``1689a9c``) the gates stand at x = 112.91 um, one in every
+second row from y = 2.43 um to y = 5.13 um, directly above the ``clk`` pin at x = 113.39 um. The root buffer of the
 core clock stands beside them, so each gated subtree starts at the root and an idle region stops its whole subtree.
 
-.. csv-table:: Region clock gates and what they clock (register and tree-cell counts of the layout of commit 6065d99)
+.. csv-table:: Region clock gates and what they clock (register and tree-cell counts of the release layout)
    :header: "Gate", "Clock in the tables", "Units", "Registers", "Tree cells"
    :widths: 22 14 40 12 12
 
-   "``u_gate_front``", "front", "lanes, issue arbiter with the sweep pace counters, flow crossbar station", 2465, 104
-   "``u_gate_flow_north``", "flow_north", "flow banks 0 to 7 and their register files", 992, 46
-   "``u_gate_flow_south``", "flow_south", "flow banks 8 to 15 and their register files", 992, 47
-   "``u_gate_queue_north``", "queue_north", "queue banks 0 to 3 and their register files", 896, 42
-   "``u_gate_queue_south``", "queue_south", "queue banks 4 to 7 and their register files", 896, 38
-   "``u_gate_back``", "back", "queue crossbar, return crossbar, decision units with their drop counters", 2006, 84
+   "``u_gate_front``", "front", "lanes, issue arbiter with the sweep pace counters, flow crossbar station", 2465, 73
+   "``u_gate_flow_north``", "flow_north", "flow banks 0 to 7 and their register files", 992, 38
+   "``u_gate_flow_south``", "flow_south", "flow banks 8 to 15 and their register files", 992, 41
+   "``u_gate_queue_north``", "queue_north", "queue banks 0 to 3 and their register files", 896, 37
+   "``u_gate_queue_south``", "queue_south", "queue banks 4 to 7 and their register files", 896, 35
+   "``u_gate_back``", "back", "queue crossbar, return crossbar, decision units with their drop counters", 2006, 55
 
 Each register file hangs on a leaf of its own row's gated tree through its own clock buffer, so the register files of
 a closed row see no clock edge either. A gate is enabled while an operation enters or is inside its region, in reset,
@@ -52,7 +52,7 @@ with their power in the idle window of the run under Measured figures.
    "trunk", "top-level control", 52, "three core reset synchronizers, seven region reset copies, ``bm_tick`` and ``bm_fill`` input registers, fill copy for the decision units, initialization state, accepted-descriptor bits, gate enable history", 0.066
    "pclk", "APB bridge, APB half", 84, "APB state, request address and data, read data, acknowledge and ready synchronizers, APB reset synchronizer", 0.011
 
-The trunk also holds 22 clock tree cells (0.145 mW at idle) and the six gates (0.003 mW), and the APB clock has seven
+The trunk also holds 24 clock tree cells (0.161 mW at idle) and the six gates (0.003 mW), and the APB clock has seven
 tree cells including the test clock mux (0.006 mW). The core half of the APB bridge is the largest ungated group
 because its 90 registers see every edge of the 1 GHz clock.
 
@@ -106,9 +106,9 @@ an instance report short of one row (``tests/cases/idle_power_truncated``).
 Measured figures
 ----------------
 
-The figures below come from the idle-power check on the layout of commit ``6065d99`` (sign-off run so_full3), run as
-``make idle-power RESULTS_DIR=build/adm_so3 POWER_DIR=build/power_dev`` on a copy of that layout's final netlist,
-parasitics and constraints. The tables follow the check's printed tables row for row, so you can replace them from
+The figures below come from the idle-power check of the release run: the own checks of ``make signoff`` in a fresh
+clone of commit ``f908b23`` (run record ``runs/release_1.0.rst``), which ran ``make idle-power`` on a copy of the
+release layout's final netlist, parasitics and constraints. The tables follow the check's printed tables row for row, so you can replace them from
 the output of a new run.
 
 .. csv-table:: The run
@@ -119,21 +119,21 @@ the output of a new run.
    "full-load window", "3963.5 to 7963.5 ns (4,000 cycles of uniform load on all four lanes, 3.887 descriptors a cycle)"
    "idle window", "8278.5 to 12278.5 ns (4,000 cycles, starting 25 cycles after the last decision)"
    "traffic settings", "EPOCH_LEN 64, a ``bm_tick`` pulse every 8 cycles, 48 thresholds, 1,024 flows, ``bm_fill`` starting at 6 and drifting"
-   "annotation", "190,634 cell pins from the dump, 5,256 without activity (97.3%)"
+   "annotation", "191,854 cell pins, 5,256 of them without activity in the dump (97.3% annotated)"
    "corner", "TT Liberty of the cells and the register files, final parasitics"
 
 .. csv-table:: Standard-cell power by class
    :header: "Class", "Full load mW", "Idle mW", "Idle / full load"
    :widths: 34 22 22 22
 
-   "clock tree", 4.527, 0.284, "6.3%"
-   "clock gates", 0.015, 0.003, "18.6%"
-   "registers", 13.342, 0.517, "3.9%"
-   "logic", 5.633, 0.259, "4.6%"
-   "all standard cells", 23.516, 1.062, "4.52%"
+   "clock tree", 4.441, 0.295, "6.7%"
+   "clock gates", 0.014, 0.003, "18.7%"
+   "registers", 13.301, 0.518, "3.9%"
+   "logic", 5.689, 0.261, "4.6%"
+   "all standard cells", 23.445, 1.077, "4.59%"
 
-The check judges the totals of the design report: idle 1.062 mW is 4.52% of full load 23.514 mW, against the
-specification's limit of 15%, so it passes. The classes add up to 2 uW more than the report's total row at full load.
+The check judges the totals of the design report: idle 1.077 mW is 4.60% of full load 23.441 mW, against the
+specification's limit of 15%, so it passes. The classes add up to 4 uW more than the report's total row at full load.
 Registers dominate full-load power, while at idle the ungated trunk and its tree carry a third of what remains.
 Leakage is 0.222 mW of the idle figure.
 
@@ -141,23 +141,23 @@ Leakage is 0.222 mW of the idle figure.
    :header: "Unit", "Cells", "Full load mW", "Idle mW", "Registers", "Logic", "Tree and gates"
    :widths: 22 10 14 12 14 14 14
 
-   "lanes", 5990, 3.751, 0.074, 0.055, 0.019, 0.000
-   "issue", 783, 0.650, 0.011, 0.009, 0.002, 0.000
-   "flow crossbar", 1502, 1.097, 0.021, 0.017, 0.004, 0.000
-   "flow banks", 15191, 3.566, 0.140, 0.075, 0.065, 0.000
-   "queue crossbar", 2489, 1.697, 0.042, 0.035, 0.007, 0.000
-   "queue banks", 7835, 2.905, 0.067, 0.044, 0.024, 0.000
-   "return crossbar", 1869, 1.264, 0.028, 0.024, 0.004, 0.000
-   "decision units", 4385, 1.592, 0.052, 0.029, 0.023, 0.000
-   "epoch and sweep", 1498, 0.426, 0.046, 0.038, 0.008, 0.000
-   "APB bridge", 633, 0.127, 0.127, 0.125, 0.002, 0.000
-   "top-level control", 134, 0.069, 0.067, 0.066, 0.001, 0.000
-   "clock gates", 39, 0.015, 0.003, 0.000, 0.000, 0.003
-   "clock tree", 389, 4.527, 0.284, 0.000, 0.000, 0.284
-   "port buffers", 386, 0.079, 0.056, 0.000, 0.056, 0.000
-   "unassigned", 4917, 1.753, 0.044, 0.000, 0.044, 0.000
+   "lanes", 6337, 3.750, 0.074, 0.055, 0.020, 0.000
+   "issue", 785, 0.643, 0.011, 0.009, 0.002, 0.000
+   "flow crossbar", 1516, 1.102, 0.021, 0.017, 0.004, 0.000
+   "flow banks", 15194, 3.586, 0.141, 0.075, 0.066, 0.000
+   "queue crossbar", 2517, 1.710, 0.043, 0.035, 0.008, 0.000
+   "queue banks", 7793, 2.914, 0.068, 0.044, 0.024, 0.000
+   "return crossbar", 1909, 1.267, 0.029, 0.024, 0.005, 0.000
+   "decision units", 4391, 1.596, 0.053, 0.029, 0.024, 0.000
+   "epoch and sweep", 1512, 0.424, 0.046, 0.038, 0.008, 0.000
+   "APB bridge", 641, 0.128, 0.128, 0.125, 0.002, 0.000
+   "top-level control", 137, 0.070, 0.067, 0.066, 0.001, 0.000
+   "clock gates", 39, 0.014, 0.003, 0.000, 0.000, 0.003
+   "clock tree", 309, 4.441, 0.295, 0.000, 0.000, 0.295
+   "port buffers", 387, 0.081, 0.057, 0.000, 0.057, 0.000
+   "unassigned", 5165, 1.720, 0.041, 0.000, 0.041, 0.000
 
-The port buffers keep 71% of their full-load power at idle because the testbench drives random values on the
+The port buffers keep 70% of their full-load power at idle because the testbench drives random values on the
 descriptor buses while ``desc_valid`` is low. A classifier that holds its buses still would save most of that. The
 unassigned cells are logic shared between units, and their idle power is almost all leakage.
 
@@ -165,13 +165,13 @@ unassigned cells are logic shared between units, and their idle power is almost 
    :header: "Clock", "Registers", "Tree cells", "Full load mW", "Idle mW", "Enabled, full load", "Enabled, idle"
    :widths: 16 12 12 14 12 17 17
 
-   "trunk", 162, 28, 0.367, 0.353, "", ""
-   "front", 2465, 104, 5.471, 0.127, "100.0%", "2.6%"
-   "flow_north", 992, 46, 2.073, 0.059, "100.0%", "2.6%"
-   "flow_south", 992, 47, 2.067, 0.059, "100.0%", "2.6%"
-   "queue_north", 896, 42, 1.785, 0.034, "100.0%", "1.6%"
-   "queue_south", 896, 38, 1.772, 0.034, "100.0%", "1.6%"
-   "back", 2006, 84, 4.330, 0.120, "100.0%", "3.2%"
+   "trunk", 162, 30, 0.382, 0.369, "", ""
+   "front", 2465, 73, 5.446, 0.128, "100.0%", "2.6%"
+   "flow_north", 992, 38, 2.028, 0.057, "100.0%", "2.6%"
+   "flow_south", 992, 41, 2.030, 0.058, "100.0%", "2.6%"
+   "queue_north", 896, 37, 1.762, 0.034, "100.0%", "1.6%"
+   "queue_south", 896, 35, 1.757, 0.033, "100.0%", "1.6%"
+   "back", 2006, 55, 4.335, 0.120, "100.0%", "3.2%"
    "pclk", 84, 7, 0.017, 0.017, "", ""
 
 The register files draw 132.442 mW at full load and 6.023 mW at idle in the same run. They are outside the ratio.

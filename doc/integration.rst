@@ -223,9 +223,9 @@ without error within 16 edges of its access phase. Ports and registers gives the
 Scan
 ----
 
-The block has eight chains on ``clk``: seven core chains of about 1,200 flops each and one chain of the 78 flops of
-the APB domain. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains are stitched after placement, so the
-layout sets which port pair serves the APB chain (chain 4 in the layout of so_full3). Shift runs at 100 MHz, about
+The block has eight chains on ``clk``: seven core chains of 1,200 flops (one of them 1,201) and one chain of the 78
+flops of the APB domain, 8,479 scan flops in all. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains are stitched after placement, so the
+layout sets which port pair serves the APB chain (chain 5 in the layout of commit ``1689a9c``). Shift runs at 100 MHz, about
 12 us a pattern.
 
 .. list-table::
@@ -268,8 +268,8 @@ The block's VDD and VSS pins are the M9 straps of its mesh, 1.6 um wide, one of 
 height of the core. The grid below them has rails on M1 and M2, straps on M5, M6 and M7, and the M8 and M9 mesh.
 
 The specification's limit is a static drop of 3% on VDD and on VSS, with 1.5 mW drawn by every register file. The
-block is one level, so it takes the whole 3%, measured from its M9 pins as ideal sources. The layout of so_full3
-measured 1.65%, an estimate since it rests on the specification's macro power and not on a macro model. Any drop in
+block is one level, so it takes the whole 3%, measured from its M9 pins as ideal sources. The release layout
+(commit ``1689a9c``) measured 1.46% on VDD and 1.43% on VSS, an estimate since it rests on the specification's macro power and not on a macro model. Any drop in
 the slice's grid above those pins adds to the block's and is not part of this figure.
 
 Hand-off views
