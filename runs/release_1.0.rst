@@ -85,6 +85,10 @@ build of the idle-power check.
    PASS check-lef: build/adm/views/adm.lef agrees with build/adm/7_final.def
    own-checks: 7 passed, 0 failed
 
+``make own-checks-bad`` then ran in the same clone on the release layout and passed 7 of 7: each own check failed on
+its bad inputs, the 1.484:1 outline, two swapped pins, a view with one late arc and an abstract with one moved pin
+among them.
+
 Release run
 -----------
 
@@ -203,6 +207,14 @@ gathered the release layout into ``build/handoff``. Its manifest is ``runs/relea
 routed database, DEF, GDS, final netlist with scan chains, SPEF, the LEF and three Liberty views, the committed and
 the written constraints of both modes and the pin order, each with its size and SHA-256. ``make paths`` on the
 sign-off folder of the clean-checkout run wrote ``runs/worst_paths.rst``.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of ``5f7426c`` (the README and records of this release on ``f908b23``), with an
+empty HOME and 8 jobs, passed 4 of 4 steps in 21 minutes: the lock, design, bench, coverage and mutant checks, the
+flow through placement with the floorplan check and the early sign-off, equivalence of the placed netlist, and the
+floorplan check on its bad inputs.
 
 Not run or not closed
 ---------------------
