@@ -236,9 +236,10 @@ which happens within 9 core cycles even when its queue bank is busy in every cyc
      - bit 0 initialization done, bits [7:4] current epoch
    * - 0x010, 0x014, 0x018, 0x01C
      - DROP_COUNT0 to DROP_COUNT3
-     - RO
+     - RC
      - 0
-     - drops decided on lanes 0 to 3, 32 bits, wrapping
+     - drops decided on lanes 0 to 3 since the last read, 32 bits, wrapping (read-to-clear from release 1.1;
+       read-only and never cleared by a read in release 1.0)
    * - 0x800 to 0xFFC
      - THRESHOLD[q]
      - WO
@@ -251,11 +252,23 @@ outside the table reads 0 and ignores writes. None of these raise ``apb_slverr``
 core reset. The threshold of every queue is all ones after initialization. Because an access during initialization
 ends with an error, a read of STATUS that completes without error always shows bit 0 set.
 
-A read returns the value that its register held at one core edge after the setup edge and before the edge at which
-the access completes. A read of DROP_COUNTi therefore includes every drop sampled on lane i before the access began
-and none sampled after it completed, and which drops in between it includes is free. A write of EPOCH_LEN reaches
-the core register at a core edge that the crossing sets. Every advance after the write has completed uses the new
-length.
+A read returns the value that its register held at its capture edge, the one ``clk`` edge at which the core half of
+the bridge takes the access. On an idle bridge this is the third rising edge of ``clk`` after the ``pclk`` edge that
+takes the setup phase (where the two clocks' edges do not coincide), and it always lies after the setup edge and
+before the edge at which the access completes. A write of EPOCH_LEN reaches the core register at its capture edge.
+Every advance after the write has completed uses the new length.
+
+A drop on lane i is counted at the ``clk`` edge that samples its decision, the edge at the end of the cycle in which
+``dec_valid[i]`` is high with the drop bit set. From release 1.1 the drop counters are read-to-clear. A read of
+DROP_COUNTi returns the count at its capture edge, which holds every drop counted before that edge, and the counter
+starts again from the drop counted at that same edge: it becomes 1 if lane i counts a drop there and 0 otherwise.
+Counting is modulo 2\ :sup:`32`. For every read that completes without ``apb_slverr``, the values read plus the final
+count equal the lane's drops since the end of the last core reset, modulo 2\ :sup:`32`, unless an APB reset abandoned
+a read in between (see Resets). A lane that drops a packet in every cycle wraps its counter after 2\ :sup:`32` cycles,
+about 4.29 s at 1 GHz, so you must read each lane at least that often to tell a wrap from a quiet lane. A read clears
+its counter even when the block is idle and the clock gate of the decision units is closed, because the capture of
+a DROP_COUNT read opens that gate for its edge. Writes to DROP_COUNTi are ignored, and reads of other registers clear
+nothing. In release 1.0 a read of DROP_COUNTi returns the count at its capture edge and leaves the counter running.
 
 Requests that meet
 ------------------
@@ -299,13 +312,22 @@ issued before it. The table gives the outcome wherever requests can meet on one 
      - The epoch stops and no sweep visits are owed after the last one. Buckets of the current epoch keep counting
        up to 4095, and the flow counts of every queue stay in the current epoch. The tick count goes on and wraps
        at 65,536, and it counts toward the next non-zero length that is written.
+   * - a DROP_COUNTi read whose capture edge counts a drop on lane i
+     - The read returns the count without that drop, and the counter restarts at 1, so the drop is in the next
+       read. Bit 0 of the counter takes the increment rather than 0. (Release 1.1; in release 1.0 the counter goes on
+       counting.)
+   * - two DROP_COUNTi reads back to back
+     - The second returns the drops counted from the first read's capture edge, that edge included, up to its own
+       capture edge, which it excludes. No drop is counted twice or lost. (Release 1.1.)
    * - APB access while the core is in reset or initializing
      - The access completes with ``apb_slverr`` high, and ``apb_ready`` is high at the first or second edge of its
        access phase when its setup phase comes three or more ``pclk`` cycles after ``rst_n`` fell, or during
        initialization. A read returns 0 and a write has no effect. An access that is already waiting when the core
        reset begins also ends with ``apb_slverr``, about three ``pclk`` cycles after ``rst_n`` falls. The core's
        state reaches the ``pclk`` side through a synchronizer, so an access that starts within two ``pclk`` cycles
-       of a change of that state may end either way.
+       of a change of that state may end either way. An access that ends with ``apb_slverr`` was never captured, so
+       a DROP_COUNT read that ends so clears nothing. Every count that the core reset clears is gone in either
+       case.
 
 Scan
 ----
@@ -335,13 +357,22 @@ reset is low.
 Core reset alone
    Every core register and bank returns to its reset state. Descriptors accepted before the reset that have not been
    decided get no decision. Thresholds return to all ones, flow counts to 0, EPOCH_LEN to 1024, the drop counters to
-   0 and the epoch to 1. APB accesses end with an error until initialization is done. Initialization writes every
+   0 and the epoch to 1. APB accesses end with an error until initialization is done. The read word that the
+   core half holds for the APB half is not reset, so a read that was captured before the reset returns its captured
+   value if the acknowledge has crossed; the outcome of an access that a core reset meets is given under Core
+   reset during a read below. Initialization writes every
    word once, one per cycle, and ``desc_ready`` rises about 130 cycles after the reset is released. A descriptor
    offered in the first cycle in which ``desc_ready`` is high is accepted like any other.
 
 APB reset alone
-   Only the ``pclk`` half of the bridge resets. The core keeps running and keeps every register, threshold and
-   count, and decisions go on unchanged. An access in progress is abandoned. A write that was in flight when
+   Only the ``pclk`` half of the bridge resets. The core keeps running and keeps every register and threshold, and
+   every count except one that an abandoned read has already captured, and decisions go on unchanged. An access
+   in progress is abandoned. From release 1.1, a DROP_COUNTi read whose setup phase has been taken at a ``pclk``
+   edge when ``presetn`` falls is still captured by the core within three ``clk`` cycles, because the request
+   stays up until the next ``pclk`` edge, and the read clears the counter there. The captured count is never
+   returned and is lost, so the lane's final count then holds only the drops counted from that capture edge on. A
+   read whose setup phase had not been taken when ``presetn`` fell captures and clears nothing. In release 1.0 the
+   counters keep every count. A write that was in flight when
    ``presetn`` fell may or may not have taken effect, and either outcome is allowed. A threshold write that the core
    half has already taken is issued exactly once. The next access, even one whose setup phase falls on the first
    ``pclk`` edge after ``presetn`` rises, completes without ``apb_slverr`` within 16 edges of its access phase. The
@@ -349,3 +380,13 @@ APB reset alone
    with the acknowledge low before it sends a request, so that a late acknowledge of the abandoned access is never
    taken for the new one. The first access after an APB reset therefore waits up to six cycles longer than one on an
    idle bridge. The bridge waits in the same way after an access that a core reset cut short.
+
+Core reset during a read
+   The acknowledge of a captured read rises at its capture edge, and a core reset takes it down at the second rising
+   edge of ``clk`` after ``rst_n`` falls. The read word is not reset, so it stays stable while the ``pclk`` half
+   samples it. If a rising edge of ``pclk`` falls between the capture edge and that second ``clk`` edge, the access
+   completes without ``apb_slverr`` and returns the captured value. If none does, the access ends with ``apb_slverr``
+   high and ``apb_rdata`` at 0 once the loss of core ready has crossed. Where the ``pclk`` edge lies within about
+   100 ps of the ``clk`` edge, either outcome can occur. A DROP_COUNT read that ends with the error has cleared its
+   counter, but the core reset clears every counter anyway. In release 1.0 the read word was reset too, so the first
+   case returned 0 without ``apb_slverr``.
