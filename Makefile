@@ -376,6 +376,24 @@ check-lef-bad:
 	@echo "check-lef-bad: the moved dec_valid[2] pin fails as it must"
 
 # The routed database, netlist, parasitics, views, constraints of both modes
-# and the pin order, with a manifest of sizes and SHA-256 sums
+# and the pin order, with a manifest of sizes and SHA-256 sums. With
+# MANIFEST=FILE (runs/release_1.0_manifest.txt, say) every file must also
+# match that manifest in size and sum.
+MANIFEST ?=
+HANDOFF_RUN = python3 scripts/handoff.py --results $(RESULTS_DIR) --views $(VIEWS_DIR) --pins $(PIN_ORDER)
 handoff:
-	python3 scripts/handoff.py --results $(RESULTS_DIR) --views $(VIEWS_DIR) --pins $(PIN_ORDER) --out $(HANDOFF_DIR)
+	$(HANDOFF_RUN) --out $(HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))
+
+# The comparison must fail on a copy of the written manifest with the netlist's
+# sum changed and a view added that the hand-off lacks
+.PHONY: handoff-bad
+handoff-bad:
+	$(HANDOFF_RUN) --out $(HANDOFF_DIR)_bad > $(HANDOFF_DIR)_bad_gather.log
+	sed -f tests/cases/handoff_changed_sum.sed $(HANDOFF_DIR)_bad/MANIFEST.txt > $(HANDOFF_DIR)_bad.txt
+	! $(HANDOFF_RUN) --out $(HANDOFF_DIR)_bad --manifest $(HANDOFF_DIR)_bad.txt > $(HANDOFF_DIR)_bad.log
+	grep '^FAIL' $(HANDOFF_DIR)_bad.log
+	grep -q '^FAIL handoff: layout/7_final.v differs' $(HANDOFF_DIR)_bad.log
+	grep -q '^FAIL handoff: views/adm_SF.lib is in .* but not in the hand-off' $(HANDOFF_DIR)_bad.log
+	grep -q '^FAIL handoff: 2 of 15 files differ' $(HANDOFF_DIR)_bad.log
+	@echo "handoff-bad: the changed sum and the missing view fail as they must"
+

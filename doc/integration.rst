@@ -280,6 +280,14 @@ Hand-off views
 file's size and SHA-256 and the commit of the checkout, marked ``-dirty`` when the work tree has changes. The target
 fails when any file is missing.
 
+To check a rebuild against a released layout, you give the committed manifest, as in
+``make handoff MANIFEST=runs/release_1.0_manifest.txt``. Every gathered file must then match it in size and SHA-256,
+and the target fails with a FAIL line for each file that differs, is missing or is not listed. The GDS is written
+with zero time stamps in its library and structure records, so a rebuild from the same DEF gives the same bytes. The
+GDS of release 1.0 was written before this and carries the time it was written, so its line of the 1.0 manifest
+never matches a rebuild. A rebuild at the release commit matches the other 13 lines. ``make handoff-bad`` shows the
+comparison failing on a copy of the written manifest with one sum changed and one file added.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
@@ -353,7 +361,7 @@ just built. To rebuild and check every view from a clean checkout, you run these
    * - ``make check-lef``
      - the LEF view against the final DEF
    * - ``make handoff``
-     - the hand-off folder ``build/handoff`` with its manifest
+     - the hand-off folder ``build/handoff`` with its manifest, compared with ``MANIFEST=FILE`` when given
 
 After a layout change, copy the new views into ``views/`` and commit them with the change.
 

@@ -52,5 +52,11 @@ if empty:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(gds_file)
+
+# Write zero time stamps in the library and structure records, so that a
+# rebuild from the same DEF gives the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}")

@@ -97,7 +97,7 @@ Open or estimates, stated plainly:
   Liberty and on the specification's 1.5 mW a register file; they are estimates. The idle-power ratio is
   standard-cell power only, at TT, from one seed of the workload.
 - DRC runs the flow's deck on the sign-off command's sample of windows (56 of the die's 280), not on the whole die.
-- Three mutants survive (5, 11 and 95 of the draw); `runs/mutant_survivors.rst` gives why none changes a port value.
+- Three mutants survive (5, 11 and 95 of the draw); `runs/mutant_survivors.rst` gives why none changes a port value, and why a machine with faster cores proves 11 equal and reports 29 of 30.
 - Two busy queues on one queue bank run at about 3.42 descriptors a cycle by the plan's cycle model; the testbench
   does not measure that case (integration notes, Estimates and known limits).
 - The Liberty views cover mode func only, and their arcs of the ports bounded with `-ignore_clock_latency` include
@@ -118,7 +118,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is cop
 | `make signoff` | `make final`, the whole sign-off (`SIGNOFF_FLAGS=--release` or `--record` adds options) and the own checks |
 | `make own-checks` | scan shift through all 8 chains, four-state reset check, SLVT share, idle-power ratio, floorplan and pin order, Liberty views against the flat block, LEF against the DEF |
 | `make own-checks-bad` | each own check on its bad inputs in tests/cases, where each must fail |
-| `make handoff` | the routed database, GDS, netlist, SPEF, views, constraints and pin order in build/handoff with a SHA-256 manifest |
+| `make handoff` | the routed database, GDS, netlist, SPEF, views, constraints and pin order in build/handoff with a SHA-256 manifest, compared with a committed one when MANIFEST=FILE is given |
 | `make paths` | the worst-path record `runs/worst_paths.rst` from a sign-off run folder (`SIGNOFF_OUT`) |
 | `make pictures` | the pictures in doc/images from the final and clock-tree layouts |
 | `make pin-order` | the pin-order file `flow/adm_pins.csv` from the frozen outline and the ports |
