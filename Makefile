@@ -362,6 +362,36 @@ check-views-bad:
 	grep -q '^FAIL dec_valid\[2\]: max@clk differs' $(VIEW_CHECK_DIR)/bad/view.log
 	@echo "check-views-bad: the late dec_valid[2] arc fails as it must"
 
+# The shift views in the same way, under the shift constraints
+.PHONY: check-views-shift check-views-shift-bad
+check-views-shift: NUM_THREADS = $(CHECK_THREADS)
+check-views-shift:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+		for side in layout view; do \
+			if ! VIEW_MODE=shift VIEW_CORNER=$$corner CHECK_SIDE=$$side CHECK_DIR=$(VIEW_CHECK_DIR) $(PNR) \
+				scripts/check_views.tcl > $(VIEW_CHECK_DIR)/shift_$${corner}_$$side.log 2>&1; then failed="$$failed $$corner"; fi; \
+			grep -v '^read \|^\[INFO ODB\|^generated-by' $(VIEW_CHECK_DIR)/shift_$${corner}_$$side.log; \
+			case " $$failed " in *" $$corner "*) break ;; esac; \
+		done; \
+	done; \
+	echo "check-views-shift: failed corners:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# The same check must fail on a shift view whose scan_out[3] is 40 ps late
+check-views-shift-bad: NUM_THREADS = $(CHECK_THREADS)
+check-views-shift-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	VIEW_MODE=shift VIEW_CORNER=SS CHECK_SIDE=layout CHECK_DIR=$(VIEW_CHECK_DIR)/bad $(PNR) scripts/check_views.tcl \
+		> $(VIEW_CHECK_DIR)/bad/shift_layout.log 2>&1
+	! VIEW_MODE=shift VIEW_CORNER=SS CHECK_SIDE=view CHECK_DIR=$(VIEW_CHECK_DIR)/bad \
+		CHECK_CASE=tests/cases/view_shift_late_output.tcl $(PNR) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/bad/shift_view.log 2>&1
+	grep '^FAIL' $(VIEW_CHECK_DIR)/bad/shift_view.log
+	grep -q '^FAIL scan_out\[3\]: max@clk differs' $(VIEW_CHECK_DIR)/bad/shift_view.log
+	grep -q '^FAIL scan_out\[3\]: min@clk differs' $(VIEW_CHECK_DIR)/bad/shift_view.log
+	@echo "check-views-shift-bad: the late scan_out[3] arc fails as it must"
+
 # Outline, pins, supply pins and obstructions of the abstract against the DEF
 check-lef:
 	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/adm.lef --def $(RESULTS_DIR)/7_final.def

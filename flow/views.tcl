@@ -5,7 +5,11 @@ source [file join [file dirname [info script]] settings.tcl]
 # Time one corner a session, without the neighbours' driving cell, so that
 # the view of the fast corner keeps its own clock-to-output.
 set view_corner [setting VIEW_CORNER SS]
+set view_mode [setting VIEW_MODE func]
 set views_dir [setting VIEWS_DIR $results_dir/views]
+if {$view_mode ni {func shift}} {
+  error "VIEW_MODE must be func or shift, not $view_mode"
+}
 set ::clock_tree_built 1
 set ::timing_views 1
 read_lef $tech_lef
@@ -16,7 +20,7 @@ foreach lib [concat [corner_libs $view_corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $results_dir/7_final.odb
-read_sdc $sdc_func
+read_sdc [expr {$view_mode eq "func" ? $sdc_func : $sdc_shift}]
 set_propagated_clock [all_clocks]
 read_spef $results_dir/7_final.spef
 
@@ -34,13 +38,20 @@ proc stamp_view {path title open close} {
   close $file
 }
 
-# Write the Liberty view
+# Write the Liberty view. Mode func keeps the plain names.
 file mkdir $views_dir
-set lib_file $views_dir/${design}_$view_corner.lib
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $lib_file
-stamp_view $lib_file "Timing view of $design at $view_corner" "/*" " */"
-puts "views: wrote the $view_corner timing view"
-if {$view_corner ne "SS"} {
+if {$view_mode eq "func"} {
+  set view_name ${design}_$view_corner
+  set title "Timing view of $design at $view_corner"
+} else {
+  set view_name ${design}_${view_mode}_$view_corner
+  set title "Timing view of $design in mode $view_mode at $view_corner"
+}
+set lib_file $views_dir/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $design $lib_file
+stamp_view $lib_file $title "/*" " */"
+puts "views: wrote the $view_mode timing view at $view_corner"
+if {$view_corner ne "SS" || $view_mode ne "func"} {
   exit
 }
 

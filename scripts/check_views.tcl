@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set view_corner [setting VIEW_CORNER SS]
+set view_mode [setting VIEW_MODE func]
 set check_side [setting CHECK_SIDE layout]
 set views_dir [setting VIEWS_DIR $results_dir/views]
 set check_dir [setting CHECK_DIR build/check_views]
@@ -11,7 +12,22 @@ file mkdir $check_dir
 if {$check_side ni {layout view}} {
   error "CHECK_SIDE must be layout or view, not $check_side"
 }
-puts "check-views: $view_corner corner, $check_side side"
+if {$view_mode ni {func shift}} {
+  error "VIEW_MODE must be func or shift, not $view_mode"
+}
+
+# Name the view and the tables as flow/views.tcl names the view
+if {$view_mode eq "func"} {
+  set sdc_file $sdc_func
+  set view_name ${design}_$view_corner
+  set label $view_corner
+} else {
+  set sdc_file $sdc_shift
+  set view_name ${design}_${view_mode}_$view_corner
+  set label "$view_mode $view_corner"
+}
+set prefix [string map {" " _} $label]
+puts "check-views: $label corner, $check_side side"
 
 # Both sides are timed without the driving cell, as the views are written
 set ::clock_tree_built 1
@@ -202,20 +218,20 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat [corner_libs $view_corner] $macro_libs] {
   read_liberty $lib
 }
-set table_file $check_dir/${view_corner}_$check_side.txt
+set table_file $check_dir/${prefix}_$check_side.txt
 file delete $table_file
 
 if {$check_side eq "layout"} {
   # Time the flat layout with its parasitics
   read_db $results_dir/7_final.odb
-  read_sdc $sdc_func
+  read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   read_spef $results_dir/7_final.spef
   set table [measure_ports]
   write_table $table $table_file
 
   # Record the layout's clock insertion delay
-  set file [open $check_dir/${view_corner}_latency.txt w]
+  set file [open $check_dir/${prefix}_latency.txt w]
   foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set text [report_text [list report_clock_latency -clock $clock]]
     if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $text -> early late]} {
@@ -225,13 +241,13 @@ if {$check_side eq "layout"} {
   }
   close $file
   puts [format "check-views: %s layout side, %d ports measured, %d path-delay ends at cut-off pins left out, %.0f s" \
-    $view_corner [dict size $table] $::skipped_ends [expr {([clock milliseconds] - $started) / 1000.0}]]
+    $label [dict size $table] $::skipped_ends [expr {([clock milliseconds] - $started) / 1000.0}]]
   exit [expr {$::failures > 0}]
 }
 
 # Copy the view, and spoil the copy for a bad case
-set view_lib $check_dir/${design}_$view_corner.lib
-file copy -force $views_dir/${design}_$view_corner.lib $view_lib
+set view_lib $check_dir/$view_name.lib
+file copy -force $views_dir/$view_name.lib $view_lib
 if {$check_case ne ""} {
   puts "check-views: applying $check_case to $view_lib"
   source $check_case
@@ -242,7 +258,7 @@ read_liberty $view_lib
 # Write a top whose ports go straight to the view's pins
 set buses {}
 set directions {}
-foreach pin [get_lib_pins ${design}_$view_corner/$design/*] {
+foreach pin [get_lib_pins $view_name/$design/*] {
   set name [get_name $pin]
   set base $name
   set index ""
@@ -261,7 +277,7 @@ dict for {base indices} $buses {
         puts "FAIL $base\[$index\]: missing from the view"
       }
     }
-    puts "FAIL check-views: $view_corner view has gaps in $base, so no top can be written for it"
+    puts "FAIL check-views: $label view has gaps in $base, so no top can be written for it"
     exit 1
   }
 }
@@ -284,13 +300,13 @@ read_verilog $wrapper
 link_design ${design}_view_top
 
 # Time the view under the same constraints
-read_sdc $sdc_func
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set table [measure_ports]
 write_table $table $table_file
 
 # Compare port by port
-set layout_file $check_dir/${view_corner}_layout.txt
+set layout_file $check_dir/${prefix}_layout.txt
 if {![file exists $layout_file]} {
   puts "FAIL check-views: no layout figures in $layout_file; run the layout side first"
   exit 1
@@ -369,7 +385,7 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $layout] [dict
 }
 
 # Report the insertion delay of each clock as the view gives it
-set latency_file $check_dir/${view_corner}_latency.txt
+set latency_file $check_dir/${prefix}_latency.txt
 set view_text [read [set file [open $view_lib]]]
 close $file
 foreach line [split [read [set file [open $latency_file]]] \n] {
@@ -388,15 +404,15 @@ foreach line [split [read [set file [open $latency_file]]] \n] {
     lappend view_latency $value
   }
   puts [format "check-views: %s %s insertion delay, view %s to %s ps at zero slew; layout %.1f to %.1f ps with derates, mean at the registers %.1f ps" \
-    $view_corner $clock {*}$view_latency $early $late $mean]
+    $label $clock {*}$view_latency $early $late $mean]
 }
 close $file
 
 puts [format "check-views: %s %d ports compared, %d figures, %d with no checked path in both, worst difference %.2f ps (%s), worst capacitance %.2f%% (%s), %.0f s" \
-  $view_corner $compared $figures_compared $untimed $worst_difference $worst_item [expr {100 * $worst_capacitance}] $worst_capacitance_port \
+  $label $compared $figures_compared $untimed $worst_difference $worst_item [expr {100 * $worst_capacitance}] $worst_capacitance_port \
   [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {$failures} {
-  puts "FAIL check-views: $view_corner view, $failures items outside tolerance or missing"
+  puts "FAIL check-views: $label view, $failures items outside tolerance or missing"
   exit 1
 }
-puts "PASS check-views: $view_corner view agrees with the layout"
+puts "PASS check-views: $label view agrees with the layout"
