@@ -134,9 +134,9 @@ pictures:
 	PICTURES_STAGE=congestion $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/congestion.log
 
 # Floorplan and placement against the floorplan and scan targets
-check-floorplan: $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/4_place.odb
-	CHECK_DB=$(RESULTS_DIR)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl
-	CHECK_DB=$(RESULTS_DIR)/4_place.odb $(PNR) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN_DBS ?= $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/4_place.odb
+check-floorplan: $(CHECK_FLOORPLAN_DBS)
+	for db in $(CHECK_FLOORPLAN_DBS); do CHECK_DB=$$db $(PNR) scripts/check_floorplan.tcl || exit 1; done
 
 # The same check must fail on a flipped flow bank, signals routed on M8, the
 # 1.484:1 die of the first layout and two swapped pins
@@ -175,12 +175,18 @@ sim:
 	ls rtl/*.v tb/models/*.v tb/adm_model.sv tb/adm_tb.sv > build/tb/files.f
 	$(SIM_RUN) +test=$(SIM_TEST) +period_ns=1
 
-# The whole sign-off, then the project's own checks of the targets that it does not measure
-# SIGNOFF_FLAGS adds options of the run, such as --release or --record.
+# Both releases from a clean checkout: the 1.0 layout and its whole sign-off,
+# then the 1.1 ECO on that layout and its sign-off, and the project's own
+# checks of the targets that the sign-off does not measure on each layout. The
+# 1.0 own checks run beside the ECO's sign-off, one whole sign-off at a time.
+# SIGNOFF_FLAGS adds options of both runs, such as --record.
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final read-clear
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) own-checks || status=1; exit $$status
+		$(MAKE) own-checks > build/own_checks.log 2>&1 & checks=$$!; \
+		signoff run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		wait $$checks || status=1; cat build/own_checks.log; \
+		$(MAKE) own-checks-eco || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR) $(EARLY_OUT)
@@ -427,3 +433,114 @@ handoff-bad:
 	grep -q '^FAIL handoff: 2 of 15 files differ' $(HANDOFF_DIR)_bad.log
 	@echo "handoff-bad: the changed sum and the missing view fail as they must"
 
+# ===========================================================================
+# Release 1.1: read-to-clear drop counters, a functional ECO on the 1.0 layout
+# ===========================================================================
+# rtl/, tb/ and the 1.0 scripts stay as they are. The patches in eco/read_clear
+# are applied to a copy of the sources, the patched RTL is synthesized only as
+# the reference for equivalence, and the layout change is a script on the
+# routed 1.0 database.
+.PHONY: read-clear-src read-clear-synth read-clear read-clear-final signoff-eco
+
+ECO := read_clear
+ECO_DIR := build/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CONFIG := signoff/$(ECO).toml
+ECO_PNR = RESULTS_DIR=$(ECO_DIR) ECO_START=$(RESULTS_DIR)/7_final.odb ECO_START_SPEF=$(RESULTS_DIR)/7_final.spef $(PNR)
+
+# $(call eco_key,STAGE,FILES,SETTINGS)
+define eco_key
+$(ECO_DIR)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(ECO) $(1): inputs changed"; fi
+endef
+
+# Patched copy of the RTL and the testbench
+$(eval $(call eco_key,0_src,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(ECO_PATCHES),))
+$(ECO_SRC)/patched: $(ECO_DIR)/0_src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	@echo "$(ECO): applied $(ECO_PATCHES) to $(ECO_SRC)"
+	touch $@
+read-clear-src: $(ECO_SRC)/patched
+
+# Synthesis of the patched RTL, the reference for equivalence
+$(eval $(call eco_key,1_synth,$(ECO_SRC)/patched $(ECO_PATCHES) $(SYNTH_SCRIPT) $(SDC_FUNC),$(PLATFORM_DIR) $(SYNTH_VERSION)))
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.key
+	RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_DIR)/1_synth.log
+	@cat $(ECO_DIR)/reports/synth_counts.txt
+read-clear-synth: $(ECO_DIR)/1_synth.v
+
+# New gates, placement and routing on the routed 1.0 database
+$(eval $(call eco_key,8_route,$(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.spef flow/settings.tcl eco/$(ECO)/insert.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
+$(ECO_DIR)/8_route.odb $(ECO_DIR)/8_route.spef &: $(ECO_DIR)/8_route.key
+	$(ECO_PNR) $(PNR_LOG) $(ECO_DIR)/8_route.log eco/$(ECO)/insert.tcl
+read-clear-route: $(ECO_DIR)/8_route.odb
+
+# Setup and hold repair on the extracted change
+$(eval $(call eco_key,8_repair,$(ECO_DIR)/8_route.odb $(ECO_DIR)/8_route.spef flow/settings.tcl eco/$(ECO)/repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
+$(ECO_DIR)/8_repair.odb: $(ECO_DIR)/8_repair.key
+	$(ECO_PNR) $(PNR_LOG) $(ECO_DIR)/8_repair.log eco/$(ECO)/repair.tcl
+
+# Final database, netlist, parasitics and constraints of the ECO layout
+ECO_FINAL = $(addprefix $(ECO_DIR)/7_final,.odb .def .v .spef .sdc _shift.sdc)
+$(eval $(call eco_key,7_final,$(ECO_DIR)/8_repair.odb flow/settings.tcl eco/$(ECO)/final.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS)))
+$(ECO_FINAL) &: $(ECO_DIR)/7_final.key
+	$(ECO_PNR) $(PNR_LOG) $(ECO_DIR)/7_final.log eco/$(ECO)/final.tcl
+
+$(ECO_DIR)/7_final.gds: $(ECO_DIR)/7_final.def flow/gds.py
+	klayout -zz -rd def_file=$(ECO_DIR)/7_final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) -r flow/gds.py
+
+# Hand-off views of the ECO layout: the abstract and both modes' Liberty
+# views, one corner a session. The first line of each names the last commit
+# that changed the ECO layout's inputs.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_COMMIT ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl eco/$(ECO) 2>/dev/null)
+ECO_VIEW_RUN = RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) LAYOUT_COMMIT=$(ECO_COMMIT)
+ECO_SHIFT_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/adm_shift_$(corner).lib)
+ECO_VIEWS = $(ECO_VIEWS_DIR)/adm.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/adm_$(corner).lib) $(ECO_SHIFT_VIEWS)
+$(ECO_VIEWS_DIR)/adm_TT.lib $(ECO_VIEWS_DIR)/adm_FF.lib: $(ECO_VIEWS_DIR)/adm_%.lib: $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(ECO_VIEW_RUN) VIEW_CORNER=$* $(PNR) $(PNR_LOG) $(ECO_VIEWS_DIR)/adm_$*.log flow/views.tcl
+$(ECO_VIEWS_DIR)/adm.lef $(ECO_VIEWS_DIR)/adm_SS.lib &: $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(ECO_VIEW_RUN) VIEW_CORNER=SS $(PNR) $(PNR_LOG) $(ECO_VIEWS_DIR)/adm_SS.log flow/views.tcl
+$(ECO_SHIFT_VIEWS): $(ECO_VIEWS_DIR)/adm_shift_%.lib: $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(ECO_VIEW_RUN) VIEW_MODE=shift VIEW_CORNER=$* $(PNR) $(PNR_LOG) $(ECO_VIEWS_DIR)/adm_shift_$*.log flow/views.tcl
+
+read-clear: $(ECO_FINAL) $(ECO_DIR)/7_final.gds $(ECO_VIEWS) $(ECO_DIR)/1_synth.v
+
+# Own checks on the ECO layout: the 1.0 set with the shift views added, on
+# the patched RTL and the ECO's products. The floorplan check reads the ECO's
+# final database in place of the 1.0 floorplan and placement.
+ECO_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef
+ECO_CHECK_VARS := RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) POWER_DIR=build/power_$(ECO) \
+	VIEW_CHECK_DIR=build/check_views_$(ECO) XCHECK_DIR=build/xcheck_$(ECO) XCHECK_RTL="$(ECO_RTL_FILES)" \
+	XCHECK_NETLIST=$(ECO_DIR)/7_final.v CHECK_FLOORPLAN_DBS="$(ECO_DIR)/7_final.odb" NUM_THREADS=$(CHECK_THREADS)
+own-checks-eco:
+	@passed=0; failed=0; failures=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "own-checks-eco: $$check"; \
+		if $(MAKE) --no-print-directory -o $(ECO_DIR)/7_final.odb $(ECO_CHECK_VARS) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "own-checks-eco: failed:$${failures:- none}"; \
+	echo "own-checks-eco: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The ECO's half of the sign-off, from a built 1.0 folder
+signoff-eco: read-clear
+	status=0; signoff run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) own-checks-eco || status=1; exit $$status
+
+# Hand-off folder of the ECO layout, with the views of both modes
+ECO_HANDOFF_DIR ?= build/handoff_$(ECO)
+handoff-eco:
+	python3 scripts/handoff.py --results $(ECO_DIR) --views $(ECO_VIEWS_DIR) --shift-views --pins $(PIN_ORDER) \
+		--out $(ECO_HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))

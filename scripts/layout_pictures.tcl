@@ -130,6 +130,9 @@ if {$stage eq "final"} {
   set def $results_dir/7_final.def
 } elseif {$stage eq "congestion"} {
   set def $results_dir/5_cts.def
+} elseif {$stage eq "eco"} {
+  set def $results_dir/7_final.def
+  set start_def [setting PICTURES_START_DEF build/adm/7_final.def]
 } else {
   error "pictures: unknown stage $stage"
 }
@@ -176,6 +179,71 @@ if {$stage eq "congestion"} {
   edge_bands $full "descriptors in" "decisions out"
   legend $full {} "Global routes on the clock-tree database, as the larger of horizontal and vertical usage over capacity on M2 to M7.\nThe register files block M2 to M4, so their areas read near full." 15
   shrink $full $pictures_dir/adm_congestion.png 48
+  exit
+}
+
+if {$stage eq "eco"} {
+  # Find the cells that the ECO added, by name against the start layout
+  set start_cells [dict create]
+  set handle [open $start_def]
+  set in_components 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*- (\S+) } $line -> name]} {
+      dict set start_cells $name 1
+    }
+  }
+  close $handle
+  if {[dict size $start_cells] == 0} {
+    error "pictures: no cell read from $start_def"
+  }
+  set added {}
+  set x_min 1e9
+  set y_min 1e9
+  set x_max -1e9
+  set y_max -1e9
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp $physical_pattern [[$inst getMaster] getName]] || [dict exists $start_cells $name]} {
+      continue
+    }
+    lappend added $name
+    set box [$inst getBBox]
+    set x_min [expr {min($x_min, [um [$box xMin]])}]
+    set y_min [expr {min($y_min, [um [$box yMin]])}]
+    set x_max [expr {max($x_max, [um [$box xMax]])}]
+    set y_max [expr {max($y_max, [um [$box yMax]])}]
+  }
+  if {[llength $added] == 0} {
+    error "pictures: the ECO layout has no cell that the start lacks"
+  }
+  puts [format "pictures: %d new cells within %.1f %.1f %.1f %.1f um" [llength $added] $x_min $y_min $x_max $y_max]
+
+  # Zoom to the new cells, drawn over the placed cells and the wiring of M2 to M4
+  set margin 6.0
+  set view_area [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+  plain_view
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set base $work_dir/eco_base.png
+  save $base 1600
+  plain_view
+  gui::set_display_controls "Instances/*" visible false
+  foreach name $added {
+    gui::highlight_inst $name 0
+  }
+  set mask $work_dir/eco_mask.png
+  save $mask 1600
+  set full $work_dir/eco_full.png
+  run convert $base ( -size [exec identify -format %wx%h $base] xc:#ffd400 \
+    ( $mask -fx {g - r > 0.15 ? 1 : 0} ) -alpha off -compose CopyOpacity -composite ) -compose Over -composite \
+    -resize 900x $full
+  legend $full [list #ffd400 "[llength $added] cells added by the ECO" $other_color "cells of release 1.0"] \
+    [format "Read-to-clear ECO, %.0f x %.0f um around the new gates: lane clears beside the drop counters, the\ncapture decode and the clock-gate OR." \
+    [expr {$x_max - $x_min + 2 * $margin}] [expr {$y_max - $y_min + 2 * $margin}]] 13 2
+  shrink $full $pictures_dir/read_clear_eco.png 48
   exit
 }
 

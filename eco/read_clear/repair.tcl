@@ -1,0 +1,92 @@
+# Read-to-clear ECO: timing repair on the routed change
+
+source flow/settings.tcl
+
+set ::clock_tree_built 1
+load_scenes $results_dir/8_route.odb
+set block [ord::get_db_block]
+read_spef $results_dir/8_route.spef
+report_stage 8_repair_before
+
+# Remember each cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, capacitance and setup on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup
+
+# Repair hold only where an end misses the margin of the 1.0 hold ECO. The
+# repair would otherwise also pad ends that already meet it, on paths that the
+# change never touched.
+unset_dont_use [get_lib_cells $hold_cells]
+register_file_hold_margin $eco_register_file_margin
+set hold_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack -min -scene $scene}]]
+puts [format "eco repair: worst hold slack %.1f ps, margin %.1f ps" $hold_worst $eco_hold_margin]
+if {$hold_worst < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
+
+# Find the new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+puts "eco repair: [llength $changed] new or resized cells"
+
+# Legalize those cells alone, with every other cell locked where it stands
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the nets of the changed cells again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco repair: [dict size $nets] nets to route again"
+set handle [open $reports_dir/8_repair_nets.txt w]
+puts $handle [join [lsort [dict keys $nets]] \n]
+close $handle
+global_route -end_incremental
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc $reports_dir/8_repair_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+}
+check_antennas -report_file $reports_dir/8_repair_antenna.rpt
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 8_repair
