@@ -428,7 +428,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     set layer [$shape getTechLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
       incr high_wires
@@ -439,14 +442,14 @@ result "signal wires" [expr {$high_wires == 0}] "$high_wires signal wire shapes 
 
 # Scan chains: each from scan_in[i] to scan_out[i], balanced, every scan flop on one
 proc chain_next {net {inverted 0}} {
-  # Follow repair buffers and inverter pairs to the next scan input
+  # Follow repair and hold buffers and inverter pairs to the next scan input
   set next {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend next [expr {$inverted ? "inverted" : $inst}]
-    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master -> kind]} {
+    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master -> kind]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend next {*}[chain_next $out [expr {$kind eq "INV" ? !$inverted : $inverted}]]
@@ -457,7 +460,7 @@ proc chain_next {net {inverted 0}} {
 }
 
 proc chain_end {net {inverted 0}} {
-  # Follow buffers and inverter pairs to a scan output
+  # Follow buffers, hold buffers and inverter pairs to a scan output
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]] && !$inverted} {
       return [$bterm getName]
@@ -465,7 +468,7 @@ proc chain_end {net {inverted 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         set end [chain_end $out [expr {$kind eq "INV" ? !$inverted : $inverted}]]
