@@ -500,7 +500,7 @@ $(ECO_DIR)/7_final.gds: $(ECO_DIR)/7_final.def flow/gds.py
 # views, one corner a session. The first line of each names the last commit
 # that changed the ECO layout's inputs.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_COMMIT ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl eco/$(ECO) 2>/dev/null)
+ECO_COMMIT ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl $(addprefix eco/$(ECO)/,insert.tcl repair.tcl final.tcl) 2>/dev/null)
 ECO_VIEW_RUN = RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) LAYOUT_COMMIT=$(ECO_COMMIT)
 ECO_SHIFT_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/adm_shift_$(corner).lib)
 ECO_VIEWS = $(ECO_VIEWS_DIR)/adm.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/adm_$(corner).lib) $(ECO_SHIFT_VIEWS)
@@ -522,7 +522,8 @@ read-clear: $(ECO_FINAL) $(ECO_DIR)/7_final.gds $(ECO_VIEWS) $(ECO_DIR)/1_synth.
 ECO_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef
 ECO_CHECK_VARS := RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) POWER_DIR=build/power_$(ECO) \
 	VIEW_CHECK_DIR=build/check_views_$(ECO) XCHECK_DIR=build/xcheck_$(ECO) XCHECK_RTL="$(ECO_RTL_FILES)" \
-	XCHECK_NETLIST=$(ECO_DIR)/7_final.v CHECK_FLOORPLAN_DBS="$(ECO_DIR)/7_final.odb" NUM_THREADS=$(CHECK_THREADS)
+	XCHECK_NETLIST=$(ECO_DIR)/7_final.v CHECK_FLOORPLAN_DBS="$(ECO_DIR)/7_final.odb" POWER_BENCH_DIR=$(ECO_SRC)/tb \
+	NUM_THREADS=$(CHECK_THREADS)
 own-checks-eco:
 	@passed=0; failed=0; failures=""; \
 	for check in $(ECO_OWN_CHECKS); do \
