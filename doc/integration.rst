@@ -206,6 +206,21 @@ registers, which the port budgets count from.
      - 48.3 ps
      - 52.4 ps
 
+Release 1.1
+-----------
+
+Release 1.1 changes the register map in one place: DROP_COUNT0 to DROP_COUNT3 are read-to-clear. A read returns the
+lane's drops since the previous read and restarts the counter from the drop counted at the read's capture edge, so
+the values read plus the final count add up to the lane's drops since the core reset. Software must read each lane
+at least every 4.29 s at 1 GHz so that a lane that drops in every cycle cannot wrap unseen. A read that an APB reset
+abandons after its setup phase loses the count it captured. Ports and registers gives the exact rules, the release
+1.0 behaviour beside each, and the outcome of a core reset while a read's acknowledge crosses.
+
+Nothing else changes at the ports. The outline, pin places, pin order, clock tree, scan chains and every start cell's
+place are those of release 1.0, and the port budgets and clock insertion are unchanged within the figures of the
+release 1.1 sign-off run. No register was added. Inside the block, the bridge's read word is no longer cleared by the
+core reset, and the clock gate of the decision units opens for the capture edge of a drop-counter read.
+
 Resets and ready
 ----------------
 
@@ -328,8 +343,9 @@ requirement of every timed input, the clock-to-output of every output, the ``apb
 pin capacitances, the clock insertion delay and the minimum period and pulse width of both clocks. It leaves out
 these:
 
-- Mode shift. The scan ports appear only with the 1 ns bounds of mode func, so you time scan at the top from the
-  netlist, the parasitics and the shift constraints.
+- Mode shift, in the func views. The scan ports appear there only with the 1 ns bounds of mode func. Release 1.1
+  adds shift views, described below; for release 1.0 you time scan at the top from the netlist, the parasitics and
+  the shift constraints.
 - The APB-to-core crossing. It lies inside the block, bounded to one core period and checked by the sign-off
   crossing check, so the views give ``clk`` and ``pclk`` no arc between them. Treat them as asynchronous at the top.
 - Unused inputs and mode pins. ``scan_mode``, ``scan_en`` and the inputs that the block never reads (hash bits 9 to
@@ -341,6 +357,19 @@ these:
   these ports include the insertion delay that the constraint leaves out, and a top that uses the same exception
   reads them 150 to 210 ps apart from flat timing (the ``rst_n`` setup arc shows -151 ps at SS). ``make check-views``
   adds the latency back on the flat side before it compares them.
+
+Release 1.1 also has shift views (library ``adm_shift_SS`` and so on, cell ``adm``), written in the same way from the
+shift constraints, one corner per session and without the driving cell. They time every port on ``clk`` at 10 ns
+with ``scan_mode`` held at 1. Each holds the setup and hold requirement of ``scan_in`` and ``scan_en`` and the
+clock-to-output of ``scan_out``, the setup arcs of the functional inputs and resets from their 1 ns bound, and the
+clock-to-output of the functional outputs. The APB outputs are among them, because the test clock mux clocks the APB
+domain from ``clk``. The bypassed reset synchronizers open arcs from ``rst_n`` to ``desc_ready`` and ``dec_valid``,
+and the views also hold these and the arcs from ``apb_enable`` and ``presetn`` to ``apb_ready``. They give the pin
+capacitances and the insertion delay, minimum period and pulse width of ``clk`` (the minimum period is that of the
+register paths, as in the func views). They leave out ``pclk`` and ``scan_mode``, which have no arc, and every hold
+requirement of the functional ports, which the shift constraints do not check. The functional outputs still carry
+early arcs, so you apply the shift constraints' hold exceptions to them at the top. As in mode func, the arcs of the
+ports bounded with ``-ignore_clock_latency`` include the insertion delay.
 
 ``make check-views`` times the flat block and each Liberty view under the same constraints at SS, TT and FF and
 compares them port by port, within the larger of 2 ps and 2%. ``make check-lef`` compares the LEF view with the final
@@ -364,6 +393,14 @@ just built. To rebuild and check every view from a clean checkout, you run these
      - the hand-off folder ``build/handoff`` with its manifest, compared with ``MANIFEST=FILE`` when given
 
 After a layout change, copy the new views into ``views/`` and commit them with the change.
+
+The release 1.1 layout is built by ``make read-clear`` into ``build/read_clear`` from a built 1.0 folder, with the
+same file names (``7_final.odb`` and so on) and its views in ``build/read_clear/views``: the LEF, ``adm_SS.lib``,
+``adm_TT.lib``, ``adm_FF.lib`` and ``adm_shift_SS.lib``, ``adm_shift_TT.lib``, ``adm_shift_FF.lib``. Their committed
+copies stand in ``views/read_clear/``, which ``signoff/read_clear.toml`` lists as rebuilt views. ``make
+own-checks-eco`` runs the view check of both modes and the LEF check on them, and ``make handoff-eco`` gathers the
+1.1 hand-off into ``build/handoff_read_clear``. The outline, pins, pin order and obstructions of 1.1 are those of
+1.0, so the LEF differs from the 1.0 one only in its first line.
 
 Estimates and known limits
 --------------------------
