@@ -18,6 +18,10 @@ module adm_tb;
   localparam int LATENCY_LIMIT = 20;
   localparam int FAIR_LATENCY_LIMIT = 48;
   localparam int FAIR_READY_LIMIT = 8;
+  localparam real TWO_HOT_RATE = 3.42;
+  // Seeds 1 to 8 gave 3.409 to 3.445 over the 4,000-cycle window, and the plan's cycle model ran at 12 flow
+  // banks, not the built 16, so a rate down to 0.05 below the plan's figure passes
+  localparam real TWO_HOT_TOLERANCE = 0.05;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_SCRIPT = 1;
@@ -787,6 +791,42 @@ module adm_tb;
     wait_edges(300);
     drain();
     read_drop_counts();
+
+    // Stop the ticks so that the old flows of each round stay in one epoch
+    hot_queue = -1;
+    tick_period = 0;
+    wait_edges(100);
+    merged_groups();
+  endtask
+
+  task automatic test_two_hot_queues();
+    real rate;
+    real start_ns;
+    real end_ns;
+    phase("uniform flows on queues 1 and 8, both on queue bank 1");
+    apb_write_register(12'h000, 32'd64);
+    write_threshold(1, 32'd12000);
+    write_threshold(8, 32'd20000);
+    tick_period = 8;
+    fill_mode = 2;
+    fill_value = 4'd8;
+    build_flows(2048, 1);
+    for (int f = 1; f < 2048; f += 2)
+      flow_queue[f] = 9'd8;
+    if (queue_bank_of(9'd1) != queue_bank_of(9'd8))
+      fail("bench: queues 1 and 8 are not on one queue bank");
+    set_lanes(MODE_UNIFORM);
+    wait_edges(200);
+    clear_measurements();
+    measure_rate(4000, rate, start_ns, end_ns);
+    $display("FIGURE two_hot_queues_rate %0.3f", rate);
+    if (rate < TWO_HOT_RATE - TWO_HOT_TOLERANCE)
+      fail($sformatf("two-hot-queue rate %0.3f below the plan's %0.2f less %0.2f", rate, TWO_HOT_RATE,
+                     TWO_HOT_TOLERANCE));
+    if (model.primary().queue_drops[1] == 0 || model.primary().queue_drops[8] == 0)
+      fail("no drop on one of the two hot queues");
+    drain();
+    read_drop_counts();
   endtask
 
   task automatic test_reset_core();
@@ -1126,7 +1166,7 @@ module adm_tb;
       fail($sformatf("lane 1 accepted only %0d descriptors in 1500 cycles beside a heavy flow", accepted_total[1]));
   endtask
 
-  task automatic test_merge();
+  task automatic merged_groups();
     bit [31:0] old_flows [8];
     bit [31:0] hash;
     int queue;
@@ -1422,12 +1462,12 @@ module adm_tb;
       "workload": test_workload();
       "distinct": test_distinct();
       "hot_queue": test_hot_queue();
+      "two_hot_queues": test_two_hot_queues();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "apb": test_apb();
       "epoch": test_epoch();
       "bank": test_bank();
-      "merge": test_merge();
       "threshold": test_threshold();
       "mixed": test_mixed();
       "limits": test_limits();

@@ -3,7 +3,7 @@
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/tb"
-tests="workload distinct hot_queue reset_core reset_apb apb epoch bank merge threshold mixed limits"
+tests="workload distinct hot_queue two_hot_queues reset_core reset_apb apb epoch bank threshold mixed limits"
 mkdir -p "$build"
 
 # Build once
