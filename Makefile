@@ -445,7 +445,7 @@ handoff-bad:
 ECO := read_clear
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch)
+ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_CONFIG := signoff/$(ECO).toml
 ECO_PNR = RESULTS_DIR=$(ECO_DIR) ECO_START=$(RESULTS_DIR)/7_final.odb ECO_START_SPEF=$(RESULTS_DIR)/7_final.spef $(PNR)
@@ -470,7 +470,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/0_src.key
 read-clear-src: $(ECO_SRC)/patched
 
 # Synthesis of the patched RTL, the reference for equivalence
-$(eval $(call eco_key,1_synth,$(ECO_SRC)/patched $(ECO_PATCHES) $(SYNTH_SCRIPT) $(SDC_FUNC),$(PLATFORM_DIR) $(SYNTH_VERSION)))
+$(eval $(call eco_key,1_synth,$(ECO_SRC)/patched $(RTL_FILES) eco/$(ECO)/rtl.patch $(SYNTH_SCRIPT) $(SDC_FUNC),$(PLATFORM_DIR) $(SYNTH_VERSION)))
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.key
 	RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_DIR)/1_synth.log
 	@cat $(ECO_DIR)/reports/synth_counts.txt
