@@ -24,8 +24,8 @@ simulation pass on the layout at 16 flow banks. The whole sign-off run is ``make
      - serious
      - Picks on one queue share a cycle and one queue-bank read-modify-write, with new flows counted in lane order.
        The queue-bank index folds all nine queue bits.
-     - ``hot_queue``, hot_queue_rate 3.970 against at least 3.5. ``merge``, with four picks on one queue in one
-       cycle, new and old flows mixed, against the model.
+     - ``hot_queue``, hot_queue_rate 3.970 against at least 3.5, then four picks on one queue in one cycle, new
+       and old flows mixed, against the model.
    * - 2
      - The sweep used the live epoch. The epoch steps from 5 to 6 and the sweep rolls a queue word to tag 6 at once.
        A descriptor stamped 5 a cycle earlier reaches the word later, finds a tag that is neither its epoch nor the
@@ -96,8 +96,8 @@ simulation pass on the layout at 16 flow banks. The whole sign-off run is ``make
      - serious
      - The decision uses max(current, previous, 1), because a queue that receives a descriptor has at least one
        active flow.
-     - ``merge``, with two queues sharing one bucket, in which the second queue's flow is dropped once it exceeds
-       its share.
+     - ``hot_queue``, with two queues sharing one bucket, in which the second queue's flow is dropped once it
+       exceeds its share.
    * - 11
      - All traffic goes to one queue, so merged picks use its queue bank in nearly every cycle. A threshold write to
        that queue only took idle slots and waited for as long as the load lasted. ``apb_ready`` stayed low, which
@@ -122,3 +122,92 @@ about 180 x 120 um at 12 flow banks, the pipeline latency, one-deep forwarding, 
 the pin counts of each edge against its track capacity, and the crossbar reach of about 230 um over three stations.
 The sizing rule later chose 16 flow banks, a count that case 3 had already covered, and the frozen core at that count
 is 190.89 x 125.82 um.
+
+Release 1.1 makes the drop counters read-to-clear. Reading the plan and the specification of the change against the
+released RTL found four more cases, and reading the 1.0 hand-off found six gaps. Each is listed below with its fix
+and the run that covers it. The bench runs of rows 13 to 16 are those of the 1.1 bench on the patched RTL
+(``signoff/read_clear.toml``), and the sign-off runs are named in ``runs/read_clear_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A read of an idle block is never cleared. The counters sit behind the clock gate of the decision units, which
+       closes 12 edges after the last operation there. At the capture edge of a read on an idle block the gate passes
+       no edge, so the counter keeps N, the next read returns N again, and the reads add up to 2N against N drops.
+     - serious
+     - The capture of a DROP_COUNT read is ORed into the gate's enable, so its edge reaches the counters.
+     - ``apb``: traffic stopped for over 100 cycles with the gate closed, then two reads of each lane expecting N and
+       0. A patched RTL without the gate term fails ``apb``, ``reset_apb`` and ``workload``.
+   * - 14
+     - A read that the APB reset abandons has already cleared. The request falls only at the ``pclk`` edge after
+       ``presetn`` falls, so the core can capture and clear after the APB reset has begun, and the value is never
+       returned. No change that adds no register can tell a completed read from an abandoned one.
+     - moderate
+     - The specification states that such a read loses the count it captured, and "APB reset alone" no longer says
+       that the core keeps every count. The model tracks the lost count.
+     - ``reset_apb``: ``presetn`` falls 1 ns before the setup edge (nothing cleared), 0.5 ns after it and just
+       before the first access edge (count captured and lost), each followed by a read at the first ``pclk`` edge
+       after the release, and the per-lane total of reads, lost counts and final count.
+   * - 15
+     - A core reset while the acknowledge crosses returns 0 without error. If ``rst_n`` falls after the capture
+       while the ``pclk`` half still sees the acknowledge, the core reset clears the read word under a qualified
+       crossing, and the access completes with 0 and no ``apb_slverr``. The word can also change while it is
+       sampled. Release 1.0 keeps this fault.
+     - moderate
+     - The read word leaves the core reset, so it stays stable until the acknowledge has been seen. The
+       specification gives the outcome by where the next ``pclk`` edge falls against the reset (Core reset during
+       a read).
+     - ``reset_core``: ``rst_n`` falls 5.8 ns after the capture edge (no ``pclk`` edge before the acknowledge
+       falls: error and 0) and 6.2 ns after it (a ``pclk`` edge sees it: the captured count without error).
+   * - 16
+     - An error read and a core reset. It was not stated whether a DROP_COUNT read that ends with ``apb_slverr``
+       during reset or initialization clears its counter.
+     - minor
+     - The specification states that an access ending with the error was never captured and clears nothing, and
+       that every count the core reset clears is gone either way.
+     - ``reset_core``: a DROP_COUNT1 read during the core reset ends with ``apb_slverr``, and the first read after
+       initialization returns 0.
+   * - 17
+     - The README and the release record said that release 1.0 is tagged, but the repository as landed has no tag.
+     - minor
+     - Each release is named by its commit in the README and the run records; nothing depends on a tag.
+     - README, Release 1.0 and Release 1.1.
+   * - 18
+     - The Liberty views cover mode func only, so the slice top cannot time scan shift and capture through the block.
+     - moderate
+     - Shift-mode views at SS, TT and FF, one corner a session, committed with the 1.1 views.
+     - ``make check-views-shift`` in the own checks of the 1.1 layout; fails on a late ``scan_out`` arc
+       (``tests/cases/view_shift_late_output.tcl``).
+   * - 19
+     - The sign-off's DRC runs the deck on 56 of the die's 280 windows.
+     - moderate
+     - Further seeds of the DRC check alone on the 1.1 layout, with the windows each covered counted from the check's
+       window files (``scripts/drc_coverage.py``).
+     - The DRC runs of ``runs/read_clear_eco.rst``, which give the seeds and the windows covered.
+   * - 20
+     - The mutant figure moves between clean-checkout runs of one commit: 28 or 29 of 30.
+     - minor
+     - Mutant 11 is equivalent at the ports. The sign-off's proof of it needs 31 to 34 s of CPU on this machine
+       against a limit of 20 s, so on a faster machine it is proved equivalent and drawn again. The README gives
+       the range.
+     - ``runs/mutant_survivors.rst``, with the timed proofs and a repeated mutant run.
+   * - 21
+     - The GDS of a rebuild never matches the release manifest, because its records carry the time it was written.
+     - minor
+     - The GDS is written with zero time stamps, and ``make handoff MANIFEST=FILE`` compares a rebuild with a
+       committed manifest.
+     - Three separate writes gave the same bytes and shapes equal to the 1.0 GDS; ``make handoff-bad`` fails on a
+       changed sum.
+   * - 22
+     - Two busy queues on one queue bank run at about 3.42 descriptors a cycle by the plan's model, and no bench run
+       measured it.
+     - minor
+     - A bench run drives uniform flows on queues 1 and 8 at full load and fails below 3.42 less 0.05.
+     - ``two_hot_queues``, 3.443 on the 1.0 and 1.1 RTL.

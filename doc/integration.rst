@@ -416,6 +416,7 @@ so it is marked as an estimate too, and the drop figure rests on the specificati
 
 Picks on two different queues of one queue bank must issue in different cycles. When the traffic is concentrated on
 two busy queues that share a queue bank (queues 1 and 8, for example, both on queue bank 1), the plan's cycle model
-of the issue rules gives 3.42 descriptors per cycle, below the 3.5 of uniformly hashed flows. The testbench does not
-measure this case. One hot queue alone runs at 3.970 (bench ``+test=hot_queue``), and the queue-bank index folds all
+of the issue rules gives 3.42 descriptors per cycle, below the 3.5 of uniformly hashed flows. The bench measures
+3.443 on queues 1 and 8 (``+test=two_hot_queues``, seed 1; seeds 1 to 8 gave 3.409 to 3.445) and fails below 3.37.
+One hot queue alone runs at 3.970 (bench ``+test=hot_queue``), and the queue-bank index folds all
 nine queue bits, so the usual numbering of port x 8 + class spreads the queues of one class over the banks.
