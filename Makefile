@@ -30,7 +30,7 @@ export FLOW_BANKS
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all pin-order synth floorplan pdn place cts route eco final ci-flow equiv bench early signoff check-floorplan check-floorplan-bad pictures sim clean FORCE
+.PHONY: all pin-order synth floorplan pdn place cts route eco final ci-flow equiv bench early signoff check-floorplan check-floorplan-bad pictures pictures-eco sim clean FORCE
 
 all: final
 
@@ -132,6 +132,12 @@ pictures:
 	@mkdir -p $(PICTURES_WORK)
 	PICTURES_STAGE=final $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/final.log
 	PICTURES_STAGE=congestion $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/congestion.log
+
+# Zoomed picture of the cells that the read-to-clear ECO added
+pictures-eco:
+	@mkdir -p $(PICTURES_WORK)
+	PICTURES_STAGE=eco RESULTS_DIR=build/read_clear PICTURES_START_DEF=$(RESULTS_DIR)/7_final.def $(PICTURES_RUN) 2>&1 \
+		| tee $(PICTURES_WORK)/eco.log
 
 # Floorplan and placement against the floorplan and scan targets
 CHECK_FLOORPLAN_DBS ?= $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/4_place.odb
