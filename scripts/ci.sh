@@ -3,50 +3,90 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
+# Three groups run side by side: the 1.0 bench with its mutants, the release 1.1
+# bench with its mutants on the patched RTL, and the flow through placement.
+jobs=${CI_JOBS:-4}
+flow_threads=${CI_FLOW_THREADS:-6}
+mkdir -p build/ci
 
 # Pin one thread count for every stage, since it is part of each stage's key
-export NUM_THREADS=$jobs
-passed=0
-failed=0
-failures=""
+export NUM_THREADS=$flow_threads
 
-# Run one step and count it
+# Run one step of a group and write its verdict to the group's result file
 step() {
-  local name=$1
-  shift
+  local group=$1
+  local name=$2
+  shift 2
   echo "ci: step $name: $*"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
     echo "ci: step $name passed in $((SECONDS - start)) s"
+    echo "pass $name" >> "build/ci/$group.result"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
     echo "ci: step $name FAILED in $((SECONDS - start)) s"
+    echo "fail $name" >> "build/ci/$group.result"
   fi
 }
 
 # Check the verdict line of a sign-off run
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/adm.toml -j "$jobs" --out "$out" "$@" 2>&1 | tee "$out.log"
-  local status=${PIPESTATUS[0]}
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" -j "$jobs" --out "$out" "$@" > "$out.log" 2>&1
+  local status=$?
+  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF' "$out.log"
   if [ "$status" -ne 0 ]; then
     return 1
   fi
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-mkdir -p build/ci
+release_10() {
+  step release_10 function signoff_step signoff/adm.toml build/ci/function --only lock,design,bench,coverage,mutants
+}
 
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+release_11() {
+  step release_11 patch make read-clear-src
+  step release_11 function_read_clear signoff_step signoff/read_clear.toml build/ci/function_read_clear \
+    --only lock,design,bench,coverage,mutants
+}
+
 # The flow target also runs the floorplan check and the early sign-off on the placed design
-step flow make ci-flow
-step equivalence make equiv
-step floorplan-bad-input make check-floorplan-bad
+flow() {
+  step flow flow make ci-flow
+  step flow equivalence make equiv
+  step flow floorplan-bad-input make check-floorplan-bad
+}
+
+rm -f build/ci/*.result
+release_10 > build/ci/release_10.out 2>&1 &
+release_11 > build/ci/release_11.out 2>&1 &
+flow > build/ci/flow.out 2>&1 &
+wait
+
+# Print each group's log and count the steps
+passed=0
+failed=0
+failures=""
+for group in release_10 release_11 flow; do
+  echo "ci: ===== $group"
+  cat "build/ci/$group.out"
+  if [ ! -s "build/ci/$group.result" ]; then
+    failed=$((failed + 1))
+    failures="$failures $group(no result)"
+    continue
+  fi
+  while read -r verdict name; do
+    if [ "$verdict" = pass ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+    fi
+  done < "build/ci/$group.result"
+done
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
