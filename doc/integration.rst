@@ -300,7 +300,10 @@ To check a rebuild against a released layout, you give the committed manifest, a
 and the target fails with a FAIL line for each file that differs, is missing or is not listed. The GDS is written
 with zero time stamps in its library and structure records, so a rebuild from the same DEF gives the same bytes. The
 GDS of release 1.0 was written before this and carries the time it was written, so its line of the 1.0 manifest
-never matches a rebuild. A rebuild at the release commit matches the other 13 lines. ``make handoff-bad`` shows the
+never matches a rebuild. A rebuild at the release commit matches the other 13 lines. At a later commit the four
+views differ as well, in their first line alone, which names the last commit that changed the layout's scripts (in
+the clean-checkout run of release 1.1, the database, DEF, netlist, SPEF, the four constraint files and the pin order
+of the 1.0 layout matched the release 1.0 manifest). ``make handoff-bad`` shows the
 comparison failing on a copy of the written manifest with one sum changed and one file added.
 
 .. list-table::

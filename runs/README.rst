@@ -9,3 +9,8 @@ register files' typical-only timing views are estimates.
 ``release_1.0.rst`` records the clean-checkout ``make signoff`` and the ``--release`` run of release 1.0, with
 ``release_1.0_manifest.txt``, the manifest of its hand-off folder. ``worst_paths.rst`` holds the worst paths of the
 clean-checkout run, written by ``make paths``, and ``signoff.csv`` the figures that run recorded.
+
+``release_1.1.rst`` records the clean-checkout ``make signoff`` that built and signed off both releases and the
+``--release`` run of release 1.1, with ``release_1.1_manifest.txt``, the manifest of its hand-off folder.
+``read_clear_eco.rst`` records the read-to-clear ECO: its estimate, what it inserted and where, its working sign-off
+runs and the DRC runs on further seeds.

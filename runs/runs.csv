@@ -13,3 +13,8 @@ so_rel1,--release run on the same folder,stopped,,,,,,,"stopped after 31 minutes
 clean_try1,make signoff SIGNOFF_FLAGS='--release --record' in a fresh clone of f908b23,stopped,,,,,,,"the sign-off refused the two options together (SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own); stopped during the own checks and started again from an empty build folder"
 clean_signoff,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of f908b23 with an empty build folder,signoff,30.2,0.0,6.4,,0,6937.5,"SIGNOFF PASS, 29 checks passed, record written; layout byte for byte equal to outline_route; own checks 7 of 7; 90 minutes; runs/release_1.0.rst"
 release_1.0,signoff run --release on the layout and record of clean_signoff,signoff,30.2,0.0,6.4,,0,6937.5,"SIGNOFF PASS with nothing open, 30 checks passed, record 41 of 41; runs/release_1.0.rst"
+so_rc1,d5dabb7 before commit; first ECO layout on the 1.0 database,signoff,,,,,,,"--only logic,timing,layout: the netlist reader stopped on each new gate whose output net had its name (rtl, structure, crossings, equiv); placement, grid, macros, size passed; stopped; nets renamed with _y"
+so_rc2,ECO layout with renamed nets and the 1.0 bench,signoff,25.5,0.0,7.5,,,6951.1,"--only logic,timing,layout: every check passed but power and ir, whose workload run failed on the drop-counter reads of the 1.0 bench, as it must; hold repair had padded 10 ends off the touched paths in a first repair stage, since then taken out"
+so_rc3,54aab5e; ECO layout with the 1.1 bench and views,signoff,30.2,0.0,6.4,,0,6951.1,"whole run: 30 passed, FAIL record only (no read_clear row yet); cells added 151, removed 2, moved 0, resized 0, nets rerouted 313; mutants 28 of 30, 19 of 20; own checks of the ECO layout 8 of 8; runs/read_clear_eco.rst"
+drc_seeds,signoff run signoff/read_clear.toml --only drc --seed N on the ECO layout of so_rc3,drc,,,,,0,,"seeds 1 to 3 passed, 56 windows each; with so_rc3's default draw 128 of 280 windows covered (scripts/drc_coverage.py); further seeds in runs/read_clear_eco.rst"
+ci_s4,b236bb2 in a fresh clone with an empty HOME; CI_JOBS=3 CI_FLOW_THREADS=4 beside a clean make signoff,ci,,,,,,,"6 of 6 steps passed: 1.0 function 998 s, patch and 1.1 function 1043 s, flow 551 s, equivalence 28 s, floorplan bad inputs 11 s; about 18 minutes"
