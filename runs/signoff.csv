@@ -22,6 +22,7 @@ adm,bench_load_start_ns,3963.5
 adm,bench_model_timings_most,3
 adm,bench_threshold_timings_most,17
 adm,bench_threshold_write_pclk_cycles,6
+adm,bench_two_hot_queues_rate,3.443
 adm,bench_uniform_rate,3.887
 adm,bench_workload_decisions,16676
 adm,bench_workload_drops,274
@@ -38,3 +39,43 @@ adm,setup_slack_ns,0.030156
 adm,synth_cells,38588
 adm,timed_endpoints,46282
 adm,wire_length_um,307746
+read_clear,bench_apb_after_reset_pclk_cycles,11
+read_clear,bench_apb_idle_pclk_cycles,5
+read_clear,bench_crowd_passed_entries,2684
+read_clear,bench_distinct_rate,4
+read_clear,bench_drop_count_read_pclk_cycles,6
+read_clear,bench_epoch_advances,137
+read_clear,bench_epoch_wraps,9
+read_clear,bench_fair_lane1_latency_cycles,39
+read_clear,bench_fair_lane1_ready_low_cycles,3
+read_clear,bench_fixed_bank_epoch_ticks,256
+read_clear,bench_fixed_bank_latency_cycles,20
+read_clear,bench_fixed_bank_rate,3.977
+read_clear,bench_fixed_bank_tick_cycles,4
+read_clear,bench_hot_queue_rate,3.97
+read_clear,bench_idle_end_ns,12278.5
+read_clear,bench_idle_start_ns,8278.5
+read_clear,bench_largest_flow_count,4200
+read_clear,bench_latency_cycles,14
+read_clear,bench_load_end_ns,7963.5
+read_clear,bench_load_start_ns,3963.5
+read_clear,bench_model_timings_most,3
+read_clear,bench_threshold_timings_most,17
+read_clear,bench_threshold_write_pclk_cycles,6
+read_clear,bench_two_hot_queues_rate,3.443
+read_clear,bench_uniform_rate,3.887
+read_clear,bench_workload_decisions,16676
+read_clear,bench_workload_drops,274
+read_clear,cell_area_um2,6951.07
+read_clear,core_area_um2,24017.8
+read_clear,die_area_um2,25404.6
+read_clear,excepted_endpoints,1318
+read_clear,exceptions,17
+read_clear,hold_slack_ns,0.006407
+read_clear,max_delays_ns,1
+read_clear,period_ns,1
+read_clear,power_mw,193.057
+read_clear,setup_slack_ns,0.030156
+read_clear,synth_cells,38296
+read_clear,timed_endpoints,46282
+read_clear,wire_length_um,310047

@@ -30,7 +30,18 @@ def window_cell(path, columns, rows, die_width, die_height):
         layer_box = region.bbox().to_dtype(layout.dbu)
         box = layer_box if box is None else box & layer_box
     if box is None or box.empty():
-        return None
+        # Sparse windows: no clipped layer spans the whole window, so take the
+        # union of the layers that span less than half the die instead
+        box = None
+        for index in layout.layer_indexes():
+            region = db.Region(top.begin_shapes_rec(index))
+            if region.is_empty():
+                continue
+            layer_box = region.bbox().to_dtype(layout.dbu)
+            if layer_box.width() < die_width / 2 and layer_box.height() < die_height / 2:
+                box = layer_box if box is None else box + layer_box
+        if box is None:
+            return None
     center = box.center()
     column = min(columns - 1, int(center.x / (die_width / columns)))
     row = min(rows - 1, int(center.y / (die_height / rows)))

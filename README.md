@@ -9,45 +9,47 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz, and signed off with th
 
 ![Placed adm block with its cells coloured by unit: 24 register files in two rows of MY/R0 pairs along the north and south edges, the lanes at the west end of the central band and the decision units at the east end](doc/images/adm_placed.png)
 
-**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout of commit `f908b23` (run record
-`runs/release_1.0.rst`) gave SIGNOFF PASS with 29 checks passed and the committed views equal to the ones it built,
-and the project's own checks passed 7 of 7 on the same layout. `signoff run signoff/adm.toml --release` on that
-layout then gave SIGNOFF PASS with nothing open. `signoff/pending` is empty. The RTL is frozen at commit `ebc359f`;
-the outline is frozen in `flow/settings.tcl` (die 195.21 x 130.14 um) and the pin order in `flow/adm_pins.csv`.
+**Status: release 1.1 (read-to-clear drop counters) on the release 1.0 layout.** Release 1.1 is a functional ECO on
+the routed 1.0 database; the RTL, testbench and scripts of 1.0 are unchanged, so `make final` still rebuilds the 1.0
+layout, and `eco/read_clear` holds the change. `make signoff` in a fresh clone of commit `b236bb2` built both layouts and gave SIGNOFF PASS on both configurations (`signoff/adm.toml`, 29 checks, and `signoff/read_clear.toml`, 30), with the own checks passing 7 of 7 on the 1.0 layout and 8 of 8 on the ECO layout; `signoff run signoff/read_clear.toml --release` on that layout then gave SIGNOFF PASS with nothing open (runs/release_1.1.rst). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the clean-checkout run (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `f908b23`, with
-an empty build folder), named "clean" below, unless the run column names another. The release run on the same
-layout gave the same figures.
+Figures come from the clean-checkout run "clean-1.1": `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
+clone of commit `b236bb2` with an empty build folder, which built and signed off the 1.0 layout and the 1.1 ECO layout
+in one command (runs/release_1.1.rst). The table gives the 1.1 layout's figures, which equal the 1.0 layout's except
+where the cell says so; runs/read_clear_eco.rst has both side by side.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +30.2 ps (func), +553.0 ps (shift) | clean |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +6.4 ps at FF, +23.9 ps at SS (func); +7.2 and +26.4 ps (shift) | clean |
-| Clock slew at the registers (TT) | <= 60 ps | 27.7 ps, skew 20.2 ps | clean |
-| Latency without contention | <= 20 cycles | 14 | bench `+test=distinct` in clean |
-| Throughput on distinct banks | 4.0 per cycle | 4.00 | bench `+test=distinct` in clean |
-| Throughput on uniform flows | >= 3.5 per cycle | 3.887 | bench `+test=workload` in clean |
-| Throughput with one hot queue | >= 3.5 per cycle | 3.970 | bench `+test=hot_queue` in clean |
-| Standard cells | about 50,000 (flow banks 8 to 16) | 38,588 synthesized at 16 flow banks, 48,632 placed | clean |
-| Outline | 1.5:1 at 52% utilization, die at most 25,450 um² | 195.21 x 130.14 um (25,404.6 um², 1.500), 51.9% at the floorplan | clean and the floorplan check |
-| Static IR drop, 1.5 mW per register file | <= 3% | 1.46% (estimate) | clean |
-| SLVT share | <= 28% of cells | 4.47% (2,175 of 48,632 cells) | own checks of clean |
-| Idle power against full load | <= 15% | 4.60% (1.077 of 23.441 mW; estimate at TT) | own checks of clean |
-| Coverage of lines and branches | >= 90% | 100%, 99.1% | clean |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | clean |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +30.2 ps (func), +552.9 ps (shift; 1.0: +553.0) | clean-1.1 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +6.4 ps at FF, +23.9 ps at SS (func); +7.2 and +26.4 ps (shift) | clean-1.1 |
+| Clock slew at the registers (TT) | <= 60 ps | 27.7 ps, skew 20.3 ps (1.0: 20.2) | clean-1.1 |
+| Latency without contention | <= 20 cycles | 14 | bench `+test=distinct` in clean-1.1 |
+| Throughput on distinct banks | 4.0 per cycle | 4.00 | bench `+test=distinct` in clean-1.1 |
+| Throughput on uniform flows | >= 3.5 per cycle | 3.887 | bench `+test=workload` in clean-1.1 |
+| Throughput with one hot queue | >= 3.5 per cycle | 3.970 | bench `+test=hot_queue` in clean-1.1 |
+| Two busy queues on one queue bank (known limit) | plan's model 3.42 per cycle | 3.443 | bench `+test=two_hot_queues` in clean-1.1 |
+| Standard cells | about 50,000 (flow banks 8 to 16) | 38,588 synthesized at 16 flow banks, 48,632 placed in 1.0; 48,781 after the ECO | clean-1.1 |
+| Outline | 1.5:1 at 52% utilization, die at most 25,450 um² | 195.21 x 130.14 um (25,404.6 um², 1.500), 51.9% at the floorplan | clean-1.1 and the floorplan check |
+| Static IR drop, 1.5 mW per register file | <= 3% | 1.46% (estimate) | clean-1.1 |
+| SLVT share | <= 28% of cells | 4.46% (2,175 of 48,781 cells; 1.0: 4.47%) | own checks of clean-1.1 |
+| Idle power against full load | <= 15% | 4.60% (1.078 of 23.444 mW; 1.0: 1.077 of 23.441; estimate at TT) | own checks of clean-1.1 |
+| Coverage of lines and branches | >= 90% | 100%, 99.1% | clean-1.1 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% (can read 96.7% on faster machines, see Open items) | clean-1.1 |
+| ECO size (1.1 only) | goals from the estimate | 151 cells added, 2 removed, 0 moved, 0 resized, 313 nets rerouted | clean-1.1 |
 
 Timing, power and drop figures that touch the register files rest on their typical-only Liberty and are estimates.
-Against so_full3, the last whole run before the outline and pin order were frozen, every recorded figure lies within
-the record check's tolerance; IR drop (1.65% to 1.46%), clock skew (18.4 to 20.2 ps) and shift setup moved more, and
-`runs/release_1.0.rst` gives why. No flow-bank count from 8 to 16 reaches 50,000 cells; 16 is the legal value nearest it (plan, Sizes). The
+The 1.0 layout of clean-1.1 is byte for byte the one of release 1.0, and its figures equal those of the 1.0 record.
+No flow-bank count from 8 to 16 reaches 50,000 cells; 16 is the legal value nearest it (plan, Sizes). The
 specification's ceiling for synthesis, 100,000 cells, bounds the synthesized count in the size check.
 
 ## Worst timing paths
 
 `runs/worst_paths.rst` holds the excerpts (clock arrivals, every stage, required time and slack), written by
-`make paths` from the sign-off run folder of clean on its own layout, parasitics and Liberty.
+`make paths` from the sign-off run folder of clean on its own layout, parasitics and Liberty. They are the paths of
+the 1.0 layout. The release 1.1 ECO touches none of them: its worst slacks equal 1.0's within 0.2 ps, and the worst
+paths through the new cells have +448.5 ps of setup at SS and +36.5 ps of hold at FF (runs/read_clear_eco.rst).
 
 | Path | Mode, corner | Startpoint | Endpoint | Slack |
 |---|---|---|---|---|
@@ -63,10 +65,77 @@ specification's ceiling for synthesis, 100,000 cells, bounds the synthesized cou
 The record times one mode and corner a session with the router's timer. Its worst slacks agree with sign-off's
 within 2 ps, and where its worst path differs from sign-off's the table gives both slacks.
 
+## Release 1.1
+
+Release 1.1 makes the four per-lane drop counters DROP_COUNT0 to DROP_COUNT3 read-to-clear, so that software can tell
+a wrap from a quiet lane. A read returns the drops since the previous read and restarts the counter from the drop
+counted at its capture edge; a lane must be read at least every 4.29 s. `doc/interface.rst` (APB transfers, Requests
+that meet, Resets) gives the rules with the release 1.0 behaviour beside each, and `doc/integration.rst` (Release
+1.1) what the slice top sees. At the ports and in the register map nothing else changes. Inside the block the bridge's
+read word is no longer cleared by the core reset, so a read whose acknowledge has crossed returns its captured value
+(1.0 returned 0 without error there), and the clock gate of the decision units opens for the capture edge of a
+drop-counter read, so that a read of an idle block clears too. No register was added.
+
+The change was made as a release takes one: the patches `eco/read_clear/rtl.patch` and `tb.patch` are applied by make
+to a copy of the sources in `build/read_clear/src`, the patched RTL is synthesized only as the reference for
+equivalence, and `eco/read_clear/insert.tcl`, `repair.tcl` and `final.tcl` change the routed 1.0 database by script.
+The ECO added 151 cells (147 gates and 4 buffers, against an estimate of 147 and up to 12), removed the 2 gates that
+fed the core reset into the read word, moved and resized none, and rerouted 313 nets; `signoff/read_clear.toml` holds
+these to goals and keeps 1.0's ports, pins, pin order, outline, clock tree and placement in its `[frozen]` table.
+Timing, IR drop and power moved by under 0.2 ps, 0.01 mW and 0.7% of wire length. `runs/read_clear_eco.rst` records
+the estimate, what was inserted and where (with `doc/images/read_clear_eco.png`), and the figures before and after.
+
+The 1.1 hand-off is the ECO layout in `build/read_clear` (`make read-clear`), with views of both modes committed in
+`views/read_clear/`: the LEF and Liberty views of mode func and, new in 1.1, of mode shift at SS, TT and FF. `make
+handoff-eco` gathers it under a manifest, and `runs/release_1.1_manifest.txt` is the manifest of the release run.
+The GDS is now written with zero time stamps, so a rebuild can be compared with a manifest (`make handoff-eco
+MANIFEST=runs/release_1.1_manifest.txt`).
+
+Closed in 1.1: both sign-offs of the clean-checkout run clean-1.1 (every check of release 1.0 plus, for the ECO,
+frozen, goals on the change, equivalence of the ECO netlist with the patched RTL's synthesis, the 1.1 bench with
+gate-level simulation of the ECO netlist, and mutants on the patched RTL), the `--release` run of
+`signoff/read_clear.toml` on that layout (SIGNOFF PASS, 31 passed, record 42 of 42, nothing open), the own checks on
+both layouts including the shift views against the flat block, and CI with the 1.1 bench and mutants (6 of 6 steps in
+a fresh clone with an empty HOME, run ci_s4 in runs/runs.csv).
+
+The bench gained a run for two busy queues on one queue bank (`+test=two_hot_queues`, 3.443 descriptors a cycle
+against the plan's model of 3.42, failing below 3.37), added to the 1.0 bench as well, and the merged-pick checks moved
+into the `hot_queue` run to keep within twelve runs. The 1.1 bench adds reads in mid-traffic on every lane with a
+per-lane total of reads, lost counts and final count, reads of an idle block, a read on a drop edge, back-to-back
+reads, core and APB resets around a read and accesses in the first cycle after each reset (`doc/design_review.rst`,
+rows 13 to 22).
+
+## Open items and estimates
+
+- Timing through the register files, the power figures and the IR drop rest on the kit's typical-only register-file
+  Liberty and on the specification's 1.5 mW a register file; they are estimates. The idle-power ratio is
+  standard-cell power only, at TT, from one seed of the workload.
+- DRC: each sign-off run checks 56 of the die's 280 windows of 10 um, and the default draw is the same in every run.
+  On the 1.1 layout, seven further seeds of the DRC check alone (`--only drc --seed 1` to `7`) passed, and with the
+  default draw they covered 170 of the 280 windows (60.7%), counted from the check's window files by
+  `scripts/drc_coverage.py`. Each seed added fewer new windows (35 down to 5 to 13), so 110 windows, listed in
+  runs/release_1.1.rst, were never checked. The die as a whole has not passed the deck.
+- The mutant figure can vary between machines: 28 or 29 of 30 (93.3% or 96.7%) over all modules, 19 of 20 for
+  control logic. Mutant 11 changes no port value, and the sign-off's proof of that needs 31 to 34 s of CPU here
+  against its limit of 20 s, so a machine with faster cores proves it equivalent and draws another
+  (`runs/mutant_survivors.rst`). Survivors 5, 11 and 95 (96 in the 1.1 draw) are explained there. For mutant 5 the
+  proof finds an output that differs two cycles after a start of all zeros, which that record's reasoning does not
+  cover; it was not traced to a port.
+- Both views of each mode leave out hold arcs of the functional ports in mode shift, and their arcs of ports bounded
+  with `-ignore_clock_latency` include the insertion delay (integration notes, Hand-off views).
+- The 1.1 bench takes an idle bridge to mean eight `pclk` cycles after the last access or the APB reset, as the
+  specification now defines it, and no run aborts a read with an APB reset on a busy bridge, where the lane's total
+  would be unknown to the bench. The capture edge of the second of two back-to-back reads is left free in the model.
+- The path record's timer reads output-port paths up to 30 ps apart from sign-off; no recorded path ends at an
+  output port. Unit colours and the unit power split of unnamed logic are inferred from fanout, and the congestion
+  picture is OpenROAD's global route, not the router's.
+- Nothing stands in `signoff/pending`.
+
 ## Release 1.0
 
-Release 1.0 is the block at commit `f908b23`, tagged `v1.0` on the commit that adds its run records and this
-README. Every figure above comes from runs at `f908b23`.
+Release 1.0 is the block at commit `f908b23`; commit `3e3e1bb` adds only its run records and the README. No tag
+marks it, so each release is named by its commit here and in its run record. The figures of this section come from
+runs at `f908b23`.
 
 Delivered in the repository:
 
@@ -91,18 +160,17 @@ reset check, SLVT share, idle-power ratio, floorplan with outline and pin order,
 block, LEF against the DEF), each seen to fail on its bad inputs (`make own-checks-bad`), and CI (`bash .ci/run`
 in a fresh clone with an empty HOME).
 
-Open or estimates, stated plainly:
+Open in release 1.0, stated plainly (the items that release 1.1 closes say so):
 
-- Timing through the register files, the power figures and the IR drop rest on the kit's typical-only register-file
-  Liberty and on the specification's 1.5 mW a register file; they are estimates. The idle-power ratio is
-  standard-cell power only, at TT, from one seed of the workload.
-- DRC runs the flow's deck on the sign-off command's sample of windows (56 of the die's 280), not on the whole die.
-- Three mutants survive (5, 11 and 95 of the draw); `runs/mutant_survivors.rst` gives why none changes a port value, and why a machine with faster cores proves 11 equal and reports 29 of 30.
-- Two busy queues on one queue bank run at about 3.42 descriptors a cycle by the plan's cycle model; the testbench
-  does not measure that case (integration notes, Estimates and known limits).
-- The Liberty views cover mode func only, and their arcs of the ports bounded with `-ignore_clock_latency` include
-  the insertion delay (integration notes, Hand-off views).
-- Nothing stands in `signoff/pending`.
+- A core reset while a read's acknowledge crosses to the APB side clears the read word, so the access can complete
+  with 0 and no `apb_slverr` (design review, row 15). Release 1.0 keeps this fault; 1.1 fixes it.
+- The Liberty views cover mode func only (1.1 adds shift views), and their arcs of the ports bounded with
+  `-ignore_clock_latency` include the insertion delay (integration notes, Hand-off views).
+- The bench did not measure two busy queues on one queue bank; the `two_hot_queues` run now does, on 1.0 too.
+- The GDS carries the time it was written, so its line of `runs/release_1.0_manifest.txt` never matches a rebuild;
+  the other 13 lines do.
+- DRC ran on the sign-off's sample of 56 of the die's 280 windows.
+- Nothing stood in `signoff/pending`.
 
 ## Using the repository
 
@@ -112,20 +180,25 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is cop
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutant checks, the flow through placement with the floorplan check and the early sign-off, equivalence of the placed netlist, and the floorplan check on bad inputs |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of release 1.0 and, on the patched RTL, of release 1.1, the flow through placement with the floorplan check and the early sign-off, equivalence of the placed netlist, and the floorplan check on bad inputs |
 | `bash tb/run.sh` | every testbench run on the RTL |
 | `make final` | synthesis to GDS, netlist, parasitics and the hand-off views (LEF, Liberty at SS, TT and FF) in build/adm |
-| `make signoff` | `make final`, the whole sign-off (`SIGNOFF_FLAGS=--release` or `--record` adds options) and the own checks |
+| `make signoff` | both releases from a clean checkout: `make final` and `make read-clear`, the whole sign-off of `signoff/adm.toml` and of `signoff/read_clear.toml` (`SIGNOFF_FLAGS=--record` adds an option to both), and the own checks of each layout |
+| `make read-clear` | the release 1.1 ECO on a built 1.0 folder: the patched sources, the reference synthesis, the ECO stages, GDS and views of both modes in build/read_clear |
+| `make signoff-eco` | `make read-clear`, the sign-off of `signoff/read_clear.toml` and the own checks of the ECO layout |
+| `make own-checks-eco` | the own checks on the ECO layout, with the shift views checked too |
 | `make own-checks` | scan shift through all 8 chains, four-state reset check, SLVT share, idle-power ratio, floorplan and pin order, Liberty views against the flat block, LEF against the DEF |
 | `make own-checks-bad` | each own check on its bad inputs in tests/cases, where each must fail |
 | `make handoff` | the routed database, GDS, netlist, SPEF, views, constraints and pin order in build/handoff with a SHA-256 manifest, compared with a committed one when MANIFEST=FILE is given |
 | `make paths` | the worst-path record `runs/worst_paths.rst` from a sign-off run folder (`SIGNOFF_OUT`) |
+| `make handoff-eco` | the release 1.1 hand-off in build/handoff_read_clear, with the shift views, compared with MANIFEST=FILE when given |
 | `make pictures` | the pictures in doc/images from the final and clock-tree layouts |
+| `make pictures-eco` | the zoomed picture of the cells the ECO added, `doc/images/read_clear_eco.png` |
 | `make pin-order` | the pin-order file `flow/adm_pins.csv` from the frozen outline and the ports |
 
 The folders: `rtl/` the design, `tb/` the testbench, model and simulation models, `constraints/` the SDC of both
-modes, `flow/` one layout script per stage with the frozen outline and pin order, `views/` the committed hand-off
-views, `tools/` what names the tools, `signoff/` the sign-off configuration, `doc/` the plan, interface, review,
+modes, `flow/` one layout script per stage with the frozen outline and pin order, `eco/read_clear/` the release 1.1
+patches and ECO scripts, `views/` the committed hand-off views (`views/read_clear/` those of 1.1), `tools/` what names the tools, `signoff/` the sign-off configuration, `doc/` the plan, interface, review,
 integration notes and idle-power report, `runs/` the run records, `scripts/` the project's own checks and CI steps,
 `tests/` unit tests and bad inputs for the checks.
 
