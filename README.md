@@ -11,7 +11,10 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz, and signed off with th
 
 **Status: release 1.1 (read-to-clear drop counters) on the release 1.0 layout.** Release 1.1 is a functional ECO on
 the routed 1.0 database; the RTL, testbench and scripts of 1.0 are unchanged, so `make final` still rebuilds the 1.0
-layout, and `eco/read_clear` holds the change. `make signoff` in a fresh clone of commit `b236bb2` built both layouts and gave SIGNOFF PASS on both configurations (`signoff/adm.toml`, 29 checks, and `signoff/read_clear.toml`, 30), with the own checks passing 7 of 7 on the 1.0 layout and 8 of 8 on the ECO layout; `signoff run signoff/read_clear.toml --release` on that layout then gave SIGNOFF PASS with nothing open (runs/release_1.1.rst). `signoff/pending` is empty.
+layout, and `eco/read_clear` holds the change. `make signoff` in a fresh clone of commit `b236bb2` built both layouts
+and gave SIGNOFF PASS on both configurations (`signoff/adm.toml`, 29 checks, and `signoff/read_clear.toml`, 30), with
+the own checks passing 7 of 7 on the 1.0 layout and 8 of 8 on the ECO layout; `signoff run signoff/read_clear.toml
+--release` on that layout then gave SIGNOFF PASS with nothing open (runs/release_1.1.rst). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -117,8 +120,9 @@ rows 13 to 22).
   runs/release_1.1.rst, were never checked. The die as a whole has not passed the deck.
 - The mutant figure can vary between machines: 28 or 29 of 30 (93.3% or 96.7%) over all modules, 19 of 20 for
   control logic. Mutant 11 changes no port value, and the sign-off's proof of that needs 31 to 34 s of CPU here
-  against its limit of 20 s, so a machine with faster cores proves it equivalent and draws another
-  (`runs/mutant_survivors.rst`). Survivors 5, 11 and 95 (96 in the 1.1 draw) are explained there. For mutant 5 the
+  against its limit of 20 s. A machine with faster cores can prove it equivalent within the limit and draw another
+  mutant in its place, which is the likely cause of a 29 of 30 seen elsewhere; that run's files were not available,
+  so this is inferred (`runs/mutant_survivors.rst`). Survivors 5, 11 and 95 (96 in the 1.1 draw) are explained there. For mutant 5 the
   proof finds an output that differs two cycles after a start of all zeros, which that record's reasoning does not
   cover; it was not traced to a port.
 - Both views of each mode leave out hold arcs of the functional ports in mode shift, and their arcs of ports bounded
