@@ -10,11 +10,12 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz, and signed off with th
 ![Placed adm block with its cells coloured by unit: 24 register files in two rows of MY/R0 pairs along the north and south edges, the lanes at the west end of the central band and the decision units at the east end](doc/images/adm_placed.png)
 
 **Status: release 1.1 (read-to-clear drop counters) on the release 1.0 layout.** Release 1.1 is a functional ECO on
-the routed 1.0 database; the RTL, testbench and scripts of 1.0 are unchanged, so `make final` still rebuilds the 1.0
-layout, and `eco/read_clear` holds the change. `make signoff` in a fresh clone of commit `b236bb2` built both layouts
-and gave SIGNOFF PASS on both configurations (`signoff/adm.toml`, 29 checks, and `signoff/read_clear.toml`, 30), with
-the own checks passing 7 of 7 on the 1.0 layout and 8 of 8 on the ECO layout; `signoff run signoff/read_clear.toml
---release` on that layout then gave SIGNOFF PASS with nothing open (runs/release_1.1.rst). `signoff/pending` is empty.
+the routed 1.0 database, held in `eco/read_clear`. The RTL of 1.0 is unchanged and `make final` still rebuilds the 1.0
+layout byte for byte; of its scripts only the GDS writer (zero time stamps) and the view script (mode shift) changed,
+and the bench gained one run. `make signoff` in a fresh clone of commit `b236bb2` built both layouts and gave SIGNOFF
+PASS on both configurations (`signoff/adm.toml`, 29 checks, and `signoff/read_clear.toml`, 30), with the own checks
+passing 7 of 7 on the 1.0 layout and 8 of 8 on the ECO layout; `signoff run signoff/read_clear.toml --release` on that
+layout then gave SIGNOFF PASS with nothing open (runs/release_1.1.rst). `signoff/pending` is empty.
 
 ## Targets and results
 
