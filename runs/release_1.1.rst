@@ -115,10 +115,11 @@ Further DRC seeds
 
 The sign-off's DRC check runs the deck on 56 of the die's 280 windows of 10 um, and the same 56 in every run without
 ``--seed`` (the default draw of so_rc3 and of clean-1.1 are the same windows). The check was run alone on the 1.1
-layout of so_rc3, which is byte for byte the layout of clean-1.1, with seeds 1 to 7, each with its own folder
-(``signoff run signoff/read_clear.toml --only drc --seed N -j 3`` or ``-j 4``, 20 to 27 minutes each). Every run
-passed its 258 rules. The check's log does not name its windows, but each window's clipped GDS is kept in the run
-folder, and ``scripts/drc_coverage.py`` places each by the extent of its clipped layers:
+layout of so_rc3, which is byte for byte the layout of clean-1.1, with seeds 1 to 10, each with its own folder
+(``signoff run signoff/read_clear.toml --only drc --seed N``, with ``-j 3`` to ``-j 5``, 13 to 27 minutes each;
+seeds 8 to 10 ran side by side after the release run). Every run passed its 258 rules. The check's log does not name
+its windows, but each window's clipped GDS is kept in the run folder, and ``scripts/drc_coverage.py`` places each by
+the extent of its clipped layers:
 
 .. code-block:: text
 
@@ -130,12 +131,15 @@ folder, and ``scripts/drc_coverage.py`` places each by the extent of its clipped
    drc-coverage: build/drc_seeds/seed5: 56 windows, 56 distinct, 5 new, 148 of 280 covered
    drc-coverage: build/drc_seeds/seed6: 56 windows, 56 distinct, 9 new, 157 of 280 covered
    drc-coverage: build/drc_seeds/seed7: 56 windows, 56 distinct, 13 new, 170 of 280 covered
-   drc-coverage: 170 of 280 windows (60.7%)
+   drc-coverage: build/drc_seeds/seed8: 56 windows, 56 distinct, 7 new, 177 of 280 covered
+   drc-coverage: build/drc_seeds/seed9: 56 windows, 56 distinct, 3 new, 180 of 280 covered
+   drc-coverage: build/drc_seeds/seed10: 56 windows, 56 distinct, 7 new, 187 of 280 covered
+   drc-coverage: 187 of 280 windows (66.8%)
 
 Each seed added fewer new windows, so the draw is not spread evenly over the die, and covering it this way would take
-many more runs than the session had. These windows (column, row, from the south-west corner) were never checked:
+many more runs than the session had. These 93 windows (column, row, from the south-west corner) were never checked:
 
-0,0 0,1 0,2 0,3 0,5 0,6 0,10 0,11 0,12 0,13 1,4 1,5 1,6 1,7 1,12 1,13 2,0 2,7 2,8 2,13 3,0 3,2 3,3 3,10 3,11 3,12 3,13 4,0 4,2 4,10 4,13 5,0 5,13 6,0 6,1 6,2 6,3 6,10 6,11 6,12 7,0 7,2 7,10 7,11 7,13 8,13 9,0 9,1 9,3 9,10 9,12 9,13 10,0 10,1 10,2 10,3 10,4 10,6 10,10 10,11 10,12 10,13 11,5 11,6 11,8 11,13 12,0 12,2 12,4 12,6 12,7 12,9 12,12 12,13 13,0 13,1 13,2 13,3 13,5 13,10 13,11 13,12 13,13 14,13 15,13 16,0 16,2 16,12 16,13 17,13 18,3 18,4 18,5 18,6 18,7 18,10 18,13 19,1 19,2 19,3 19,4 19,5 19,6 19,7 19,8 19,9 19,10 19,11 19,12 19,13
+0,0 0,2 0,3 0,10 0,11 0,12 0,13 1,4 1,5 1,6 1,7 1,13 2,0 2,8 2,13 3,0 3,2 3,3 3,11 3,13 5,0 5,13 6,0 6,1 6,2 6,3 6,10 6,11 6,12 7,0 7,2 7,10 7,11 7,13 8,13 9,1 9,3 9,12 9,13 10,0 10,1 10,2 10,3 10,4 10,6 10,10 10,11 10,12 10,13 11,6 11,8 11,13 12,0 12,2 12,6 12,7 12,9 12,12 12,13 13,0 13,1 13,2 13,3 13,10 13,11 13,12 13,13 14,13 15,13 16,0 16,2 16,12 16,13 17,13 18,3 18,5 18,6 18,7 18,10 18,13 19,1 19,2 19,3 19,4 19,5 19,6 19,7 19,8 19,9 19,10 19,11 19,12 19,13
 
 A first run of seed 4 was stopped to free the cores for the clean-checkout run and started again from an empty
 folder.

@@ -17,6 +17,6 @@ so_rc1,d5dabb7 before commit; first ECO layout on the 1.0 database,signoff,,,,,,
 so_rc2,ECO layout with renamed nets and the 1.0 bench,signoff,25.5,0.0,7.5,,,6951.1,"--only logic,timing,layout: every check passed but power and ir, whose workload run failed on the drop-counter reads of the 1.0 bench, as it must; hold repair had padded 10 ends off the touched paths in a first repair stage, since then taken out"
 so_rc3,54aab5e; ECO layout with the 1.1 bench and views,signoff,30.2,0.0,6.4,,0,6951.1,"whole run: 30 passed, FAIL record only (no read_clear row yet); cells added 151, removed 2, moved 0, resized 0, nets rerouted 313; mutants 28 of 30, 19 of 20; own checks of the ECO layout 8 of 8; runs/read_clear_eco.rst"
 ci_s4,b236bb2 in a fresh clone with an empty HOME; CI_JOBS=3 CI_FLOW_THREADS=4 beside a clean make signoff,ci,,,,,,,"6 of 6 steps passed: 1.0 function 998 s, patch and 1.1 function 1043 s, flow 551 s, equivalence 28 s, floorplan bad inputs 11 s; about 18 minutes"
-drc_seeds,signoff run signoff/read_clear.toml --only drc --seed 1 to 7 on the ECO layout of so_rc3 (equal to clean-1.1),drc,,,,,0,,"every seed passed its 258 rules, 56 windows each; with the default draw 170 of 280 windows covered (scripts/drc_coverage.py), new windows per seed falling from 35 to 5-13; runs/release_1.1.rst"
+drc_seeds,signoff run signoff/read_clear.toml --only drc --seed 1 to 10 on the ECO layout of so_rc3 (equal to clean-1.1),drc,,,,,0,,"every seed passed its 258 rules, 56 windows each; with the default draw 187 of 280 windows covered (scripts/drc_coverage.py), new windows per seed falling from 35 to 3-7; runs/release_1.1.rst"
 clean-1.1,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of b236bb2 with an empty build folder,signoff,30.2,0.0,6.4,,0,6951.1,"SIGNOFF PASS adm (29 passed) and read_clear (30 passed), records written; 1.0 layout equal to release 1.0, ECO layout equal to so_rc3; own checks 7 of 7 and 8 of 8; about 2 h 10 min; runs/release_1.1.rst"
 release_1.1,signoff run signoff/read_clear.toml --release on the ECO layout and record of clean-1.1,signoff,30.2,0.0,6.4,,0,6951.1,"SIGNOFF PASS with nothing open, 31 passed, record 42 of 42; hand-off manifest runs/release_1.1_manifest.txt"

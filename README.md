@@ -115,9 +115,9 @@ rows 13 to 22).
   Liberty and on the specification's 1.5 mW a register file; they are estimates. The idle-power ratio is
   standard-cell power only, at TT, from one seed of the workload.
 - DRC: each sign-off run checks 56 of the die's 280 windows of 10 um, and the default draw is the same in every run.
-  On the 1.1 layout, seven further seeds of the DRC check alone (`--only drc --seed 1` to `7`) passed, and with the
-  default draw they covered 170 of the 280 windows (60.7%), counted from the check's window files by
-  `scripts/drc_coverage.py`. Each seed added fewer new windows (35 down to 5 to 13), so 110 windows, listed in
+  On the 1.1 layout, ten further seeds of the DRC check alone (`--only drc --seed 1` to `10`) passed, and with the
+  default draw they covered 187 of the 280 windows (66.8%), counted from the check's window files by
+  `scripts/drc_coverage.py`. Each seed added fewer new windows (35 down to 3 to 7), so 93 windows, listed in
   runs/release_1.1.rst, were never checked. The die as a whole has not passed the deck.
 - The mutant figure can vary between machines: 28 or 29 of 30 (93.3% or 96.7%) over all modules, 19 of 20 for
   control logic. Mutant 11 changes no port value, and the sign-off's proof of that needs 31 to 34 s of CPU here
