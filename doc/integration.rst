@@ -405,6 +405,72 @@ own-checks-eco`` runs the view check of both modes and the LEF check on them, an
 1.1 hand-off into ``build/handoff_read_clear``. The outline, pins, pin order and obstructions of 1.1 are those of
 1.0, so the LEF differs from the 1.0 one only in its first line.
 
+The 1.2 GHz grade
+-----------------
+
+The grade ``adm_1200`` is a second layout of the release 1.1 block, with ``clk`` at 1.2 GHz (0.833 ns) in mode func.
+Its LEF view has the footprint and pins of 1.1 and is checked against the 1.1 LEF, so the slice top places either grade
+in the same spot with the same wiring and the same pin-order file. Its ports, function, registers and latency of 14
+cycles are those of release 1.1. Ports and registers gives the grade's port budgets in its own section on the grade.
+
+The grade has its own netlist and clock tree, so you must take its clock insertion delay and its arcs from its own
+Liberty views, not from those of 1.0 or 1.1. These cover modes func and shift at SS, TT and FF, and their committed
+copies stand in ``views/adm_1200/``. The grade's constraints are ``adm_1200/constraints/adm_1200_func.sdc`` and
+``adm_1200/constraints/adm_1200_shift.sdc``.
+
+An L-byte frame takes L + 20 bytes on the wire, so line rate on a 3.2 Tb/s slice is 3.2e12 / ((L + 20) x 8) frames a
+second. The rates per cycle are those of the RTL, which the grade shares with 1.1, and the frames a second below are
+these rates times 1.2e9.
+
+.. list-table:: Rates of the grade
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Traffic
+     - Per cycle
+     - Frames a second
+     - Line rate for frames of
+     - Line rate at that size
+   * - distinct flow and queue banks
+     - 4.0
+     - 4.8 G
+     - 64 bytes and up
+     - 4.76 G
+   * - uniformly hashed flows, as the 1.1 bench measures (``+test=workload``, seed 1)
+     - 3.887
+     - 4.66 G
+     - 66 bytes and up
+     - 4.65 G
+   * - the specification's limit
+     - 3.5
+     - 4.2 G
+     - 76 bytes and up
+     - 4.17 G
+
+Line rate for 64-byte frames therefore holds on distinct banks only. Software must read each drop counter of the
+grade at least every 3.58 s, as Ports and registers gives under APB transfers.
+
+The specification's static drop limit stays 3% on VDD and on VSS, taken with 1.8 mW drawn by every register file,
+which is the 1.5 mW of 1.0 scaled to the clock. The block is still one level and takes the whole 3% from its M9 pins,
+and any drop in the slice's grid above them adds to it.
+
+The grade's hand-off is the same set as that of 1.1: the LEF, the Liberty views of both modes at SS, TT and FF, the
+netlist, the SPEF, the constraints of both modes and the GDS, under a manifest. The 1.0 and 1.1 layouts still rebuild
+unchanged from the same tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Command
+     - What it does
+   * - ``make adm-1200``
+     - synthesis and layout of the grade into ``build/adm_1200``
+   * - ``make signoff-1200``
+     - sign-off of the grade against the specification's limits for it
+   * - ``make handoff-1200``
+     - the grade's hand-off with its manifest
+
 Estimates and known limits
 --------------------------
 

@@ -265,11 +265,13 @@ DROP_COUNTi returns the count at its capture edge, which holds every drop counte
 starts again from the drop counted at that same edge: it becomes 1 if lane i counts a drop there and 0 otherwise.
 Counting is modulo 2\ :sup:`32`. For every read that completes without ``apb_slverr``, the values read plus the final
 count equal the lane's drops since the end of the last core reset, modulo 2\ :sup:`32`, unless an APB reset abandoned
-a read in between (see Resets). A lane that drops a packet in every cycle wraps its counter after 2\ :sup:`32` cycles,
-about 4.29 s at 1 GHz, so you must read each lane at least that often to tell a wrap from a quiet lane. A read clears
-its counter even when the block is idle and the clock gate of the decision units is closed, because the capture of
-a DROP_COUNT read opens that gate for its edge. Writes to DROP_COUNTi are ignored, and reads of other registers clear
-nothing. In release 1.0 a read of DROP_COUNTi returns the count at its capture edge and leaves the counter running.
+a read in between (see Resets). A lane that drops a packet in every cycle wraps its counter after 2\ :sup:`32` core
+cycles, which is 4.29 s at 1.0 GHz and 3.58 s in the 1.2 GHz grade, so you must read each lane at least that often to
+tell a wrap from a quiet lane. A lane of the grade read every 4.0 s can lose 505,032,704 counts with no sign of the
+wrap. A read clears its counter even when the block is idle and the clock gate of the decision units is closed,
+because the capture of a DROP_COUNT read opens that gate for its edge. Writes to DROP_COUNTi are ignored, and reads of
+other registers clear nothing. In release 1.0 a read of DROP_COUNTi returns the count at its capture edge and leaves
+the counter running.
 
 Requests that meet
 ------------------
@@ -391,3 +393,65 @@ Core reset during a read
    100 ps of the ``clk`` edge, either outcome can occur. A DROP_COUNT read that ends with the error has cleared its
    counter, but the core reset clears every counter anyway. In release 1.0 the read word was reset too, so the first
    case returned 0 without ``apb_slverr``.
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``adm_1200`` runs ``clk`` at 1.2 GHz, a period of 0.833 ns in mode func. Its function, registers, cycle
+timing and latency are exactly those of release 1.1 on this page, so every edge count above holds for it in cycles of
+the faster clock. Only the budgets change. They are counted as for 1.0, from the mean clock arrival at the block's
+registers with 0 as the minimum for hold, and with the same driver and load on every port. Each functional budget
+keeps its share of the cycle (45%, 50% and 55%), rounded up.
+
+.. list-table:: Port budgets of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 40 16 26 18
+
+   * - Ports
+     - Clock, mode
+     - Budget in the grade
+     - 1.0 and 1.1
+   * - ``desc_valid``, ``desc_hash``, ``desc_queue``, ``desc_length``, ``desc_tag``
+     - ``clk``, func
+     - input 0.375 ns
+     - 0.45 ns
+   * - ``desc_ready``
+     - ``clk``, func
+     - output 0.375 ns
+     - 0.45 ns
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``, func
+     - output 0.417 ns
+     - 0.50 ns
+   * - ``bm_fill``, ``bm_tick``
+     - ``clk``, func
+     - input 0.459 ns
+     - 0.55 ns
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``
+     - ``pclk``, func
+     - input 4.0 ns
+     - 4.0 ns
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - ``pclk``, func
+     - output 4.0 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_en``
+     - ``clk``, shift
+     - input 4.0 ns
+     - 4.0 ns
+   * - ``scan_out``
+     - ``clk``, shift
+     - output 4.0 ns
+     - 4.0 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - asynchronous, at most 0.833 ns to the reset synchronizer
+     - 1.0 ns
+   * - the functional ports, in mode shift
+     - ``clk``, shift
+     - at most 0.833 ns, no hold check
+     - 1 ns
+
+``clk`` runs at 10 ns in mode shift and ``pclk`` at 10 ns, as in 1.0. The crossings between ``pclk`` and ``clk``
+inside the block are bounded to one core period, 0.833 ns. The drop-counter read interval is counted in core cycles
+and is given for both clocks under APB transfers.

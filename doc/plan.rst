@@ -642,3 +642,161 @@ Targets
      - 51.9%, 1.500 (frozen outline, at the floorplan)
 
 The testbench figures come from the RTL at 16 flow banks with seed 1. An empty cell has no figure yet.
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``adm_1200`` runs ``clk`` at 1.2 GHz so that four descriptors a cycle carry line rate for the smallest
+frames. A 64-byte frame takes 84 bytes on the wire with its preamble and inter-frame gap, so a 3.2 Tb/s slice carries
+3.2e12 / (84 x 8) = 4.76 G frames a second. Four descriptors a cycle carry that at 1.19 GHz when the lanes find
+distinct banks, and the grade's period is 0.833 ns. The integration notes give the rates for larger frames and other
+traffic.
+
+The grade is a new netlist and layout of the block of release 1.1. It keeps these from release 1.1, so you can place
+either grade in the same spot of the slice:
+
+- the function, with the read-to-clear drop counters, and every port with its name and width
+- the outline of 195.21 x 130.14 um and the pin order
+- the 16 flow banks and 8 queue banks in the macro rows given under Floorplan
+- every register station of Pipeline, and with them the latency without contention of exactly 14 cycles
+
+The 1.1 testbench checks every decision at its exact edge s = n + 14 + w, and it runs on the grade unchanged with
+``+period_ns=0.833``. A station added for timing would move every decision one edge later and fail every check, so
+none is added. Logic may be restructured inside a stage only. The grade's RTL is the 1.1 RTL. Only where a timing
+report shows that the flow cannot close a path does the grade get one patch of its own, and each change in it cites
+that report. The grade's constraints, settings and stage scripts stand in ``adm_1200/``, which the 1.0 and 1.1 builds
+never read, so those two layouts still rebuild unchanged from the same tree.
+
+.. list-table:: Release 1.0 and 1.1 against the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Item
+     - 1.0 and 1.1
+     - 1.2 GHz grade
+     - Reason
+   * - ``clk`` in mode func
+     - 1.000 ns
+     - 0.833 ns
+     - line rate for 64-byte frames
+   * - ``desc_*`` input and ``desc_ready`` output delay
+     - 0.450 ns
+     - 0.375 ns
+     - 45% of the cycle
+   * - ``dec_*`` output delay
+     - 0.500 ns
+     - 0.417 ns
+     - 50% of the cycle
+   * - ``bm_*`` input delay
+     - 0.550 ns
+     - 0.459 ns
+     - 55% of the cycle
+   * - bound on a crossing or an asynchronous input, both modes
+     - 1.0 ns
+     - 0.833 ns
+     - one core period
+   * - register-file power at full rate, for the static IR drop
+     - 1.5 mW
+     - 1.8 mW
+     - dynamic power scales with the clock
+   * - ``pclk``, and ``clk`` in mode shift
+     - 10 ns, 10 ns
+     - 10 ns, 10 ns
+     - unchanged
+   * - uncertainty, OCV and corners
+     - 30 ps setup, 10 ps hold, 5%, setup at SS, hold at SS and FF
+     - the same
+     - unchanged
+   * - latency without contention
+     - 14 cycles
+     - 14 cycles
+     - the 1.1 testbench runs unchanged
+   * - utilization of the core
+     - 52%, set by the outline
+     - reported, not set
+     - the outline is frozen
+
+Each port delay keeps its boundary's share of the cycle and is rounded up, which leaves the rounding to the block. The
+rates per cycle, the SLVT share, the idle ratio and the IR-drop limit of 3% stay as the specification gives them. Hold
+does not depend on the period, so hold at FF is the same task as in 1.0. The frozen core has room for about 260 um² of
+cells beyond those of 1.0 before its utilization passes 53%, and faster adders in the 64 bucket paths could use that
+up. The floorplan stage therefore reports the grade's utilization, and routability is judged at global route. The
+floorplan of 1.0 stays unless a path report calls for a change, and any change keeps the outline and the pins.
+
+The register files have a typical Liberty view only, so every figure below that passes through their pins is an
+estimate.
+
+Bank loop budget
+~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the worst setup path of the 1.0 layout is the read-modify-write loop of flow bank 13, at +30.1 ps in the
+worst-path record (``runs/worst_paths.rst``). In that report the read clock arrives 295.4 ps after the launching
+edge and the write clock 249.2 ps after the capturing edge, 46 ps earlier. The 45 ps of clock reconvergence credit
+only cancels this gap and leaves the loop no margin. With 50 ps of setup at the write pins and 30 ps of uncertainty, the
+loop has T - 81 ps from ``rclk``. The table takes it to the grade's period.
+
+.. list-table:: Loop of flow bank 13 at 0.833 ns
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period T
+     - 833
+   * - write clock earlier than read clock
+     - -46
+   * - clock reconvergence credit
+     - +45
+   * - uncertainty
+     - -30
+   * - setup at the write pins
+     - -50
+   * - available from ``rclk``, T - 81
+     - 752
+   * - read, ``rclk`` to read data
+     - -240
+   * - available after the read
+     - 512
+   * - used after the read by the 1.0 netlist
+     - 649
+   * - slack
+     - -137
+
+.. list-table:: The 649 ps after the read, from the 1.0 record
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Part
+     - Cells
+     - ps
+   * - forwarding
+     - AO32 and NAND2
+     - 63.0
+   * - carry
+     - eight full adders in a ripple
+     - 279.1
+   * - saturation and select
+     - seven gates
+     - 141.5
+   * - write pin
+     - three hold buffers and the wire to the pin
+     - 165.3
+
+The fixes, in the order of what they can give:
+
+1. Hold cells off the setup-critical bits, up to 164 ps. Hold at the write pins is repaired on the short branches,
+   the bits that pass a bucket through unchanged, and never on a bit whose setup slack is within 100 ps.
+2. A fast adder and select, up to about 200 ps of the 420 ps of carry, saturation and select. The fresh count of an
+   aged-out bucket and the sum are computed side by side, the epoch compare selects between them, and saturation is
+   taken from the carry out. A delay target in synthesis is tried first, and the RTL is changed only if that falls
+   short.
+3. SLVT on the few LVT cells left, about 30 ps, because 10 of the 17 logic cells after the read are SLVT already.
+
+Placement gives little here, since the loop's wire after the read adds up to about 5 ps. Because the loop rests on the
+typical-only register-file model, it should close with some tens of ps to spare rather than at zero. The queue-bank
+loop (64x64, epoch roll and increment) and the 16-candidate pick of the issue stage are the next path classes to
+watch. The first placed run of the grade lists every path class within 150 ps of its worst, with a fix for each one
+that misses.
+
+``make adm-1200`` builds the grade's layout into ``build/adm_1200``, and ``make signoff-1200`` signs it off against the
+specification's limits for the grade. The README gives the grade's measured figures with the run that made each.
