@@ -551,3 +551,95 @@ ECO_HANDOFF_DIR ?= build/handoff_$(ECO)
 handoff-eco:
 	python3 scripts/handoff.py --results $(ECO_DIR) --views $(ECO_VIEWS_DIR) --shift-views --pins $(PIN_ORDER) \
 		--out $(ECO_HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))
+
+# ===========================================================================
+# Release 2.0: adm_1200, the 1.2 GHz grade of the 1.1 block
+# ===========================================================================
+# The grade is a new netlist and layout of the 1.1 RTL on the 1.0 outline,
+# pins and macro rows. Its constraints, settings and stage scripts live in
+# adm_1200/, which the 1.0 and 1.1 builds never read.
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade
+
+GRADE := adm_1200
+GRADE_DIR := build/$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(wildcard $(GRADE)/rtl.patch)
+GRADE_RTL_FILES = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_SDC_FUNC := $(GRADE)/constraints/$(GRADE)_func.sdc
+GRADE_SDC_SHIFT := $(GRADE)/constraints/$(GRADE)_shift.sdc
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_SETTINGS := $(GRADE)/flow/settings.tcl flow/settings.tcl
+GRADE_ENV = RESULTS_DIR=$(GRADE_DIR) NETLIST=$(GRADE_DIR)/1_synth.v SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT)
+GRADE_PNR = $(GRADE_ENV) $(PNR)
+GRADE_LAYOUT_FILES := $(GRADE_SETTINGS) $(GRADE_SDC_FUNC) $(GRADE_SDC_SHIFT)
+
+# $(call grade_key,STAGE,FILES,SETTINGS)
+define grade_key
+$(GRADE_DIR)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(GRADE) $(1): inputs changed"; fi
+endef
+
+# The 1.1 sources, with the grade's own patch where it has one
+$(eval $(call grade_key,0_src,$(ECO_SRC)/patched $(RTL_FILES) $(ECO_PATCHES) $(GRADE_PATCHES),))
+$(GRADE_SRC)/patched: $(GRADE_DIR)/0_src.key
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	@echo "$(GRADE): sources of 1.1$(if $(GRADE_PATCHES), with $(GRADE_PATCHES)) in $(GRADE_SRC)"
+	touch $@
+grade-src: $(GRADE_SRC)/patched
+
+# Synthesis at the grade's clock
+$(eval $(call grade_key,1_synth,$(GRADE_SRC)/patched $(RTL_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) $(SYNTH_SCRIPT) $(GRADE_SDC_FUNC),$(PLATFORM_DIR) $(SYNTH_VERSION)))
+$(GRADE_DIR)/1_synth.v: $(GRADE_DIR)/1_synth.key
+	RESULTS_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 \
+		| tee $(GRADE_DIR)/1_synth.log
+	@cat $(GRADE_DIR)/reports/synth_counts.txt
+grade-synth: $(GRADE_DIR)/1_synth.v
+
+# Floorplan of 1.0 on the grade's netlist
+$(eval $(call grade_key,2_floorplan,$(GRADE_DIR)/1_synth.v $(GRADE_LAYOUT_FILES) $(GRADE)/flow/floorplan.tcl flow/scan.tcl $(PIN_ORDER),$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/2_floorplan.def &: $(GRADE_DIR)/2_floorplan.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/2_floorplan.log $(GRADE)/flow/floorplan.tcl
+grade-floorplan: $(GRADE_DIR)/2_floorplan.odb
+
+# Power grid of 1.0
+$(eval $(call grade_key,3_pdn,$(GRADE_DIR)/2_floorplan.odb $(GRADE_LAYOUT_FILES) flow/pdn.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/3_pdn.odb $(GRADE_DIR)/3_pdn.def &: $(GRADE_DIR)/3_pdn.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/3_pdn.log flow/pdn.tcl
+
+# Placement
+$(eval $(call grade_key,4_place,$(GRADE_DIR)/3_pdn.odb $(GRADE_LAYOUT_FILES) $(GRADE)/flow/place.tcl flow/scan.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/4_place.odb $(GRADE_DIR)/4_place.def $(GRADE_DIR)/4_place.v $(GRADE_DIR)/4_place_global.def &: $(GRADE_DIR)/4_place.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/4_place.log $(GRADE)/flow/place.tcl
+grade-place: $(GRADE_DIR)/4_place.odb
+
+# Clock tree
+$(eval $(call grade_key,5_cts,$(GRADE_DIR)/4_place.odb $(GRADE_LAYOUT_FILES) $(GRADE)/flow/hold.tcl $(GRADE)/flow/cts.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/5_cts.odb $(GRADE_DIR)/5_cts.def &: $(GRADE_DIR)/5_cts.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/5_cts.log $(GRADE)/flow/cts.tcl
+grade-cts: $(GRADE_DIR)/5_cts.odb
+
+# Routing
+$(eval $(call grade_key,6_route,$(GRADE_DIR)/5_cts.odb $(GRADE_LAYOUT_FILES) $(GRADE)/flow/hold.tcl $(GRADE)/flow/route.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/6_route.odb $(GRADE_DIR)/6_route.def $(GRADE_DIR)/6_route.spef &: $(GRADE_DIR)/6_route.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/6_route.log $(GRADE)/flow/route.tcl
+grade-route: $(GRADE_DIR)/6_route.odb
+
+# ECO on the routed database with its extracted parasitics
+$(eval $(call grade_key,6_eco,$(GRADE_DIR)/6_route.odb $(GRADE_DIR)/6_route.spef $(GRADE_LAYOUT_FILES) $(GRADE)/flow/hold.tcl $(GRADE)/flow/eco.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/6_eco.odb $(GRADE_DIR)/6_eco.def &: $(GRADE_DIR)/6_eco.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/6_eco.log $(GRADE)/flow/eco.tcl
+
+# Final database, netlist, parasitics and constraints of both modes
+GRADE_FINAL = $(addprefix $(GRADE_DIR)/7_final,.odb .def .v .spef .sdc _shift.sdc)
+$(eval $(call grade_key,7_final,$(GRADE_DIR)/6_eco.odb $(GRADE_LAYOUT_FILES) flow/final.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_FINAL) &: $(GRADE_DIR)/7_final.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/7_final.log flow/final.tcl
+grade-final: $(GRADE_FINAL)
+
+$(GRADE_DIR)/7_final.gds: $(GRADE_DIR)/7_final.def flow/gds.py
+	klayout -zz -rd def_file=$(GRADE_DIR)/7_final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) -r flow/gds.py
