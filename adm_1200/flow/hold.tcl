@@ -7,15 +7,21 @@ set register_file_clock_lift 2
 # Hold at the register-file pins is padded on the short branches of each pin's
 # hold path. A hold cell on a write-data pin itself would also delay the
 # bank's read-modify-write loop, which at 0.833 ns has no room for it.
-set branch_hold_cell HB1xp67_ASAP7_75t_L
+set branch_hold_cells {HB1xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set branch_hold_large 20
 set branch_hold_reserve 100
-set branch_hold_passes 8
+set branch_hold_slow_factor 3
+set branch_hold_passes 6
 
 # Pad each register-file input that misses the hold margin with a delay cell
-# on the latest pin of its hold path whose setup slack stays the reserve clear
-# of the cell's delay. Pins with no such point are left to repair_timing.
+# on the latest pin of its hold path, short of the register-file pin itself,
+# whose setup slack stays the reserve clear of the cell's delay. A cell that
+# gives the missing hold at the fast corner takes up to three times that at
+# the slow one. Each pass finds every target on one timing state and
+# then inserts them all. Pins with no such point are left to repair_timing.
 proc repair_branch_hold {margin} {
   set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   set pins {}
   foreach inst [$block getInsts] {
     if {![string match $::macro_pattern [[$inst getMaster] getName]]} {
@@ -27,50 +33,58 @@ proc repair_branch_hold {margin} {
       }
     }
   }
-  set cell [get_lib_cells */$::branch_hold_cell]
+  lassign $::branch_hold_cells small large
+  set small_cell [get_lib_cells */$small]
+  set large_cell [get_lib_cells */$large]
   set added 0
-  set unplaced {}
   for {set pass 1} {$pass <= $::branch_hold_passes} {incr pass} {
-    set padded 0
+    set targets {}
     set missed 0
+    set unplaced 0
     foreach pin $pins {
       set slack [get_property $pin slack_min]
       if {$slack eq "" || $slack >= $margin} {
         continue
       }
       incr missed
+      set deficit [expr {$margin - $slack}]
       set end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
-      if {$end eq ""} {
-        continue
-      }
       set target ""
-      foreach point [lreverse [get_property $end points]] {
-        set load [get_property $point pin]
-        if {[get_property $load direction] ne "input" || [get_property $load is_port]} {
-          continue
-        }
-        set setup [get_property $load slack_max]
-        if {$setup ne "" && $setup - ($margin - $slack) > $::branch_hold_reserve} {
-          set target $load
-          break
+      if {$end ne ""} {
+        foreach point [lreverse [get_property $end points]] {
+          set load [get_property $point pin]
+          if {[get_property $load direction] ne "input" || $load eq $pin} {
+            continue
+          }
+          set setup [get_property $load slack_max]
+          if {$setup ne "" && $setup - $::branch_hold_slow_factor * $deficit > $::branch_hold_reserve} {
+            set target [get_full_name $load]
+            break
+          }
         }
       }
       if {$target eq ""} {
-        dict set unplaced [get_full_name $pin] 1
+        incr unplaced
         continue
       }
-      set box [[[sta::sta_to_db_pin $target] getInst] getBBox]
-      set dbu [$block getDefUnits]
-      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-      insert_buffer -buffer_cell $cell -load_pins [list $target] -location $location \
-        -buffer_name branch_hold -net_name branch_hold
-      incr padded
+      if {![dict exists $targets $target] || [dict get $targets $target] < $deficit} {
+        dict set targets $target $deficit
+      }
     }
-    incr added $padded
-    puts [format "branch hold: pass %d, %d register-file pins under %.1f ps, %d cells added" $pass $missed $margin $padded]
-    if {$padded == 0} {
+    dict for {target deficit} $targets {
+      set load [sta::find_pin $target]
+      set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      set cell [expr {$deficit > $::branch_hold_large ? $large_cell : $small_cell}]
+      insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
+        -buffer_name branch_hold -net_name branch_hold
+    }
+    incr added [dict size $targets]
+    puts [format "branch hold: pass %d, %d register-file pins under %.1f ps, %d cells added, %d pins without a branch" \
+      $pass $missed $margin [dict size $targets] $unplaced]
+    if {[dict size $targets] == 0} {
       break
     }
   }
-  puts "branch hold: $added cells added, [dict size $unplaced] pins without a branch that can take one"
+  puts "branch hold: $added cells added in all"
 }
