@@ -214,6 +214,7 @@ CELL_MODELS := $(CELL_MODEL_DIR)/asap7_tt.v
 SCAN_CHAINS := 8
 SLVT_LIMIT_PCT := 28
 IDLE_POWER_LIMIT_PCT := 15
+IDLE_POWER_PERIOD_NS ?= 1
 export CHECK_THREADS CELL_MODELS SCAN_CHAINS
 
 # Cell models from the TT Liberty. The clock gate has no function there, so
@@ -274,7 +275,8 @@ idle-power: $(CELL_MODELS)
 	cp -p $(addprefix $(RESULTS_DIR)/7_final,.v .spef .sdc) $(POWER_DIR)/final/ || { echo "FAIL idle-power: no final netlist"; exit 1; }
 	bash scripts/power_build.sh $(POWER_DIR)/final/7_final.v $(POWER_DIR)
 	RESULTS_DIR=$(POWER_DIR)/final python3 scripts/idle_power.py --simulation $(POWER_DIR)/obj/adm_power \
-		--build $(POWER_DIR) --sta sta --netlist $(POWER_DIR)/final/7_final.v --limit-pct $(IDLE_POWER_LIMIT_PCT)
+		--build $(POWER_DIR) --sta sta --netlist $(POWER_DIR)/final/7_final.v --limit-pct $(IDLE_POWER_LIMIT_PCT) \
+		--period-ns $(IDLE_POWER_PERIOD_NS)
 
 # The same check must fail on an idle window at 30% of full load, and on an
 # instance report that lost its last row
@@ -643,3 +645,96 @@ grade-final: $(GRADE_FINAL)
 
 $(GRADE_DIR)/7_final.gds: $(GRADE_DIR)/7_final.def flow/gds.py
 	klayout -zz -rd def_file=$(GRADE_DIR)/7_final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) -r flow/gds.py
+
+# Hand-off views of the grade: the abstract and both modes' Liberty views,
+# one corner a session. The first line of each names the last commit that
+# changed the grade's layout inputs.
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_INPUTS := rtl flow tools/synth.tcl eco/$(ECO)/rtl.patch $(GRADE)/rtl.patch $(GRADE)/constraints \
+	$(addprefix $(GRADE)/flow/,settings.tcl hold.tcl floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
+GRADE_COMMIT ?= $(shell git log -1 --format=%h -- $(GRADE_INPUTS) 2>/dev/null)
+GRADE_VIEW_RUN = $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) LAYOUT_COMMIT=$(GRADE_COMMIT)
+GRADE_SHIFT_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS_DIR)/adm_shift_$(corner).lib)
+GRADE_VIEWS = $(GRADE_VIEWS_DIR)/adm.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS_DIR)/adm_$(corner).lib) \
+	$(GRADE_SHIFT_VIEWS)
+$(GRADE_VIEWS_DIR)/adm_TT.lib $(GRADE_VIEWS_DIR)/adm_FF.lib: $(GRADE_VIEWS_DIR)/adm_%.lib: $(GRADE_DIR)/7_final.odb \
+		$(GRADE_DIR)/7_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(GRADE_VIEW_RUN) VIEW_CORNER=$* $(PNR) $(PNR_LOG) $(GRADE_VIEWS_DIR)/adm_$*.log flow/views.tcl
+$(GRADE_VIEWS_DIR)/adm.lef $(GRADE_VIEWS_DIR)/adm_SS.lib &: $(GRADE_DIR)/7_final.odb $(GRADE_DIR)/7_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(GRADE_VIEW_RUN) VIEW_CORNER=SS $(PNR) $(PNR_LOG) $(GRADE_VIEWS_DIR)/adm_SS.log flow/views.tcl
+$(GRADE_SHIFT_VIEWS): $(GRADE_VIEWS_DIR)/adm_shift_%.lib: $(GRADE_DIR)/7_final.odb $(GRADE_DIR)/7_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(GRADE_VIEW_RUN) VIEW_MODE=shift VIEW_CORNER=$* $(PNR) $(PNR_LOG) $(GRADE_VIEWS_DIR)/adm_shift_$*.log flow/views.tcl
+
+# The grade's layout, GDS, views and synthesized netlist
+.PHONY: adm-1200
+adm-1200: $(GRADE_FINAL) $(GRADE_DIR)/7_final.gds $(GRADE_VIEWS) $(GRADE_DIR)/1_synth.v
+
+# Path classes of a stage within 150 ps of the worst, CLASS_STAGE=4_place say
+CLASS_STAGE ?= 4_place
+.PHONY: classes-1200
+classes-1200:
+	CLASS_STAGE=$(CLASS_STAGE) $(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/reports/$(CLASS_STAGE)_classes.log \
+		$(GRADE)/flow/path_classes.tcl
+
+# Equivalence of the grade's placed netlist with its RTL
+.PHONY: equiv-1200
+equiv-1200: $(GRADE_DIR)/4_place.v $(GRADE_DIR)/1_synth.v
+	$(MAKE) --no-print-directory -o $(GRADE_DIR)/4_place.v -o $(GRADE_DIR)/1_synth.v equiv \
+		RESULTS_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)"
+
+# The grade's floorplan and placement against the floorplan and scan targets.
+# Utilization is reported, since the outline is frozen at 1.0's.
+GRADE_FLOORPLAN_VARS = $(GRADE_ENV) CHECK_UTILIZATION=report NUM_THREADS=$(CHECK_THREADS)
+.PHONY: check-floorplan-1200 early-1200 ci-flow-1200
+check-floorplan-1200: $(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/4_place.odb
+	for db in $(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/4_place.odb; do \
+		CHECK_DB=$$db $(GRADE_FLOORPLAN_VARS) $(PNR) scripts/check_floorplan.tcl || exit 1; done
+
+# Constraints and taps of the grade before routing
+early-1200: $(GRADE_DIR)/4_place_global.def
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/4_place_global.def --out build/early_$(GRADE)
+
+# CI: the grade's flow through placement with its checks, the early sign-off
+# and the equivalence of the placed netlist
+ci-flow-1200: grade-place check-floorplan-1200 early-1200 equiv-1200
+
+# Own checks on the grade's layout: the 1.1 set on the grade's RTL, bench and
+# products, idle power at the grade's clock, and the floorplan check on the
+# floorplan, placement and final databases
+GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef \
+	check-lef-footprint
+GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
+	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
+	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.833 \
+	CHECK_FLOORPLAN_DBS="$(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/4_place.odb $(GRADE_DIR)/7_final.odb" \
+	CHECK_UTILIZATION=report NUM_THREADS=$(CHECK_THREADS)
+.PHONY: own-checks-1200 check-lef-footprint signoff-1200 handoff-1200
+own-checks-1200:
+	@passed=0; failed=0; failures=""; \
+	for check in $(GRADE_OWN_CHECKS); do \
+		echo "own-checks-1200: $$check"; \
+		if $(MAKE) --no-print-directory -o $(GRADE_DIR)/2_floorplan.odb -o $(GRADE_DIR)/4_place.odb \
+			-o $(GRADE_DIR)/7_final.odb $(GRADE_CHECK_VARS) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "own-checks-1200: failed:$${failures:- none}"; \
+	echo "own-checks-1200: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
+check-lef-footprint:
+	python3 scripts/check_lef.py --lef $(GRADE_VIEWS_DIR)/adm.lef --def $(ECO_DIR)/7_final.def
+
+# The grade's sign-off, from built 1.0 and 1.1 folders
+signoff-1200: adm-1200
+	status=0; signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) own-checks-1200 || status=1; exit $$status
+
+# Hand-off folder of the grade, with the views of both modes
+GRADE_HANDOFF_DIR ?= build/handoff_$(GRADE)
+handoff-1200:
+	python3 scripts/handoff.py --results $(GRADE_DIR) --views $(GRADE_VIEWS_DIR) --shift-views --pins $(PIN_ORDER) \
+		--out $(GRADE_HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))

@@ -57,9 +57,13 @@ puts [format "check: %s, core %.3f x %.3f um, %d macros, stage %s" $check_db $co
 
 # Outline
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$stage eq "floorplan"} {
+set utilization_rule [setting CHECK_UTILIZATION target]
+if {$stage eq "floorplan" && $utilization_rule eq "target"} {
   result utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
     [format "%.1f%% of the core, target %.0f%% +- 1" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} elseif {$stage eq "floorplan"} {
+  puts [format "note utilization: %.1f%% of the frozen core, reported only; the outline test holds the core" \
+    [expr {100 * $utilization}]]
 } else {
   puts [format "note utilization: %.1f%% after placement, judged at the floorplan only" [expr {100 * $utilization}]]
 }
