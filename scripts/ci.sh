@@ -3,10 +3,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Three groups run side by side: the 1.0 bench with its mutants, the release 1.1
-# bench with its mutants on the patched RTL, and the flow through placement.
+# Four groups run side by side: the 1.0 bench with its mutants, the release 1.1
+# bench with its mutants on the patched RTL, the 1.0 flow through placement, and
+# the 1.2 GHz grade's flow through placement.
 jobs=${CI_JOBS:-4}
-flow_threads=${CI_FLOW_THREADS:-6}
+flow_threads=${CI_FLOW_THREADS:-4}
 mkdir -p build/ci
 
 # Pin one thread count for every stage, since it is part of each stage's key
@@ -47,7 +48,6 @@ release_10() {
 }
 
 release_11() {
-  step release_11 patch make read-clear-src
   step release_11 function_read_clear signoff_step signoff/read_clear.toml build/ci/function_read_clear \
     --only lock,design,bench,coverage,mutants
 }
@@ -59,17 +59,28 @@ flow() {
   step flow floorplan-bad-input make check-floorplan-bad
 }
 
+# The grade's flow through placement, its early sign-off and the equivalence of
+# its placed netlist with its RTL
+release_20() {
+  step release_20 flow_1200 make grade-place check-floorplan-1200 early-1200
+  step release_20 equivalence_1200 make equiv-1200
+}
+
+# The patched sources serve the 1.1 bench and the grade, so they are made once
+# before the groups start
 rm -f build/ci/*.result
+step release_11 patch make read-clear-src > build/ci/release_11.out 2>&1
 release_10 > build/ci/release_10.out 2>&1 &
-release_11 > build/ci/release_11.out 2>&1 &
+release_11 >> build/ci/release_11.out 2>&1 &
 flow > build/ci/flow.out 2>&1 &
+release_20 > build/ci/release_20.out 2>&1 &
 wait
 
 # Print each group's log and count the steps
 passed=0
 failed=0
 failures=""
-for group in release_10 release_11 flow; do
+for group in release_10 release_11 flow release_20; do
   echo "ci: ===== $group"
   cat "build/ci/$group.out"
   if [ ! -s "build/ci/$group.result" ]; then
@@ -89,4 +100,4 @@ done
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
