@@ -25,7 +25,9 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 register_file_hold_margin $eco_register_file_margin
 repair_branch_hold $eco_hold_margin
+protect_write_pins 1
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+protect_write_pins 0
 
 # Find the new and resized cells
 set changed {}

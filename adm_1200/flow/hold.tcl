@@ -8,16 +8,18 @@ set register_file_clock_lift 2
 # hold path. A hold cell on a write-data pin itself would also delay the
 # bank's read-modify-write loop, which at 0.833 ns has no room for it.
 set branch_hold_cells {HB1xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set branch_hold_large 20
+set branch_hold_delays {30 80}
+set branch_hold_large 15
 set branch_hold_reserve 100
 set branch_hold_slow_factor 3
-set branch_hold_passes 6
+set branch_hold_passes 12
 
 # Pad each register-file input that misses the hold margin with a delay cell
 # on the latest pin of its hold path, short of the register-file pin itself,
-# whose setup slack stays the reserve clear of the cell's delay. A cell that
-# gives the missing hold at the fast corner takes up to three times that at
-# the slow one. Each pass finds every target on one timing state and
+# whose setup slack stays the reserve clear of the cell's delay. The delay at
+# the slow corner is taken as three times the missing hold at the fast one,
+# and at least the cell's own (30 ps for the small cell and 80 ps for the
+# large one, which goes where more than 15 ps are missing). Each pass finds every target on one timing state and
 # then inserts them all. Pins with no such point are left to repair_timing.
 proc repair_branch_hold {margin} {
   set block [ord::get_db_block]
@@ -48,6 +50,8 @@ proc repair_branch_hold {margin} {
       }
       incr missed
       set deficit [expr {$margin - $slack}]
+      set size [expr {$deficit > $::branch_hold_large ? 1 : 0}]
+      set cost [expr {max($::branch_hold_slow_factor * $deficit, [lindex $::branch_hold_delays $size])}]
       set end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
       set target ""
       if {$end ne ""} {
@@ -57,7 +61,7 @@ proc repair_branch_hold {margin} {
             continue
           }
           set setup [get_property $load slack_max]
-          if {$setup ne "" && $setup - $::branch_hold_slow_factor * $deficit > $::branch_hold_reserve} {
+          if {$setup ne "" && $setup - $cost > $::branch_hold_reserve} {
             set target [get_full_name $load]
             break
           }
@@ -87,4 +91,27 @@ proc repair_branch_hold {margin} {
     }
   }
   puts "branch hold: $added cells added in all"
+}
+
+# Keep the tool's repairs off the write-data nets, where only the short
+# branches may take hold cells. With only the nets then within 100 ps of setup
+# kept from hold repair, it still put delay cells on 680 write-data pins, 155
+# of them within 100 ps of setup once routed: its setup repair pads hold too,
+# and a pin with more slack before a repair can end with less after it.
+proc protect_write_pins {protect} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::macro_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch $protect
+        incr count
+      }
+    }
+  }
+  if {$protect} {
+    puts "branch hold: $count write-data nets kept from repair"
+  }
 }
