@@ -133,6 +133,14 @@ pictures:
 	PICTURES_STAGE=final $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/final.log
 	PICTURES_STAGE=congestion $(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/congestion.log
 
+# Pictures of the grade's routed layout, doc/images/adm_1200_*.png
+.PHONY: pictures-1200
+pictures-1200:
+	@mkdir -p $(PICTURES_WORK)_1200
+	PICTURES_STAGE=final PICTURES_PREFIX=$(GRADE) $(GRADE_ENV) PICTURES_WORK=$(PICTURES_WORK)_1200 \
+		QT_QPA_PLATFORM=offscreen PICTURES_DIR=$(PICTURES_DIR) NUM_THREADS=$(PICTURES_THREADS) \
+		openroad -no_init -gui -exit scripts/layout_pictures.tcl 2>&1 | tee $(PICTURES_WORK)_1200/final.log
+
 # Zoomed picture of the cells that the read-to-clear ECO added
 pictures-eco:
 	@mkdir -p $(PICTURES_WORK)
@@ -181,18 +189,24 @@ sim:
 	ls rtl/*.v tb/models/*.v tb/adm_model.sv tb/adm_tb.sv > build/tb/files.f
 	$(SIM_RUN) +test=$(SIM_TEST) +period_ns=1
 
-# Both releases from a clean checkout: the 1.0 layout and its whole sign-off,
-# then the 1.1 ECO on that layout and its sign-off, and the project's own
-# checks of the targets that the sign-off does not measure on each layout. The
-# 1.0 own checks run beside the ECO's sign-off, one whole sign-off at a time.
-# SIGNOFF_FLAGS adds options of both runs, such as --record.
+# Every level from a clean checkout: the 1.0 layout and its whole sign-off,
+# the 1.1 ECO on that layout and its sign-off, then the 1.2 GHz grade's layout
+# and its sign-off, with the project's own checks of the targets that the
+# sign-off does not measure on each layout. The own checks of 1.0 run beside
+# the 1.1 sign-off and those of 1.1 and the grade beside the grade's, one whole
+# sign-off at a time. SIGNOFF_FLAGS adds
+# options of every run, such as --record.
 SIGNOFF_FLAGS ?=
-signoff: final read-clear
+signoff: final read-clear adm-1200
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) own-checks > build/own_checks.log 2>&1 & checks=$$!; \
 		signoff run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		wait $$checks || status=1; cat build/own_checks.log; \
-		$(MAKE) own-checks-eco || status=1; exit $$status
+		$(MAKE) own-checks-eco > build/own_checks_eco.log 2>&1 & checks=$$!; \
+		$(MAKE) own-checks-1200 > build/own_checks_1200.log 2>&1 & grade_checks=$$!; \
+		signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		wait $$checks || status=1; cat build/own_checks_eco.log; \
+		wait $$grade_checks || status=1; cat build/own_checks_1200.log; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR) $(EARLY_OUT)
@@ -232,8 +246,9 @@ $(CELL_MODELS): $(CELL_LIBS)
 cell-models: $(CELL_MODELS)
 
 # Scan shift through every chain of the final netlist
+SCAN_SIM_DIR ?= build/scan_sim
 scan-sim: $(CELL_MODELS)
-	bash scripts/scan_sim.sh $(CHECK_NETLIST) build/scan_sim
+	bash scripts/scan_sim.sh $(CHECK_NETLIST) $(SCAN_SIM_DIR)
 
 # The same simulation must fail on a netlist whose scan enable misses a flop
 scan-sim-bad: $(CELL_MODELS)
@@ -709,6 +724,7 @@ GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-vi
 GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
 	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
 	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.833 \
+	SCAN_SIM_DIR=build/scan_sim_$(GRADE) \
 	CHECK_FLOORPLAN_DBS="$(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/4_place.odb $(GRADE_DIR)/7_final.odb" \
 	CHECK_UTILIZATION=report NUM_THREADS=$(CHECK_THREADS)
 .PHONY: own-checks-1200 check-lef-footprint signoff-1200 handoff-1200

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set stage [setting PICTURES_STAGE final]
 set pictures_dir [file normalize [setting PICTURES_DIR doc/images]]
 set work_dir [file normalize [setting PICTURES_WORK build/pictures]]
+set prefix [setting PICTURES_PREFIX adm]
 file mkdir $pictures_dir $work_dir
 set width 1200
 set font DejaVu-Sans
@@ -178,7 +179,7 @@ if {$stage eq "congestion"} {
   gui::dump_heatmap Routing $work_dir/congestion.csv
   edge_bands $full "descriptors in" "decisions out"
   legend $full {} "Global routes on the clock-tree database, as the larger of horizontal and vertical usage over capacity on M2 to M7.\nThe register files block M2 to M4, so their areas read near full." 15
-  shrink $full $pictures_dir/adm_congestion.png 48
+  shrink $full $pictures_dir/${prefix}_congestion.png 48
   exit
 }
 
@@ -261,7 +262,7 @@ foreach {layer color} $layer_colors {
   lappend entries $color $layer
 }
 legend $full $entries "Signal and clock wiring of the routed layout. Supply nets, cells and fill are hidden." 15 6
-shrink $full $pictures_dir/adm_routed.png 96
+shrink $full $pictures_dir/${prefix}_routed.png 96
 
 # Find the unit of every register and register file by its name
 set unit_of [dict create]
@@ -386,8 +387,8 @@ foreach {unit pattern color text} $units {
 }
 lappend entries $other_color "other cells and buffers"
 legend $full $entries "Registers are coloured by instance name, and synthesized logic by the nearest register it feeds." 15
-shrink $full $pictures_dir/adm_units.png 64
+shrink $full $pictures_dir/${prefix}_units.png 64
 
 run convert $small -resize 720x $small
 legend $small $entries "" 11
-shrink $small $pictures_dir/adm_placed.png 32
+shrink $small $pictures_dir/${prefix}_placed.png 32
