@@ -694,11 +694,19 @@ classes-1200:
 	CLASS_STAGE=$(CLASS_STAGE) $(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/reports/$(CLASS_STAGE)_classes.log \
 		$(GRADE)/flow/path_classes.tcl
 
-# Equivalence of the grade's placed netlist with its RTL
+# Equivalence of the grade's placed netlist with its RTL. Where a grade patch
+# makes the grade's RTL differ from the 1.1 RTL, the netlist is proven against
+# the 1.1 RTL as well, which fails if any register's function moved.
+GRADE_EQUIV = $(MAKE) --no-print-directory -o $(GRADE_DIR)/4_place.v -o $(GRADE_DIR)/1_synth.v equiv RESULTS_DIR=$(GRADE_DIR)
 .PHONY: equiv-1200
 equiv-1200: $(GRADE_DIR)/4_place.v $(GRADE_DIR)/1_synth.v
-	$(MAKE) --no-print-directory -o $(GRADE_DIR)/4_place.v -o $(GRADE_DIR)/1_synth.v equiv \
-		RESULTS_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)"
+	$(GRADE_EQUIV) RTL_FILES="$(GRADE_RTL_FILES)"
+	@if cmp -s <(cat $(GRADE_RTL_FILES)) <(cat $(ECO_RTL_FILES)); then \
+		echo "equiv-1200: the grade's RTL is the 1.1 RTL, file for file"; \
+	else \
+		echo "equiv-1200: the grade's RTL differs from the 1.1 RTL; proving the netlist against the 1.1 RTL"; \
+		$(GRADE_EQUIV) RTL_FILES="$(ECO_RTL_FILES)"; \
+	fi
 
 # The grade's floorplan and placement against the floorplan and scan targets.
 # Utilization is reported, since the outline is frozen at 1.0's.
