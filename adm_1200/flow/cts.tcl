@@ -101,12 +101,13 @@ report_stage 5_cts_tree
 # QN to the next SI misses hold at the fast corner, so free the delay cells,
 # which the platform's weak-cell pattern bars, to pad them with fewer cells.
 unset_dont_use [get_lib_cells $hold_cells]
-protect_write_pins 1
-repair_timing -setup
 register_file_hold_margin $register_file_hold_margin
 repair_branch_hold $hold_margin
+protect_write_pins 1
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 protect_write_pins 0
+repair_endpoint_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

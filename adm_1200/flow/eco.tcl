@@ -28,6 +28,7 @@ repair_branch_hold $eco_hold_margin
 protect_write_pins 1
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 protect_write_pins 0
+repair_endpoint_hold $eco_hold_margin
 
 # Find the new and resized cells
 set changed {}

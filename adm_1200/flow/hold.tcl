@@ -93,25 +93,103 @@ proc repair_branch_hold {margin} {
   puts "branch hold: $added cells added in all"
 }
 
-# Keep the tool's repairs off the write-data nets, where only the short
-# branches may take hold cells. With only the nets then within 100 ps of setup
-# kept from hold repair, it still put delay cells on 680 write-data pins, 155
-# of them within 100 ps of setup once routed: its setup repair pads hold too,
-# and a pin with more slack before a repair can end with less after it.
+# Keep the tool's repairs off the write-data nets and off every net in the
+# logic cone behind them, back to the registers and register-file outputs, so
+# that only the branch repair pads hold there. Keeping less let the tool's
+# hold repair, which buffers single loads further up when a net is kept, put
+# delay cells inside the loops: with the write-data nets alone 316 loops
+# within 100 ps of setup ended with one, and with the nets of each pin's worst
+# setup path 64. The branch repair runs first, since a pin it leaves short is
+# padded further up its loop.
+set protected_nets {}
 proc protect_write_pins {protect} {
-  set count 0
+  if {!$protect} {
+    foreach net $::protected_nets {
+      $net setDoNotTouch 0
+    }
+    set ::protected_nets {}
+    return
+  }
+  set nets {}
+  set pending {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $::macro_pattern [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch $protect
-        incr count
+        lappend pending [$iterm getNet]
       }
     }
   }
-  if {$protect} {
-    puts "branch hold: $count write-data nets kept from repair"
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $nets [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set sequential 0
+      foreach input [$driver getITerms] {
+        if {[$input isClocked]} {
+          set sequential 1
+        }
+      }
+      if {$sequential} {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
   }
+  set ::protected_nets [dict values $nets]
+  foreach net $::protected_nets {
+    $net setDoNotTouch 1
+  }
+  puts "branch hold: [llength $::protected_nets] nets of the write-data pins and their logic cones kept from repair"
+}
+
+# Pad the ends that still miss hold once the tool has repaired what it may,
+# each right at its own pin. These are scan links and registers that share a
+# net with a kept logic cone, such as the scan input behind a forwarding
+# register, where the tool cannot buffer the shared net.
+proc repair_endpoint_hold {margin} {
+  set cell [get_lib_cells */[lindex $::branch_hold_cells 0]]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set added 0
+  for {set pass 1} {$pass <= $::branch_hold_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set pins {}
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[string match $::macro_pattern [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set pins [get_full_name $pin] $pin
+    }
+    dict for {name pin} $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+        -buffer_name end_hold -net_name end_hold
+    }
+    incr added [dict size $pins]
+    puts "end hold: pass $pass, [dict size $pins] ends under $margin ps padded at their pins"
+    if {[dict size $pins] == 0} {
+      break
+    }
+  }
+  puts "end hold: $added cells added in all"
 }

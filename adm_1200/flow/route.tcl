@@ -13,13 +13,14 @@ estimate_parasitics -global_routing
 report_stage 6_global
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
+register_file_hold_margin $register_file_hold_margin
+repair_branch_hold $hold_margin
 protect_write_pins 1
 repair_design
 repair_timing -setup
-register_file_hold_margin $register_file_hold_margin
-repair_branch_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 protect_write_pins 0
+repair_endpoint_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
