@@ -728,7 +728,7 @@ ci-flow-1200: grade-place check-floorplan-1200 early-1200 equiv-1200
 # products, idle power at the grade's clock, and the floorplan check on the
 # floorplan, placement and final databases
 GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef \
-	check-lef-footprint
+	check-lef-footprint check-loop-hold
 GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
 	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
 	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.833 \
@@ -747,6 +747,26 @@ own-checks-1200:
 	echo "own-checks-1200: failed:$${failures:- none}"; \
 	echo "own-checks-1200: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# No delay cell on the worst setup path of a write-data pin within 100 ps of
+# setup, where the plan allows hold cells on the short branches only
+.PHONY: check-loop-hold check-loop-hold-bad
+check-loop-hold:
+	$(GRADE_PNR) scripts/check_loop_hold.tcl
+
+# The same check must fail on a layout with a delay cell in front of the worst
+# write-data pin
+check-loop-hold-bad:
+	@mkdir -p $(GRADE_DIR)/reports
+	! CHECK_CASE=tests/cases/loop_hold_cell.tcl $(GRADE_PNR) scripts/check_loop_hold.tcl > $(GRADE_DIR)/reports/loop_hold_bad.log
+	grep -q '^FAIL loop-hold: 1 of them' $(GRADE_DIR)/reports/loop_hold_bad.log
+	@echo "check-loop-hold-bad: the delay cell on the worst loop fails as it must"
+
+# The grade's bench at a time precision of 100 fs, at which the clock runs at
+# exactly 0.833 ns; the sign-off's build keeps the bench's own 1 ps
+.PHONY: bench-fine-1200
+bench-fine-1200: $(GRADE_SRC)/patched
+	BENCH_SRC=$(GRADE_SRC) BENCH_PERIOD_NS=0.833 BENCH_BUILD=build/bench_fine_$(GRADE) sh scripts/bench_fine.sh
 
 # Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
 check-lef-footprint:
