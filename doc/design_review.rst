@@ -211,3 +211,62 @@ and the run that covers it. The bench runs of rows 13 to 16 are those of the 1.1
      - minor
      - A bench run drives uniform flows on queues 1 and 8 at full load and fails below 3.42 less 0.05.
      - ``two_hot_queues``, 3.443 on the 1.0 and 1.1 RTL.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The plan of the grade ``adm_1200`` was read against the requirements, the released plan and the 1.0 layout's
+worst-path record, hunting faults against the budgets and limits. Five findings follow, each with its fix and the run
+that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and ``runs/release_2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The bank-loop budget counted the 45 ps of clock reconvergence credit as margin. The read clock of flow bank 13
+       arrives 46 ps after its write clock, so the credit only cancels that gap. At 0.833 ns the loop has 512 ps
+       after the read, and the 1.0 netlist needs 649, a miss of 137 ps, of which 164 ps are hold cells on the write
+       pin.
+     - serious
+     - The budget is T - 81 ps from ``rclk``. The register files are clocked two tree levels above their leaf, and
+       hold at their pins is padded on the short branches only, never on a write-data pin. No write-data pin of the
+       grade is driven by a delay cell, and the loop meets 0.833 ns without a faster adder or more SLVT.
+     - The first placed run's path classes and attempts 0 to 4 (``g_place1``, ``g_a0`` to ``g_a4``), and setup at
+       SS in mode func in the grade's sign-off.
+   * - 24
+     - A station added for timing breaks the unchanged 1.1 bench, which checks each decision at s = n + 14 + w. One
+       more queue-crossbar station puts the decision of a descriptor accepted at edge 100 at edge 115, and every
+       decision mismatches.
+     - serious
+     - The grade keeps every station and cycle of 1.1. Its RTL is the 1.1 RTL file for file, with no grade patch.
+     - The 1.1 bench's twelve runs at ``+period_ns=0.833`` on the grade's RTL and netlists; ``make equiv-1200``.
+   * - 25
+     - The drop-counter read interval of 4.29 s is 2\ :sup:`32` cycles at 1.0 GHz. At 0.833 ns it is 3.58 s, and a
+       lane that drops every cycle and is read every 4.0 s loses 505,032,704 counts with no sign of the wrap.
+     - moderate
+     - The interval is given as 2\ :sup:`32` core cycles, 3.58 s in the grade.
+     - doc/interface.rst (APB transfers) and doc/integration.rst (The 1.2 GHz grade).
+   * - 26
+     - Line rate for 64-byte frames holds on distinct banks only. 4.76 G frames a second needs 3.97 descriptors a
+       cycle at 1.2 GHz, and uniform flows give 3.887 (4.66 G a second).
+     - moderate
+     - The grade's purpose is stated as 64-byte line rate on distinct banks, 66 bytes and up on uniform flows and
+       76 bytes and up at the specification's 3.5 a cycle. The specification's goal holds distinct-bank throughput
+       at 4.76 G a second.
+     - Goal ``distinct_gdesc_per_s`` from ``+test=distinct`` in the grade's sign-off, and ``+test=workload``.
+   * - 27
+     - The 1.0 hand-off manifest's GDS line carries the old write time stamp, so no rebuild matches it byte for byte.
+     - minor
+     - ``runs/release_1.0_rebuild_manifest.txt`` is the manifest of the 1.0 layout rebuilt with the fixed-stamp GDS
+       writer, and later rebuilds are compared with it. It matches the release manifest in the database, DEF,
+       netlist, SPEF, constraints and pin order. Its four views differ from the released ones only in their first
+       line, which names the layout commit. Its GDS has the released size but another sum; the released GDS file
+       was not kept, so the bytes that differ cannot be shown.
+     - ``make handoff MANIFEST=runs/release_1.0_rebuild_manifest.txt`` and ``make handoff-eco
+       MANIFEST=runs/release_1.1_manifest.txt`` in the clean-checkout run of release 2.0.
