@@ -1,0 +1,181 @@
+Timing closure of the 1.2 GHz grade
+===================================
+
+The grade ``adm_1200`` is the release 1.1 RTL synthesized, placed and routed at 0.833 ns on the 1.0 outline, pins
+and macro rows (doc/plan.rst, The 1.2 GHz grade). This record gives the path classes of the first placed run and
+each attempt that decided something, with the paths before and after. Every figure that passes through a register
+file rests on its typical-only timing view and is an estimate. Slacks are func at SS for setup and func at FF for
+hold, from the flow's own timer unless a sign-off run is named. Each class is named by the unit and register (or
+register-file pin) at its start and end, as ``make classes-1200 CLASS_STAGE=...`` prints them.
+
+First placed run
+----------------
+
+Synthesis at 0.833 ns gave 39,095 cells (1.0: 38,612) with 16.6% SLVT and a worst slack of -171 ps on its own wire
+estimate, in the lane FIFOs behind the 16-candidate pick. The floorplan of 1.0 took the netlist at 52.3% of the
+frozen core. Placement (``4_place``, ideal clocks, placement parasitics) met setup with +21.7 ps and 23.7% SLVT.
+These classes lay within 150 ps of the worst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 9 52
+
+   * - Class (start to end)
+     - Worst ps
+     - Ends
+     - Cause and fix
+   * - decision product (``operand_count``, ``operand_flows`` to ``product_share``)
+     - 21.7
+     - 59
+     - the count times the larger flow count in one stage; met, sizing in repair is enough
+   * - 16-candidate pick (``entry``, ``flow_forced`` to lane ``entry``, ``iss_*``, pace and slot counters)
+     - 22.7
+     - 1,850
+     - window, bank masks and slot reservations in one cycle; met with the lanes and the issue stage side by side as
+       placed in 1.0, no fix needed
+   * - flow-bank read to result (``rdata_out`` to ``res_count``)
+     - 26.9
+     - 192
+     - read, epoch compare and select into the result register; met
+   * - flow-bank loop (``rdata_out`` to ``wdata_in``)
+     - 53.5
+     - 768
+     - the read-modify-write of the plan's budget. With ideal clocks it shows neither the clock skew at the register
+       files nor hold cells; after the tree it became the worst class (attempt 0 below)
+   * - fill level to decision limit (``fill_decide_q`` to ``operand_limit``)
+     - 52.8
+     - 71
+     - threshold times (16 - fill); met
+   * - flow-bank read to forwarding register, drop counter increment
+     - 73.3, 73.6
+     - 795
+     - met
+   * - queue-bank read to result and loop (``rdata_out`` to ``res_cur``, ``wdata_in``, ``forward_data``)
+     - 75.1 to 103.3
+     - 568
+     - epoch roll and increment of the 64x64 banks; met with 75 ps or more, watched after the tree
+   * - return station to decision, ports (``desc_valid`` to lane registers, reset synchronizers to ``dec_valid``
+       and ``desc_ready``)
+     - 68.9 to 168.3
+     - 31
+     - met
+
+Attempt 0: the 1.0 flow at 0.833 ns
+-----------------------------------
+
+The 1.0 tree and hold repair ran unchanged on the grade (run ``g_a0``, stopped after the tree). After the tree and
+before repair, setup was -48.5 ps and hold -59.2 ps. Repair took it to +0.1 ps and +0.9 ps with 4,300 hold cells
+and 49,497 cells, and 995 flow-bank loop ends lay within 150 ps of the worst. The worst loop path of bank 1 shows the
+cause:
+
+.. code-block:: text
+
+   306.6 ^ gen_flow_bank[1]...u_mem/rclk              register file clocked from a leaf and its own buffer
+   546.4 v gen_flow_bank[1]...u_mem/rdata_out[32]      read, 239.8 ps
+   888.9 v _44322_/Y (AO222x2_ASAP7_75t_L)             forwarding, carry, saturation and select
+   922.4 v hold19790/Y (HB1xp67_ASAP7_75t_L)
+   997.4 v hold22902/Y (HB4xp67_ASAP7_75t_L)           170 ps of hold cells on the write pin
+  1059.1 v gen_flow_bank[1]...u_mem/wdata_in[34]
+           slack 0.1 ps
+
+The hold path to the same pin starts at ``forward_data[34]``, clocked at 196.5 ps, 110 ps before the register
+file. The register files hung on the leaf of their nearest register behind a buffer of their own, as in 1.0, so
+every short branch into their write pins missed hold by up to 60 ps at FF. The repair then padded the write pins,
+where the hold cells also sit on the loop.
+
+Attempt 1: register files clocked higher in the tree, hold on the short branches
+---------------------------------------------------------------------------------
+
+Two changes went in together, since both follow from attempt 0's paths (run ``g_a1``):
+
+1. Each register file's clock buffer hangs two tree levels above the leaf of its nearest register
+   (``register_file_clock_lift`` in ``adm_1200/flow/hold.tcl``). The register files are then clocked about 85 ps
+   earlier at SS. The loop sees no change, since both of its ends are the same clock pin, but the write pins gain
+   hold and the read data paths to registers gain setup.
+2. ``repair_branch_hold`` pads each register-file input that misses the hold margin on the latest pin of its hold
+   path whose setup slack stays 100 ps clear of the cell, before the tool's own hold repair.
+
+After the tree, setup was +4.2 ps and hold -31.5 ps before repair. The branch repair added 2,857 cells in six
+passes. One of them landed on a write pin with 100 ps of setup slack and, driving the pin's 9.7 fF, took 102 ps
+at SS, so setup after the tree read -0.8 ps. Global route and repair gave +9.0 ps and +8.0 ps, and the routed,
+extracted layout +12.0 ps and +7.6 ps, with 48,871 cells and 23.6% SLVT.
+
+Attempt 2: never on the register-file pin
+-----------------------------------------
+
+The branch repair no longer takes the register-file pin itself, and it asks for setup slack of the reserve plus
+three times the missing hold, since a cell that gives the missing hold at FF takes up to three times that at SS
+(run ``g_a2``, commit ``4324337``). It added 5,398 cells in six passes. The routed layout met +18.5 ps and +7.5 ps
+with 52,298 cells and 21.0% SLVT. The sign-off command's timing of this layout (``--only slack,clocks,electrical``,
+run ``g_slack2``) passed 42 of 42 slack items and 13 of 13 electrical items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup ps
+     - Hold ps
+   * - func SS
+     - +21.4
+     - +25.5
+   * - func FF
+     - +207.0
+     - +7.3
+   * - shift SS
+     - +453.9
+     - +25.5
+   * - shift FF
+     - +632.8
+     - +7.3
+
+A count of the drivers of the write pins then showed that the rule still failed: 1,395 of the 1,536 write-data
+pins were driven by a delay cell, 779 of them within 100 ps of setup. The tool's own hold repair, which runs after
+the branch repair, had padded the pins that six passes left short.
+
+Attempt 3: branch repair to convergence, near-critical write pins kept from repair
+---------------------------------------------------------------------------------
+
+The branch repair ran up to twelve passes and took the large delay cell (HB4xp67, counted as 80 ps at SS) where
+more than 15 ps were missing, and the write-data nets within 100 ps of setup were kept from the tool's hold repair
+(run ``g_a3``, a trial of the scripts before ``226267c``, at six threads). The repair converged, from 1,575 pins
+short in the first pass to one in the twelfth, with 4,876 cells. The routed layout met +12.4 ps and +7.5 ps with
+52,594 cells and 21.2% SLVT, but 680 write-data pins were still driven by a delay cell, 155 of them within 100 ps of
+setup. The tool's setup repair, which pads hold as well, had run before the nets were kept from it, and a pin with
+more than 100 ps of slack before a repair could end with less after it.
+
+Attempt 4: every write-data net kept from the tool's repairs
+------------------------------------------------------------
+
+Every write-data net is kept from the tool's repairs, from the setup repair after the tree to the hold repair of
+the routed ECO, so that the branch repair alone pads hold there (``protect_write_pins`` in
+``adm_1200/flow/hold.tcl``, commit ``226267c``). The trial at six threads (``g_a4``) and the build of the committed
+scripts at eight (``g_a5``) gave the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ps
+     - Hold FF ps
+     - Cells
+     - SLVT
+   * - after the tree and repair
+     - -0.1
+     - +4.3
+     - 51,058
+     - 19.8%
+   * - global route, repaired
+     - +15.0
+     - +8.0
+     - 52,4xx
+     - 
+   * - routed and extracted (``7_final``)
+     - +12.9
+     - +7.7
+     - 53,140
+     - 20.5%
+
+All 1,536 write-data pins are now driven by logic, the worst of them at +30.0 ps of setup. The branch repair added
+5,156 cells after the tree and 9 on global routes; the tool's hold repair padded 2,609 further ends, the scan links
+among them, none a write-data pin. Neither a faster adder nor more SLVT was needed: the loop's carry and select take
+404 ps after the read, inside the 512 ps of the budget, and the plan's fixes 2 and 3 were not applied.
