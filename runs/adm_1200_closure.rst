@@ -146,10 +146,77 @@ more than 100 ps of slack before a repair could end with less after it.
 Attempt 4: every write-data net kept from the tool's repairs
 ------------------------------------------------------------
 
-Every write-data net is kept from the tool's repairs, from the setup repair after the tree to the hold repair of
-the routed ECO, so that the branch repair alone pads hold there (``protect_write_pins`` in
-``adm_1200/flow/hold.tcl``, commit ``226267c``). The trial at six threads (``g_a4``) and the build of the committed
-scripts at eight (``g_a5``) gave the same layout:
+Every write-data net was kept from the tool's repairs, from the setup repair after the tree to the hold repair of
+the routed ECO (commit ``226267c``). The trial at six threads (``g_a4``) and the build at eight (``g_a5``) gave the
+same layout: +12.9 ps and +7.7 ps, 53,140 cells, 20.5% SLVT, and all 1,536 write-data pins driven by logic. A new
+own check, ``make check-loop-hold`` (``scripts/check_loop_hold.tcl``), then walked the worst setup path of every
+write-data pin within 100 ps of setup and found a delay cell on 273 of them, one stage or more before the pin. The
+worst loop of ``g_a5`` shows one:
+
+.. code-block:: text
+
+   234.7 ^ gen_flow_bank[15]...u_mem/rclk
+   474.5 v gen_flow_bank[15]...u_mem/rdata_out[16]     read, 239.8 ps
+   792.3 ^ _53307_/CON (FAx1_ASAP7_75t_SL)              forwarding and eight full adders
+   860.5 v _53316_/Y (AO221x1_ASAP7_75t_SL)
+   901.7 v hold18562/Y (HB2xp67_ASAP7_75t_L)            41 ps of the tool's hold repair inside the loop
+   957.8 v gen_flow_bank[15]...u_mem/wdata_in[16]
+           slack 30.0 ps
+
+With the write-data net kept, the tool's hold repair buffers a single load further up the loop instead, and it pads
+the result and forwarding registers that share the loop's logic.
+
+Attempts 5 to 7: the loop logic kept from the tool
+--------------------------------------------------
+
+Three trials narrowed the cause, each judged by the loop check on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 14 12 14
+
+   * - Run
+     - Kept from the tool's repairs
+     - Loops with a delay cell
+     - Setup ps
+     - Hold FF ps
+   * - ``g_a5``
+     - write-data nets, from before the setup repair
+     - 273
+     - +12.9
+     - +7.7
+   * - ``g_a6``
+     - the same, with the branch repair run before the tool's setup repair
+     - 316
+     - +12.3
+     - +7.1
+   * - ``g_a7``
+     - also the nets on the worst setup path of each pin within 100 ps of setup
+     - 99
+     - +6.5
+     - +6.9
+   * - ``g_a8``
+     - the nets on the worst setup path of every write-data pin
+     - 64
+     - +7.7
+     - +7.0
+   * - ``g_a9``
+     - every net of the logic cone behind the write-data pins, back to registers and register-file outputs
+     - (not checked)
+     - +12.5
+     - -3.4
+
+In ``g_a7`` 70 of the 99 cells went in after the tree, while their loop still had more than 100 ps. In ``g_a8`` the
+cells sat on other inputs of the loop's gates, whose paths became the worst only once padded. Keeping the whole
+cone stopped this, but left 24 scan links short of hold at FF: each scan input shares its net with a register
+output inside a kept cone, so the tool could not buffer it.
+
+Attempt 8: ends padded at their own pins
+----------------------------------------
+
+``repair_endpoint_hold`` pads every end that still misses hold once the tool has repaired what it may, with a delay
+cell right at its own pin, which delays no other load (run ``g_a10``, commit ``32d337f``). It added 78 cells after
+the tree and 14 on global routes. The branch repair added 5,147 cells after the tree and 88 on global routes.
 
 .. list-table::
    :header-rows: 1
@@ -160,22 +227,24 @@ scripts at eight (``g_a5``) gave the same layout:
      - Cells
      - SLVT
    * - after the tree and repair
-     - -0.1
-     - +4.3
-     - 51,058
-     - 19.8%
+     - +6.2
+     - +0.7
+     - 49,223
+     - 18.7%
    * - global route, repaired
-     - +15.0
-     - +8.0
-     - 52,4xx
-     - 
-   * - routed and extracted (``7_final``)
-     - +12.9
+     - +1.0
      - +7.7
-     - 53,140
-     - 20.5%
+     - 50,917
+     - 20.9%
+   * - routed and extracted (``7_final``)
+     - +3.9
+     - +7.3
+     - 50,956
+     - 20.9%
 
-All 1,536 write-data pins are now driven by logic, the worst of them at +30.0 ps of setup. The branch repair added
-5,156 cells after the tree and 9 on global routes; the tool's hold repair padded 2,609 further ends, the scan links
-among them, none a write-data pin. Neither a faster adder nor more SLVT was needed: the loop's carry and select take
-404 ps after the read, inside the 512 ps of the budget, and the plan's fixes 2 and 3 were not applied.
+The loop check passes: none of the 630 write-data pins within 100 ps of setup has a delay cell on its worst setup
+path, and no write-data pin is driven by one. The sign-off command's timing of this layout (``--only slack,electrical``,
+run ``g_a10_slack``) reads +10.2 ps of setup at SS and +6.4 ps of hold at FF in mode func, and +465.8 ps and +6.4 ps
+in mode shift. The worst paths are now the 16-candidate pick into the threshold-write issue register (+1.0 ps on
+global-route estimates) and the decision product, not the bank loops, whose worst write-data pin has +52.8 ps.
+Neither a faster adder nor more SLVT was needed in the loops, so the plan's fixes 2 and 3 were not applied.

@@ -20,3 +20,18 @@ ci_s4,b236bb2 in a fresh clone with an empty HOME; CI_JOBS=3 CI_FLOW_THREADS=4 b
 drc_seeds,signoff run signoff/read_clear.toml --only drc --seed 1 to 10 on the ECO layout of so_rc3 (equal to clean-1.1),drc,,,,,0,,"every seed passed its 258 rules, 56 windows each; with the default draw 187 of 280 windows covered (scripts/drc_coverage.py), new windows per seed falling from 35 to 3-7; runs/release_1.1.rst"
 clean-1.1,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of b236bb2 with an empty build folder,signoff,30.2,0.0,6.4,,0,6951.1,"SIGNOFF PASS adm (29 passed) and read_clear (30 passed), records written; 1.0 layout equal to release 1.0, ECO layout equal to so_rc3; own checks 7 of 7 and 8 of 8; about 2 h 10 min; runs/release_1.1.rst"
 release_1.1,signoff run signoff/read_clear.toml --release on the ECO layout and record of clean-1.1,signoff,30.2,0.0,6.4,,0,6951.1,"SIGNOFF PASS with nothing open, 31 passed, record 42 of 42; hand-off manifest runs/release_1.1_manifest.txt"
+g_place1,6d68d10 with the grade's first constraints and scripts (equal to 2b9c0da); 0.833 ns,place,21.7,0.0,,,,,"first placed run of the grade: ideal clocks and placement wires; 39,095 synthesized cells, 52.3% of the frozen core, 23.7% SLVT; path classes in runs/adm_1200_closure.rst"
+g_a0,2b9c0da without the register-file lift and the branch repair (the 1.0 flow at 0.833 ns),cts,0.1,0.0,0.9,,,,"stopped after the tree: -48.5 ps and -59.2 ps before repair; 4,300 hold cells, about 170 ps of them on each critical write-data pin; register files clocked 110 ps after the registers that launch their write data"
+g_a1,2b9c0da with the branch repair in batched passes,final,12.0,0.0,7.6,0,,,"register files two tree levels up; 2,857 branch cells; one on a write pin took 102 ps (-0.8 ps after the tree); 48,871 cells, 23.6% SLVT"
+g_a2,4324337,final,18.5,0.0,7.5,0,,,"branch cells never on the register-file pin; 5,398 branch cells; 52,298 cells, 21.0% SLVT; 1,395 of 1,536 write-data pins driven by a delay cell of the tool's repair, 779 of them within 100 ps of setup"
+g_slack2,signoff run --only slack clocks electrical on the layout of g_a2,signoff,21.4,,7.3,,,,"slack 42 of 42 and electrical 13 of 13 passed; +25.5 ps hold at SS; shift +453.9 ps and +7.3 ps"
+so_g1,whole sign-off of signoff/adm_1200.toml on the layout of g_a2 at 7959119,signoff,21.4,0.0,7.3,,0,,"26 passed; failed: bench (run apb 4 of its checks), coverage and mutants (stop at run apb), gatesim (run apb), record; frozen 4 of 4, equiv, rtl, drc, lvs, ir passed; own checks 9 of 9"
+g_a3,trial of 226267c's forerunner at 6 threads: branch repair to convergence and nets within 100 ps kept from hold repair,final,12.4,0.0,7.5,0,,,"4,876 branch cells in 12 passes; 52,594 cells, 21.2% SLVT; 680 write-data pins driven by a delay cell, 155 within 100 ps of setup"
+g_a5,226267c (g_a4 was the same scripts at 6 threads and gave the same layout),final,12.9,0.0,7.7,0,,,"every write-data net kept from the tool's repairs; 53,140 cells, 20.5% SLVT; no write-data pin driven by a delay cell; loop check: a delay cell inside 273 loops within 100 ps of setup"
+g_a6,trial: branch repair before the tool's setup repair,final,12.3,0.0,7.1,0,,,"loop check: 316"
+g_a7,trial: also the worst-path nets of loops within 100 ps kept,final,6.5,0.0,6.9,0,,,"53,324 cells, 16.6% SLVT; loop check: 99, 70 of them put in after the tree while the loop had more slack"
+g_a8,trial: the worst-path nets of every loop kept,final,7.7,0.0,7.0,0,,,"53,453 cells, 20.6% SLVT; loop check: 64"
+g_a9,trial: every net of the logic cones behind the write-data pins kept,final,12.5,0.0,-3.4,0,,,"50,733 cells, 21.5% SLVT; 24 scan inputs that share a net with a kept cone missed hold at FF"
+g_a10,32d337f,final,3.9,0.0,7.3,0,,,"ends still short padded at their own pins (92 cells); 50,956 cells, 20.9% SLVT; loop check passes (630 pins within 100 ps, none with a delay cell); worst paths the 16-candidate pick and the decision product"
+g_a10_slack,signoff run --only slack electrical on the layout of g_a10,signoff,10.2,,6.4,,,,"func SS +10.2 ps setup, +25.7 ps hold; FF hold +6.4 ps; shift +465.8 ps"
+bench_fine,make bench-fine-1200 at 1198803,bench,,,,,,,"the grade's bench built at 100 fs precision: 12 of 12 runs pass at exactly 0.833 ns, run apb included; the sign-off's build keeps the bench's own 1 ps, at which run apb fails"
