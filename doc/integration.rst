@@ -409,8 +409,8 @@ The 1.2 GHz grade
 -----------------
 
 The grade ``adm_1200`` is a second layout of the release 1.1 block, with ``clk`` at 1.2 GHz (0.833 ns) in mode func.
-Its LEF view has the footprint and pins of 1.1 and is checked against the 1.1 LEF, so the slice top places either grade
-in the same spot with the same wiring and the same pin-order file. Its ports, function, registers and latency of 14
+Its LEF view has the footprint and pins of 1.1, which ``make check-lef-footprint`` holds against the 1.1 layout, so
+the slice top places either grade in the same spot with the same wiring and the same pin-order file. Its ports, function, registers and latency of 14
 cycles are those of release 1.1. Ports and registers gives the grade's port budgets in its own section on the grade.
 
 The grade has its own netlist and clock tree, so you must take its clock insertion delay and its arcs from its own
@@ -419,8 +419,8 @@ copies stand in ``views/adm_1200/``. The grade's constraints are ``adm_1200/cons
 ``adm_1200/constraints/adm_1200_shift.sdc``.
 
 An L-byte frame takes L + 20 bytes on the wire, so line rate on a 3.2 Tb/s slice is 3.2e12 / ((L + 20) x 8) frames a
-second. The rates per cycle are those of the RTL, which the grade shares with 1.1, and the frames a second below are
-these rates times 1.2e9.
+second. The rates per cycle are those of the RTL, which the grade shares with 1.1, as the bench measures them at the
+grade's clock, and the frames a second below are these rates times 1.2e9.
 
 .. list-table:: Rates of the grade
    :header-rows: 1
@@ -436,8 +436,8 @@ these rates times 1.2e9.
      - 4.8 G
      - 64 bytes and up
      - 4.76 G
-   * - uniformly hashed flows, as the 1.1 bench measures (``+test=workload``, seed 1)
-     - 3.887
+   * - uniformly hashed flows, as the 1.1 bench measures at 0.833 ns (``+test=workload``, seed 1)
+     - 3.883
      - 4.66 G
      - 66 bytes and up
      - 4.65 G
