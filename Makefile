@@ -781,4 +781,4 @@ signoff-1200: adm-1200
 GRADE_HANDOFF_DIR ?= build/handoff_$(GRADE)
 handoff-1200:
 	python3 scripts/handoff.py --results $(GRADE_DIR) --views $(GRADE_VIEWS_DIR) --shift-views --pins $(PIN_ORDER) \
-		--out $(GRADE_HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))
+		--constraints $(GRADE)/constraints --out $(GRADE_HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))

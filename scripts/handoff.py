@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--views", default="build/adm/views")
     parser.add_argument("--shift-views", action="store_true", help="also gather the Liberty views of mode shift")
     parser.add_argument("--pins", default="flow/adm_pins.csv")
+    parser.add_argument("--constraints", default="constraints", help="folder of the layout's constraints of both modes")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--manifest", help="committed manifest that every gathered file must match")
     options = parser.parse_args()
@@ -101,9 +102,9 @@ def main():
     if options.shift_views:
         view_names += ["adm_shift_SS.lib", "adm_shift_TT.lib", "adm_shift_FF.lib"]
     views = [os.path.join(options.views, name) for name in view_names]
-    constraints = sorted(glob.glob("constraints/*.sdc"))
+    constraints = sorted(glob.glob(os.path.join(options.constraints, "*.sdc")))
     if not constraints:
-        print("FAIL handoff: no constraints in constraints/")
+        print(f"FAIL handoff: no constraints in {options.constraints}/")
     constraints += [os.path.join(options.results, name) for name in ("7_final.sdc", "7_final_shift.sdc")]
     wanted = [("layout", path) for path in layout] + [("views", path) for path in views] \
         + [("constraints", path) for path in constraints] + [("", options.pins)]
