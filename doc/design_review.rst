@@ -237,15 +237,18 @@ that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and ``run
      - The budget is T - 81 ps from ``rclk``. The register files are clocked two tree levels above their leaf, and
        hold at their pins is padded on the short branches only, never on a write-data pin. No write-data pin of the
        grade is driven by a delay cell, and the loop meets 0.833 ns without a faster adder or more SLVT.
-     - The first placed run's path classes and attempts 0 to 4 (``g_place1``, ``g_a0`` to ``g_a4``), and setup at
-       SS in mode func in the grade's sign-off.
+     - The first placed run's path classes and attempts 0 to 9 (``g_place1``, ``g_a0`` to ``g_a10``), setup at SS
+       in mode func in the grade's sign-off (+10.2 ps in clean-2.0), and ``make check-loop-hold`` among the grade's
+       own checks.
    * - 24
      - A station added for timing breaks the unchanged 1.1 bench, which checks each decision at s = n + 14 + w. One
        more queue-crossbar station puts the decision of a descriptor accepted at edge 100 at edge 115, and every
        decision mismatches.
      - serious
      - The grade keeps every station and cycle of 1.1. Its RTL is the 1.1 RTL file for file, with no grade patch.
-     - The 1.1 bench's twelve runs at ``+period_ns=0.833`` on the grade's RTL and netlists; ``make equiv-1200``.
+     - The 1.1 bench's twelve runs at ``+period_ns=0.833`` on the grade's RTL and netlists in clean-2.0: eleven
+       pass, and ``apb`` fails four timing checks of its own edge arithmetic at the bench's 1 ps precision (a
+       listed miss); all twelve pass at 100 fs (``make bench-fine-1200``). ``make equiv-1200``.
    * - 25
      - The drop-counter read interval of 4.29 s is 2\ :sup:`32` cycles at 1.0 GHz. At 0.833 ns it is 3.58 s, and a
        lane that drops every cycle and is read every 4.0 s loses 505,032,704 counts with no sign of the wrap.
@@ -259,7 +262,8 @@ that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and ``run
      - The grade's purpose is stated as 64-byte line rate on distinct banks, 66 bytes and up on uniform flows and
        76 bytes and up at the specification's 3.5 a cycle. The specification's goal holds distinct-bank throughput
        at 4.76 G a second.
-     - Goal ``distinct_gdesc_per_s`` from ``+test=distinct`` in the grade's sign-off, and ``+test=workload``.
+     - Goal ``distinct_gdesc_per_s`` from ``+test=distinct`` in the grade's sign-off (4.8 in clean-2.0), and
+       ``+test=workload`` (3.883 a cycle at 0.833 ns).
    * - 27
      - The 1.0 hand-off manifest's GDS line carries the old write time stamp, so no rebuild matches it byte for byte.
      - minor

@@ -14,3 +14,9 @@ clean-checkout run, written by ``make paths``, and ``signoff.csv`` the figures t
 ``--release`` run of release 1.1, with ``release_1.1_manifest.txt``, the manifest of its hand-off folder.
 ``read_clear_eco.rst`` records the read-to-clear ECO: its estimate, what it inserted and where, its working sign-off
 runs and the DRC runs on further seeds.
+
+``adm_1200_closure.rst`` records the timing closure of the 1.2 GHz grade: the path classes of its first placed run
+and every attempt, with paths before and after. ``release_2.0.rst`` records the clean-checkout ``make signoff`` that
+built and judged all three levels, the grade's figures against release 1.1, the DRC runs on further seeds of the
+grade's layout, and ``release_2.0_manifest.txt``, the manifest of the grade's hand-off folder.
+``release_1.0_rebuild_manifest.txt`` is the manifest of the 1.0 layout as it now rebuilds, with the zero-stamp GDS.

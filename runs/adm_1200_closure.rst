@@ -166,10 +166,10 @@ worst loop of ``g_a5`` shows one:
 With the write-data net kept, the tool's hold repair buffers a single load further up the loop instead, and it pads
 the result and forwarding registers that share the loop's logic.
 
-Attempts 5 to 7: the loop logic kept from the tool
+Attempts 5 to 8: the loop logic kept from the tool
 --------------------------------------------------
 
-Three trials narrowed the cause, each judged by the loop check on the routed layout:
+Four trials narrowed the cause, each judged by the loop check on the routed layout against ``g_a5``:
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ cells sat on other inputs of the loop's gates, whose paths became the worst only
 cone stopped this, but left 24 scan links short of hold at FF: each scan input shares its net with a register
 output inside a kept cone, so the tool could not buffer it.
 
-Attempt 8: ends padded at their own pins
+Attempt 9: ends padded at their own pins
 ----------------------------------------
 
 ``repair_endpoint_hold`` pads every end that still misses hold once the tool has repaired what it may, with a delay
@@ -243,7 +243,20 @@ the tree and 14 on global routes. The branch repair added 5,147 cells after the 
      - 20.9%
 
 The loop check passes: none of the 630 write-data pins within 100 ps of setup has a delay cell on its worst setup
-path, and no write-data pin is driven by one. The sign-off command's timing of this layout (``--only slack,electrical``,
+path, and no write-data pin is driven by one. The worst loop, of flow bank 8, now reads:
+
+.. code-block:: text
+
+   228.1 ^ gen_flow_bank[8]...u_mem/rclk              register file clocked two levels above the leaf
+   467.9 v gen_flow_bank[8]...u_mem/rdata_out[16]      read, 239.8 ps
+   525.2 ^ _50406_/Y (NAND2x1_ASAP7_75t_SL)             forwarding, 57 ps
+   795.5 v _50433_/CON (FAx1_ASAP7_75t_SL)              eight full adders, 270 ps
+   926.2 v _50443_/Y (AO221x2_ASAP7_75t_SL)             saturation and select, 131 ps
+   927.0 v gen_flow_bank[8]...u_mem/wdata_in[16]        no delay cell
+           slack 52.8 ps
+
+Against attempt 0 the loop lost its 170 ps of hold cells and kept its ripple carry; 459 ps after the read of the
+512 ps that the budget gives. The sign-off command's timing of this layout (``--only slack,electrical``,
 run ``g_a10_slack``) reads +10.2 ps of setup at SS and +6.4 ps of hold at FF in mode func, and +465.8 ps and +6.4 ps
 in mode shift. The worst paths are now the 16-candidate pick into the threshold-write issue register (+1.0 ps on
 global-route estimates) and the decision product, not the bank loops, whose worst write-data pin has +52.8 ps.

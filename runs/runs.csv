@@ -35,3 +35,7 @@ g_a9,trial: every net of the logic cones behind the write-data pins kept,final,1
 g_a10,32d337f,final,3.9,0.0,7.3,0,,,"ends still short padded at their own pins (92 cells); 50,956 cells, 20.9% SLVT; loop check passes (630 pins within 100 ps, none with a delay cell); worst paths the 16-candidate pick and the decision product"
 g_a10_slack,signoff run --only slack electrical on the layout of g_a10,signoff,10.2,,6.4,,,,"func SS +10.2 ps setup, +25.7 ps hold; FF hold +6.4 ps; shift +465.8 ps"
 bench_fine,make bench-fine-1200 at 1198803,bench,,,,,,,"the grade's bench built at 100 fs precision: 12 of 12 runs pass at exactly 0.833 ns, run apb included; the sign-off's build keeps the bench's own 1 ps, at which run apb fails"
+ci_s5,fe4602e in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"8 of 8 steps passed in about 20 minutes: 1.0 function 1068 s, patch 1 s, 1.1 function with mutants 1129 s, 1.0 flow 507 s, equivalence 21 s, floorplan bad inputs 9 s, grade flow through placement with floorplan check and early sign-off 510 s, grade equivalence 23 s"
+clean-2.0,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of fe4602e with an empty build folder,signoff,10.2,0.0,6.4,,0,7091.4,"SIGNOFF PASS adm (29 passed) and read_clear (30 passed); SIGNOFF OPEN adm_1200 (26 passed; open: bench, coverage, mutants, gatesim, all from run apb at the bench's 1 ps precision); own checks 7 of 7, 8 of 8, 10 of 10; 1.0 and 1.1 match their manifests; grade layout equal to g_a10; about 2 h 26 min; runs/release_2.0.rst"
+release_2.0,signoff run signoff/adm_1200.toml --release on the grade's layout of clean-2.0,signoff,10.2,0.0,6.4,,0,7091.4,"SIGNOFF FAIL (27 passed; failed: bench, coverage, mutants, gatesim); record 43 of 43; not signed off; hand-off manifest runs/release_2.0_manifest.txt"
+drc_g,signoff run signoff/adm_1200.toml --only drc --seed 1 to 4 on the grade's layout (g_a10 equal to clean-2.0),drc,,,,,0,,"every seed passed; with the default draw 142 of 280 windows covered (50.7%), new windows per seed 34, 19, 17, 16; seeds 5 and 6 unfinished at the session's end"
