@@ -768,6 +768,17 @@ check-loop-hold-bad:
 bench-fine-1200: $(GRADE_SRC)/patched
 	BENCH_SRC=$(GRADE_SRC) BENCH_PERIOD_NS=0.833 BENCH_BUILD=build/bench_fine_$(GRADE) sh scripts/bench_fine.sh
 
+# The same runs must fail on the 1.0 RTL, whose drop counters are not
+# read-to-clear
+.PHONY: bench-fine-1200-bad
+bench-fine-1200-bad: $(GRADE_SRC)/patched
+	rm -rf build/bench_fine_bad_src
+	mkdir -p build/bench_fine_bad_src
+	cp -r rtl $(GRADE_SRC)/tb build/bench_fine_bad_src/
+	! BENCH_SRC=build/bench_fine_bad_src BENCH_BUILD=build/bench_fine_bad sh scripts/bench_fine.sh > build/bench_fine_bad.log
+	grep -q '^FAIL bench-fine: [1-9][0-9]* of 12 runs failed' build/bench_fine_bad.log
+	@echo "bench-fine-1200-bad: the 1.0 RTL fails the 1.1 bench as it must"
+
 # Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
 check-lef-footprint:
 	python3 scripts/check_lef.py --lef $(GRADE_VIEWS_DIR)/adm.lef --def $(ECO_DIR)/7_final.def
