@@ -62,7 +62,7 @@ the prediction is 0.463 ns off the real edge and the run's four timing checks of
 The values that those reads return pass: each read returns the count without the edge's drop and the read after it
 returns 1, as a capture on the drop edge must. The other eleven runs pass on the RTL and on both netlists. Built at
 100 fs instead (``make bench-fine-1200``, run bench_fine), the same bench runs its clock at exactly 0.833 ns and all
-twelve runs pass, ``apb`` included. Coverage and mutants stop at the failing run and were not measured on the grade;
+twelve runs pass, ``apb`` included; on the 1.0 RTL the same build fails 9 of 12 runs (run bench_fine_bad). Coverage and mutants stop at the failing run and were not measured on the grade;
 its RTL is the 1.1 RTL, whose coverage (100% of lines, 99.1% of branches) and mutants (28 of 30, 19 of 20) clean-1.1
 measured at 1.0 ns.
 
