@@ -160,9 +160,9 @@ DRC on further seeds
 --------------------
 
 The sign-off's DRC check draws 56 of the die's 280 windows of 10 um, the same in every run. On the grade's layout the
-check ran alone with seeds 1 to 4 (``signoff run signoff/adm_1200.toml --only drc --seed N`` with an own ``--out``,
+check ran alone with seeds 1 to 6 (``signoff run signoff/adm_1200.toml --only drc --seed N`` with an own ``--out``,
 on the working layout of g_a10, which is byte for byte the clean-2.0 layout), 30 to 37 minutes each beside the
-clean-checkout run. Every run passed its rules. Placed from the check's window files by ``scripts/drc_coverage.py``,
-the default draw and seeds 1 to 4 cover 142 of the 280 windows (50.7%), each seed adding fewer (34, 19, 17, 16).
-Seeds 5 and 6 were started and had not finished when the session ended, so 138 windows of the grade were never
-checked, and the die as a whole has not passed the deck.
+clean-checkout and release runs. Every run passed its rules. Placed from the check's window files by
+``scripts/drc_coverage.py``, the default draw and seeds 1 to 6 cover 155 of the 280 windows (55.4%), each seed adding
+fewer (34, 19, 17, 16, 6, 7). 125 windows of the grade were never checked, and the die as a whole has not passed the
+deck.

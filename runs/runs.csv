@@ -38,5 +38,5 @@ bench_fine,make bench-fine-1200 at 1198803,bench,,,,,,,"the grade's bench built 
 ci_s5,fe4602e in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"8 of 8 steps passed in about 20 minutes: 1.0 function 1068 s, patch 1 s, 1.1 function with mutants 1129 s, 1.0 flow 507 s, equivalence 21 s, floorplan bad inputs 9 s, grade flow through placement with floorplan check and early sign-off 510 s, grade equivalence 23 s"
 clean-2.0,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of fe4602e with an empty build folder,signoff,10.2,0.0,6.4,,0,7091.4,"SIGNOFF PASS adm (29 passed) and read_clear (30 passed); SIGNOFF OPEN adm_1200 (26 passed; open: bench, coverage, mutants, gatesim, all from run apb at the bench's 1 ps precision); own checks 7 of 7, 8 of 8, 10 of 10; 1.0 and 1.1 match their manifests; grade layout equal to g_a10; about 2 h 26 min; runs/release_2.0.rst"
 release_2.0,signoff run signoff/adm_1200.toml --release on the grade's layout of clean-2.0,signoff,10.2,0.0,6.4,,0,7091.4,"SIGNOFF FAIL (27 passed; failed: bench, coverage, mutants, gatesim); record 43 of 43; not signed off; hand-off manifest runs/release_2.0_manifest.txt"
-drc_g,signoff run signoff/adm_1200.toml --only drc --seed 1 to 4 on the grade's layout (g_a10 equal to clean-2.0),drc,,,,,0,,"every seed passed; with the default draw 142 of 280 windows covered (50.7%), new windows per seed 34, 19, 17, 16; seeds 5 and 6 unfinished at the session's end"
+drc_g,signoff run signoff/adm_1200.toml --only drc --seed 1 to 6 on the grade's layout (g_a10 equal to clean-2.0),drc,,,,,0,,"every seed passed; with the default draw 155 of 280 windows covered (55.4%), new windows per seed 34, 19, 17, 16, 6, 7"
 bench_fine_bad,scripts/bench_fine.sh on the 1.0 RTL with the grade's bench (as make bench-fine-1200-bad builds it) at 947213e,bench,,,,,,,"the check fails as it must: 9 of 12 runs fail at 0.833 ns, the drop-counter reads returning counts that were never cleared"

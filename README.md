@@ -184,9 +184,8 @@ Release 2.0, the 1.2 GHz grade:
   pass.
 - Coverage and mutants were therefore not measured on the grade. Its RTL is the 1.1 RTL file for file, whose figures
   at 1.0 ns stand below.
-- DRC on the grade: the default draw and four further seeds (`--only drc --seed 1` to `4`) passed and covered 142 of
-  the die's 280 windows (50.7%); seeds 5 and 6 were still running at the end of the session. The die as a whole has
-  not passed the deck.
+- DRC on the grade: the default draw and six further seeds (`--only drc --seed 1` to `6`) passed and covered 155 of
+  the die's 280 windows (55.4%), the last seeds adding 6 and 7. The die as a whole has not passed the deck.
 - The grade's timing, power and IR figures rest on the typical-only register-file Liberty and on the
   specification's 1.8 mW a register file, and are estimates. The idle ratio is standard-cell power at TT from one
   seed of the workload at 0.833 ns (in the bench's 0.834 ns clock, see above).
