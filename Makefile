@@ -731,7 +731,7 @@ GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-vi
 	check-lef-footprint check-loop-hold
 GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
 	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
-	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.833 \
+	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.832 \
 	SCAN_SIM_DIR=build/scan_sim_$(GRADE) \
 	CHECK_FLOORPLAN_DBS="$(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/4_place.odb $(GRADE_DIR)/7_final.odb" \
 	CHECK_UTILIZATION=report NUM_THREADS=$(CHECK_THREADS)

@@ -1,7 +1,7 @@
 # adm_1200 functional mode
 
 # Core clock
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 832 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -72,18 +72,18 @@ set_output_delay {*}$apb -min 0 $apb_responses
 
 # Bound every core to APB path to one core period. Each one is a request, acknowledge or held word of the
 # four-phase handshake, so it only has to settle before the two-flop synchronizer passes the request on.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 832 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Bound every APB to core path to one core period, for the same handshake in the other direction.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 832 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Bound the resets to one core period. Both are asserted asynchronously and released through a reset
 # synchronizer in their own domain, so no clock edge times them.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 832 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous input has no hold check against either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -91,11 +91,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
     # Bound the scan inputs to one core period. Their values are unused in this mode and they carry no budget,
     # so they are held like asynchronous inputs, which keeps the chain heads timed.
-    set_max_delay 833 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay 832 -ignore_clock_latency -from [get_ports scan_in*]
     # Skip the hold check of the scan inputs, which change only in scan mode.
     set_false_path -hold -from [get_ports scan_in*]
     # Bound the scan outputs to one core period in the same way.
-    set_max_delay 833 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay 832 -ignore_clock_latency -to [get_ports scan_out*]
     # Skip the hold check of the scan outputs, which are strobed only in scan mode.
     set_false_path -hold -to [get_ports scan_out*]
 }

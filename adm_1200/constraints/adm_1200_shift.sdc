@@ -48,12 +48,12 @@ set_output_delay {*}$test -min 0 [get_ports scan_out*]
 # pclk is among them, since the test clock mux passes clk in its place.
 set functional_inputs [get_ports {desc_* bm_* apb_sel apb_enable apb_write apb_addr* apb_wdata* rst_n presetn pclk} \
     -filter "direction == input"]
-set_max_delay 833 -ignore_clock_latency -from $functional_inputs
+set_max_delay 832 -ignore_clock_latency -from $functional_inputs
 # Skip their hold check. The test program must change them only between capture edges.
 set_false_path -hold -from $functional_inputs
 
 # Bound every path to a functional output to one core period, for the same reason.
 set functional_outputs [get_ports {desc_ready* dec_* apb_rdata* apb_ready apb_slverr}]
-set_max_delay 833 -ignore_clock_latency -to $functional_outputs
+set_max_delay 832 -ignore_clock_latency -to $functional_outputs
 # Skip their hold check. The test program must strobe them only between capture edges.
 set_false_path -hold -to $functional_outputs

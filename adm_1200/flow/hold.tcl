@@ -6,7 +6,7 @@ set register_file_clock_lift 2
 
 # Hold at the register-file pins is padded on the short branches of each pin's
 # hold path. A hold cell on a write-data pin itself would also delay the
-# bank's read-modify-write loop, which at 0.833 ns has no room for it.
+# bank's read-modify-write loop, which at 0.832 ns has no room for it.
 set branch_hold_cells {HB1xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set branch_hold_delays {30 80}
 set branch_hold_large 15
