@@ -408,7 +408,8 @@ own-checks-eco`` runs the view check of both modes and the LEF check on them, an
 The 1.2 GHz grade
 -----------------
 
-The grade ``adm_1200`` is a second layout of the release 1.1 block, with ``clk`` at 1.2 GHz (0.833 ns) in mode func.
+The grade ``adm_1200`` is a second layout of the release 1.1 block, with ``clk`` at 1.2 GHz in mode func, a period of
+0.832 ns (1.202 GHz).
 Its LEF view has the footprint and pins of 1.1, which ``make check-lef-footprint`` holds against the 1.1 layout, so
 the slice top places either grade in the same spot with the same wiring and the same pin-order file. Its ports, function, registers and latency of 14
 cycles are those of release 1.1. Ports and registers gives the grade's port budgets in its own section on the grade.
@@ -420,7 +421,9 @@ copies stand in ``views/adm_1200/``. The grade's constraints are ``adm_1200/cons
 
 An L-byte frame takes L + 20 bytes on the wire, so line rate on a 3.2 Tb/s slice is 3.2e12 / ((L + 20) x 8) frames a
 second. The rates per cycle are those of the RTL, which the grade shares with 1.1, as the bench measures them at the
-grade's clock, and the frames a second below are these rates times 1.2e9.
+grade's clock, and the frames a second below are these rates times 1.202e9, the grade's clock. The specification's
+goal ``distinct_gdesc_per_s`` counts 1.2e9 cycles a second, 0.16% under the grade's clock, so it reads 4.80 G where
+the clock gives 4.81 G.
 
 .. list-table:: Rates of the grade
    :header-rows: 1
@@ -433,22 +436,22 @@ grade's clock, and the frames a second below are these rates times 1.2e9.
      - Line rate at that size
    * - distinct flow and queue banks
      - 4.0
-     - 4.8 G
+     - 4.81 G
      - 64 bytes and up
      - 4.76 G
-   * - uniformly hashed flows, as the 1.1 bench measures at 0.833 ns (``+test=workload``, seed 1)
-     - 3.883
-     - 4.66 G
+   * - uniformly hashed flows, as the 1.1 bench measures at 0.832 ns (``+test=workload``, seed 1)
+     - 3.891
+     - 4.68 G
      - 66 bytes and up
      - 4.65 G
    * - the specification's limit
      - 3.5
-     - 4.2 G
+     - 4.21 G
      - 76 bytes and up
      - 4.17 G
 
 Line rate for 64-byte frames therefore holds on distinct banks only. Software must read each drop counter of the
-grade at least every 3.58 s, as Ports and registers gives under APB transfers.
+grade at least every 3.57 s, as Ports and registers gives under APB transfers.
 
 The specification's static drop limit stays 3% on VDD and on VSS, taken with 1.8 mW drawn by every register file,
 which is the 1.5 mW of 1.0 scaled to the clock. The block is still one level and takes the whole 3% from its M9 pins,

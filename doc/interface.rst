@@ -266,8 +266,8 @@ starts again from the drop counted at that same edge: it becomes 1 if lane i cou
 Counting is modulo 2\ :sup:`32`. For every read that completes without ``apb_slverr``, the values read plus the final
 count equal the lane's drops since the end of the last core reset, modulo 2\ :sup:`32`, unless an APB reset abandoned
 a read in between (see Resets). A lane that drops a packet in every cycle wraps its counter after 2\ :sup:`32` core
-cycles, which is 4.29 s at 1.0 GHz and 3.58 s in the 1.2 GHz grade, so you must read each lane at least that often to
-tell a wrap from a quiet lane. A lane of the grade read every 4.0 s can lose 505,032,704 counts with no sign of the
+cycles, which is 4.29 s at 1.0 GHz and 3.57 s in the 1.2 GHz grade at 0.832 ns, so you must read each lane at least that often to
+tell a wrap from a quiet lane. A lane of the grade read every 4.0 s can lose 512,725,011 counts with no sign of the
 wrap. A read clears its counter even when the block is idle and the clock gate of the decision units is closed,
 because the capture of a DROP_COUNT read opens that gate for its edge. Writes to DROP_COUNTi are ignored, and reads of
 other registers clear nothing. In release 1.0 a read of DROP_COUNTi returns the count at its capture edge and leaves
@@ -397,11 +397,14 @@ Core reset during a read
 The 1.2 GHz grade
 -----------------
 
-The grade ``adm_1200`` runs ``clk`` at 1.2 GHz, a period of 0.833 ns in mode func. Its function, registers, cycle
+The grade ``adm_1200`` runs ``clk`` at 1.2 GHz, a period of 0.832 ns (1.202 GHz) in mode func: the longest period at
+or under 1/1.2 GHz whose half period is a whole picosecond, so that a testbench with a time precision of 1 ps runs its
+clock at exactly that period. Its function, registers, cycle
 timing and latency are exactly those of release 1.1 on this page, so every edge count above holds for it in cycles of
 the faster clock. Only the budgets change. They are counted as for 1.0, from the mean clock arrival at the block's
 registers with 0 as the minimum for hold, and with the same driver and load on every port. Each functional budget
-keeps its share of the cycle (45%, 50% and 55%), rounded up.
+keeps its share of a 0.833 ns cycle (45%, 50% and 55%), rounded up, as the specification's limits give them; of the
+grade's 0.832 ns they are 45.1%, 50.1% and 55.2%.
 
 .. list-table:: Port budgets of the 1.2 GHz grade
    :header-rows: 1
@@ -445,13 +448,13 @@ keeps its share of the cycle (45%, 50% and 55%), rounded up.
      - 4.0 ns
    * - ``rst_n``, ``presetn``
      - none
-     - asynchronous, at most 0.833 ns to the reset synchronizer
+     - asynchronous, at most 0.832 ns to the reset synchronizer
      - 1.0 ns
    * - the functional ports, in mode shift
      - ``clk``, shift
-     - at most 0.833 ns, no hold check
+     - at most 0.832 ns, no hold check
      - 1 ns
 
 ``clk`` runs at 10 ns in mode shift and ``pclk`` at 10 ns, as in 1.0. The crossings between ``pclk`` and ``clk``
-inside the block are bounded to one core period, 0.833 ns. The drop-counter read interval is counted in core cycles
+inside the block are bounded to one core period, 0.832 ns. The drop-counter read interval is counted in core cycles
 and is given for both clocks under APB transfers.

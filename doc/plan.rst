@@ -649,8 +649,10 @@ The 1.2 GHz grade
 The grade ``adm_1200`` runs ``clk`` at 1.2 GHz so that four descriptors a cycle carry line rate for the smallest
 frames. A 64-byte frame takes 84 bytes on the wire with its preamble and inter-frame gap, so a 3.2 Tb/s slice carries
 3.2e12 / (84 x 8) = 4.76 G frames a second. Four descriptors a cycle carry that at 1.19 GHz when the lanes find
-distinct banks, and the grade's period is 0.833 ns. The integration notes give the rates for larger frames and other
-traffic.
+distinct banks. The grade's period is 0.832 ns (1.202 GHz): the longest period at or under 1/1.2 GHz whose half period
+is a whole picosecond. The testbench keeps a time precision of 1 ps, so at 0.832 ns its clock runs at exactly the
+constrained period; at 0.833 ns its half period of 0.4165 ns would run as 0.417 ns and its clock at 0.834 ns, slower than
+the grade. The integration notes give the rates for larger frames and other traffic.
 
 The grade is a new netlist and layout of the block of release 1.1. It keeps these from release 1.1, so you can place
 either grade in the same spot of the slice:
@@ -661,7 +663,7 @@ either grade in the same spot of the slice:
 - every register station of Pipeline, and with them the latency without contention of exactly 14 cycles
 
 The 1.1 testbench checks every decision at its exact edge s = n + 14 + w, and it runs on the grade unchanged with
-``+period_ns=0.833``. A station added for timing would move every decision one edge later and fail every check, so
+``+period_ns=0.832``. A station added for timing would move every decision one edge later and fail every check, so
 none is added. Logic may be restructured inside a stage only. The grade's RTL is the 1.1 RTL. Only where a timing
 report shows that the flow cannot close a path does the grade get one patch of its own, and each change in it cites
 that report. The grade's constraints, settings and stage scripts stand in ``adm_1200/``, which the 1.0 and 1.1 builds
@@ -677,23 +679,23 @@ never read, so those two layouts still rebuild unchanged from the same tree.
      - Reason
    * - ``clk`` in mode func
      - 1.000 ns
-     - 0.833 ns
-     - line rate for 64-byte frames
+     - 0.832 ns
+     - line rate for 64-byte frames, at a half period of whole picoseconds
    * - ``desc_*`` input and ``desc_ready`` output delay
      - 0.450 ns
      - 0.375 ns
-     - 45% of the cycle
+     - 45% of 0.833 ns, rounded up (45.1% of 0.832 ns)
    * - ``dec_*`` output delay
      - 0.500 ns
      - 0.417 ns
-     - 50% of the cycle
+     - 50% of 0.833 ns, rounded up (50.1% of 0.832 ns)
    * - ``bm_*`` input delay
      - 0.550 ns
      - 0.459 ns
-     - 55% of the cycle
+     - 55% of 0.833 ns, rounded up (55.2% of 0.832 ns)
    * - bound on a crossing or an asynchronous input, both modes
      - 1.0 ns
-     - 0.833 ns
+     - 0.832 ns
      - one core period
    * - register-file power at full rate, for the static IR drop
      - 1.5 mW
@@ -716,7 +718,8 @@ never read, so those two layouts still rebuild unchanged from the same tree.
      - reported, not set
      - the outline is frozen
 
-Each port delay keeps its boundary's share of the cycle and is rounded up, which leaves the rounding to the block. The
+Each port delay keeps its boundary's share of a 0.833 ns cycle, rounded up, as the specification's limits give them;
+at 0.832 ns they are 45.1%, 50.1% and 55.2% of the cycle, which leaves the rounding to the block. The
 rates per cycle, the SLVT share, the idle ratio and the IR-drop limit of 3% stay as the specification gives them. Hold
 does not depend on the period, so hold at FF is the same task as in 1.0. The frozen core has room for about 260 um² of
 cells beyond those of 1.0 before its utilization passes 53%, and faster adders in the 64 bucket paths could use that
@@ -735,14 +738,14 @@ edge and the write clock 249.2 ps after the capturing edge, 46 ps earlier. The 4
 only cancels this gap and leaves the loop no margin. With 50 ps of setup at the write pins and 30 ps of uncertainty, the
 loop has T - 81 ps from ``rclk``. The table takes it to the grade's period.
 
-.. list-table:: Loop of flow bank 13 at 0.833 ns
+.. list-table:: Loop of flow bank 13 at 0.832 ns
    :header-rows: 1
    :widths: 70 30
 
    * - Item
      - ps
    * - period T
-     - 833
+     - 832
    * - write clock earlier than read clock
      - -46
    * - clock reconvergence credit
@@ -752,15 +755,15 @@ loop has T - 81 ps from ``rclk``. The table takes it to the grade's period.
    * - setup at the write pins
      - -50
    * - available from ``rclk``, T - 81
-     - 752
+     - 751
    * - read, ``rclk`` to read data
      - -240
    * - available after the read
-     - 512
+     - 511
    * - used after the read by the 1.0 netlist
      - 649
    * - slack
-     - -137
+     - -138
 
 .. list-table:: The 649 ps after the read, from the 1.0 record
    :header-rows: 1

@@ -40,3 +40,5 @@ clean-2.0,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 
 release_2.0,signoff run signoff/adm_1200.toml --release on the grade's layout of clean-2.0,signoff,10.2,0.0,6.4,,0,7091.4,"SIGNOFF FAIL (27 passed; failed: bench, coverage, mutants, gatesim); record 43 of 43; not signed off; hand-off manifest runs/release_2.0_manifest.txt"
 drc_g,signoff run signoff/adm_1200.toml --only drc --seed 1 to 6 on the grade's layout (g_a10 equal to clean-2.0),drc,,,,,0,,"every seed passed; with the default draw 155 of 280 windows covered (55.4%), new windows per seed 34, 19, 17, 16, 6, 7"
 bench_fine_bad,scripts/bench_fine.sh on the 1.0 RTL with the grade's bench (as make bench-fine-1200-bad builds it) at 947213e,bench,,,,,,,"the check fails as it must: 9 of 12 runs fail at 0.833 ns, the drop-counter reads returning counts that were never cleared"
+bench_832,signoff run signoff/adm_1200.toml --only bench at 29d46bd: the locked 1.1 bench on the grade's sources at +period_ns=0.832 (its own 1 ps precision),bench,,,,,,,"all 12 runs pass, run apb included (16 of 17 items; the 17th was the stale pending row of run apb, now removed); uniform 3.891, distinct 4.00, hot queue 3.967, two hot queues 3.424, latency 14 cycles"
+g_832,make adm-1200 NUM_THREADS=8 at 29d46bd (the grade's scripts unchanged but for the period),final,10.6,0.0,7.3,,,,"flow's own figures at 7_final: func SS setup +10.6 ps, hold FF +7.3 ps, SS +25.6; shift +483.0 / +7.5 ps; 39,390 synthesized cells (19.7% SLVT); placed +14.8 ps; after the tree -6.4 ps before repair and +0.3 after it; 57% utilization at final; synthesis to views in about 12 minutes"
