@@ -41,45 +41,45 @@ adm,timed_endpoints,46282
 adm,wire_length_um,307746
 adm_1200,bench_apb_after_reset_pclk_cycles,11
 adm_1200,bench_apb_idle_pclk_cycles,5
-adm_1200,bench_crowd_passed_entries,2659
+adm_1200,bench_crowd_passed_entries,2747
 adm_1200,bench_distinct_rate,4
 adm_1200,bench_drop_count_read_pclk_cycles,6
-adm_1200,bench_epoch_advances,143
+adm_1200,bench_epoch_advances,146
 adm_1200,bench_epoch_wraps,9
-adm_1200,bench_fair_lane1_latency_cycles,30
+adm_1200,bench_fair_lane1_latency_cycles,38
 adm_1200,bench_fair_lane1_ready_low_cycles,3
 adm_1200,bench_fixed_bank_epoch_ticks,256
 adm_1200,bench_fixed_bank_latency_cycles,20
 adm_1200,bench_fixed_bank_rate,3.976
 adm_1200,bench_fixed_bank_tick_cycles,4
-adm_1200,bench_hot_queue_rate,3.966
-adm_1200,bench_idle_end_ns,10889.1
-adm_1200,bench_idle_start_ns,7553.1
+adm_1200,bench_hot_queue_rate,3.967
+adm_1200,bench_idle_end_ns,10869.7
+adm_1200,bench_idle_start_ns,7541.7
 adm_1200,bench_largest_flow_count,4200
 adm_1200,bench_latency_cycles,14
-adm_1200,bench_load_end_ns,7246.2
-adm_1200,bench_load_start_ns,3910.2
+adm_1200,bench_load_end_ns,7238
+adm_1200,bench_load_start_ns,3910
 adm_1200,bench_model_timings_most,3
-adm_1200,bench_threshold_timings_most,15
+adm_1200,bench_threshold_timings_most,14
 adm_1200,bench_threshold_write_pclk_cycles,6
-adm_1200,bench_two_hot_queues_rate,3.454
-adm_1200,bench_uniform_rate,3.883
-adm_1200,bench_workload_decisions,16847
-adm_1200,bench_workload_drops,369
-adm_1200,cell_area_um2,7091.43
+adm_1200,bench_two_hot_queues_rate,3.424
+adm_1200,bench_uniform_rate,3.891
+adm_1200,bench_workload_decisions,16881
+adm_1200,bench_workload_drops,262
+adm_1200,cell_area_um2,7218.05
 adm_1200,core_area_um2,24017.8
 adm_1200,die_area_um2,25404.6
 adm_1200,distinct_gdesc_per_s,4.8
 adm_1200,excepted_endpoints,1318
 adm_1200,exceptions,17
-adm_1200,hold_slack_ns,0.006407
-adm_1200,max_delays_ns,0.833
-adm_1200,period_ns,0.833
-adm_1200,power_mw,231.549
-adm_1200,setup_slack_ns,0.010226
-adm_1200,synth_cells,39071
+adm_1200,hold_slack_ns,0.006363
+adm_1200,max_delays_ns,0.832
+adm_1200,period_ns,0.832
+adm_1200,power_mw,232.673
+adm_1200,setup_slack_ns,0.012547
+adm_1200,synth_cells,39366
 adm_1200,timed_endpoints,46282
-adm_1200,wire_length_um,307549
+adm_1200,wire_length_um,307892
 read_clear,bench_apb_after_reset_pclk_cycles,11
 read_clear,bench_apb_idle_pclk_cycles,5
 read_clear,bench_crowd_passed_entries,2684
