@@ -762,14 +762,16 @@ check-loop-hold-bad:
 	grep -q '^FAIL loop-hold: 1 of them' $(GRADE_DIR)/reports/loop_hold_bad.log
 	@echo "check-loop-hold-bad: the delay cell on the worst loop fails as it must"
 
-# The grade's bench at a time precision of 100 fs, at which the clock runs at
-# exactly 0.833 ns; the sign-off's build keeps the bench's own 1 ps
+# Record of the diagnosis at 0.833 ns, not a sign-off item: the grade's bench
+# at a time precision of 100 fs, at which a clock of 0.833 ns runs exactly;
+# the sign-off's build keeps the bench's own 1 ps, and the grade now runs at
+# 0.832 ns, whose half period is a whole picosecond
 .PHONY: bench-fine-1200
 bench-fine-1200: $(GRADE_SRC)/patched
 	BENCH_SRC=$(GRADE_SRC) BENCH_PERIOD_NS=0.833 BENCH_BUILD=build/bench_fine_$(GRADE) sh scripts/bench_fine.sh
 
 # The same runs must fail on the 1.0 RTL, whose drop counters are not
-# read-to-clear
+# read-to-clear (also a record of the 0.833 ns diagnosis only)
 .PHONY: bench-fine-1200-bad
 bench-fine-1200-bad: $(GRADE_SRC)/patched
 	rm -rf build/bench_fine_bad_src

@@ -1,8 +1,9 @@
 Timing closure of the 1.2 GHz grade
 ===================================
 
-The grade ``adm_1200`` is the release 1.1 RTL synthesized, placed and routed at 0.833 ns on the 1.0 outline, pins
-and macro rows (doc/plan.rst, The 1.2 GHz grade). This record gives the path classes of the first placed run and
+The grade ``adm_1200`` is the release 1.1 RTL synthesized, placed and routed on the 1.0 outline, pins and macro rows
+(doc/plan.rst, The 1.2 GHz grade), first at 0.833 ns (attempts 0 to 9) and then at 0.832 ns, the longest period at or
+under 1/1.2 GHz whose half period is a whole picosecond (attempt 10). This record gives the path classes of the first placed run and
 each attempt that decided something, with the paths before and after. Every figure that passes through a register
 file rests on its typical-only timing view and is an estimate. Slacks are func at SS for setup and func at FF for
 hold, from the flow's own timer unless a sign-off run is named. Each class is named by the unit and register (or
@@ -261,3 +262,45 @@ run ``g_a10_slack``) reads +10.2 ps of setup at SS and +6.4 ps of hold at FF in 
 in mode shift. The worst paths are now the 16-candidate pick into the threshold-write issue register (+1.0 ps on
 global-route estimates) and the decision product, not the bank loops, whose worst write-data pin has +52.8 ps.
 Neither a faster adder nor more SLVT was needed in the loops, so the plan's fixes 2 and 3 were not applied.
+
+Attempt 10: the grade at 0.832 ns
+---------------------------------
+
+At 0.833 ns the unchanged 1.1 bench, which keeps its own time precision of 1 ps, ran its clock at 0.834 ns, and its
+run ``apb`` failed four timing checks of its drop-edge reads (runs/release_2.0.rst, clean-2.0). At 0.832 ns the half
+period is 416 ps, so the bench's clock runs at exactly the constrained period; the locked bench passes all twelve runs
+there on the grade's sources, ``apb`` included (run ``bench_832``, before any layout). The grade's constraints,
+design clock and idle-power period moved to 0.832 ns at commit ``29d46bd``; the port budgets stay at 375, 417 and
+459 ps, and every script of attempt 9 stayed as it was. The grade was then rebuilt from synthesis (run ``g_832``,
+``make adm-1200 NUM_THREADS=8``).
+
+Synthesis at 0.832 ns gave 39,390 cells (attempt 9: 39,071) with 19.7% SLVT; the floorplan took them at 52.4% of the
+core. The flow's own timer, func at SS for setup and at FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ps
+     - Hold FF ps
+   * - placed (``4_place``, ideal clocks)
+     - +14.8
+     - (ideal)
+   * - after the tree, before repair
+     - -6.4
+     - -41.6
+   * - after the tree and repair
+     - +0.3
+     - +2.3
+   * - routed and extracted (``7_final``)
+     - +10.6
+     - +7.3
+
+The branch repair added 6,625 cells after the tree in twelve passes and 105 on global routes; the end padding added 63
+after the tree and 13 on global routes. The path classes of the placed run (``make classes-1200
+CLASS_STAGE=4_place``) are those of the first placed run at 0.833 ns in another order: the 16-candidate pick into the
+threshold-write issue register is worst at +14.8 ps, then the flow-bank read into ``res_count`` (+23.0 ps) and the
+decision product (+23.5 ps). On the routed layout (``CLASS_STAGE=7_final``, global-route estimates) the worst classes
+are the flow-bank read into ``res_count`` (+7.4 ps, 192 ends), the pick into ``iss_thr_qword`` (+7.5 ps) and the
+decision product (+9.6 ps); the flow-bank loops read +49.3 ps (768 ends) and the queue-bank loops +88.3 ps (108 ends).
+Nothing missed, so no script changed.
