@@ -42,3 +42,7 @@ drc_g,signoff run signoff/adm_1200.toml --only drc --seed 1 to 6 on the grade's 
 bench_fine_bad,scripts/bench_fine.sh on the 1.0 RTL with the grade's bench (as make bench-fine-1200-bad builds it) at 947213e,bench,,,,,,,"the check fails as it must: 9 of 12 runs fail at 0.833 ns, the drop-counter reads returning counts that were never cleared"
 bench_832,signoff run signoff/adm_1200.toml --only bench at 29d46bd: the locked 1.1 bench on the grade's sources at +period_ns=0.832 (its own 1 ps precision),bench,,,,,,,"all 12 runs pass, run apb included (16 of 17 items; the 17th was the stale pending row of run apb, now removed); uniform 3.891, distinct 4.00, hot queue 3.967, two hot queues 3.424, latency 14 cycles"
 g_832,make adm-1200 NUM_THREADS=8 at 29d46bd (the grade's scripts unchanged but for the period),final,10.6,0.0,7.3,,,,"flow's own figures at 7_final: func SS setup +10.6 ps, hold FF +7.3 ps, SS +25.6; shift +483.0 / +7.5 ps; 39,390 synthesized cells (19.7% SLVT); placed +14.8 ps; after the tree -6.4 ps before repair and +0.3 after it; 57% utilization at final; synthesis to views in about 12 minutes"
+own_g832,make own-checks-1200 NUM_THREADS=8 on the layout of g_832 (byte for byte the layout of the clean run clean-2.0b),own checks,,,,,,,"10 of 10: scan 8 chains of 8479 flops, xcheck, SLVT 21.95% of 52175 standard cells with fill, idle 1.417 of 29.604 mW (4.79%) at 0.832 ns, floorplan, views of both modes, LEF against the DEF and against 1.1, loop check (615 write-data pins within 100 ps of setup, none with a delay cell on its worst setup path)"
+fn_g832,signoff run signoff/adm_1200.toml --only gatesim coverage mutants on the layout of g_832,function,,,,,,,"gatesim 24 of 24, coverage 3 of 3 (99.70% of lines, 98.21% of branches), mutants 28 of 30 and 19 of 20 (survivors 5, 11, 96)"
+ci_s6a,d218d67 in a fresh clone under env -i with only PATH and an empty HOME,ci,,,,,,,"invocation fault: env -i also dropped FLOW_HOME, so synthesis could not find the kit and the flow steps failed in seconds; stopped and run again as ci_s6"
+ci_s6,d218d67 in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"8 of 8 steps passed in 20 minutes: 1.0 function 1194 s, patch 0 s, 1.1 function with mutants 1197 s, 1.0 flow 632 s, equivalence 24 s, floorplan bad inputs 9 s, grade flow through placement at 0.832 ns with floorplan check and early sign-off 618 s, grade equivalence 28 s"
