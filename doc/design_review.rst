@@ -217,7 +217,8 @@ Release 2.0, the 1.2 GHz grade
 
 The plan of the grade ``adm_1200`` was read against the requirements, the released plan and the 1.0 layout's
 worst-path record, hunting faults against the budgets and limits. Five findings follow, each with its fix and the run
-that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and ``runs/release_2.0.rst``.
+that covers it, and a sixth (28) that the first clean-checkout run of the grade, clean-2.0, brought out. The runs are
+recorded in ``runs/adm_1200_closure.rst`` and ``runs/release_2.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -230,40 +231,39 @@ that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and ``run
      - Covered by
    * - 23
      - The bank-loop budget counted the 45 ps of clock reconvergence credit as margin. The read clock of flow bank 13
-       arrives 46 ps after its write clock, so the credit only cancels that gap. At 0.833 ns the loop has 512 ps
-       after the read, and the 1.0 netlist needs 649, a miss of 137 ps, of which 164 ps are hold cells on the write
+       arrives 46 ps after its write clock, so the credit only cancels that gap. At 0.832 ns the loop has 511 ps
+       after the read, and the 1.0 netlist needs 649, a miss of 138 ps, of which 164 ps are hold cells on the write
        pin.
      - serious
      - The budget is T - 81 ps from ``rclk``. The register files are clocked two tree levels above their leaf, and
        hold at their pins is padded on the short branches only, never on a write-data pin. No write-data pin of the
-       grade is driven by a delay cell, and the loop meets 0.833 ns without a faster adder or more SLVT.
-     - The first placed run's path classes and attempts 0 to 9 (``g_place1``, ``g_a0`` to ``g_a10``), setup at SS
-       in mode func in the grade's sign-off (+10.2 ps in clean-2.0), and ``make check-loop-hold`` among the grade's
-       own checks.
+       grade is driven by a delay cell, and the loop meets 0.832 ns without a faster adder or more SLVT.
+     - The first placed run's path classes and attempts 0 to 10 (``g_place1``, ``g_a0`` to ``g_a10``, ``g_832``),
+       setup at SS in mode func in the grade's sign-off (+12.5 ps in clean-2.0b; +10.2 ps at 0.833 ns in clean-2.0),
+       and ``make check-loop-hold`` among the grade's own checks.
    * - 24
      - A station added for timing breaks the unchanged 1.1 bench, which checks each decision at s = n + 14 + w. One
        more queue-crossbar station puts the decision of a descriptor accepted at edge 100 at edge 115, and every
        decision mismatches.
      - serious
      - The grade keeps every station and cycle of 1.1. Its RTL is the 1.1 RTL file for file, with no grade patch.
-     - The 1.1 bench's twelve runs at ``+period_ns=0.833`` on the grade's RTL and netlists in clean-2.0: eleven
-       pass, and ``apb`` fails four timing checks of its own edge arithmetic at the bench's 1 ps precision (a
-       listed miss); all twelve pass at 100 fs (``make bench-fine-1200``). ``make equiv-1200``.
+     - The 1.1 bench's twelve runs at ``+period_ns=0.832`` on the grade's RTL and both netlists in clean-2.0b, all
+       passing (at 0.833 ns in clean-2.0 run ``apb`` failed, finding 28). ``make equiv-1200``.
    * - 25
-     - The drop-counter read interval of 4.29 s is 2\ :sup:`32` cycles at 1.0 GHz. At 0.833 ns it is 3.58 s, and a
-       lane that drops every cycle and is read every 4.0 s loses 505,032,704 counts with no sign of the wrap.
+     - The drop-counter read interval of 4.29 s is 2\ :sup:`32` cycles at 1.0 GHz. At 0.832 ns it is 3.57 s, and a
+       lane that drops every cycle and is read every 4.0 s loses 512,725,011 counts with no sign of the wrap.
      - moderate
-     - The interval is given as 2\ :sup:`32` core cycles, 3.58 s in the grade.
+     - The interval is given as 2\ :sup:`32` core cycles, 3.57 s in the grade.
      - doc/interface.rst (APB transfers) and doc/integration.rst (The 1.2 GHz grade).
    * - 26
-     - Line rate for 64-byte frames holds on distinct banks only. 4.76 G frames a second needs 3.97 descriptors a
-       cycle at 1.2 GHz, and uniform flows give 3.887 (4.66 G a second).
+     - Line rate for 64-byte frames holds on distinct banks only. 4.76 G frames a second needs 3.96 descriptors a
+       cycle at 1.202 GHz, and uniform flows give 3.891 (4.68 G a second).
      - moderate
      - The grade's purpose is stated as 64-byte line rate on distinct banks, 66 bytes and up on uniform flows and
        76 bytes and up at the specification's 3.5 a cycle. The specification's goal holds distinct-bank throughput
        at 4.76 G a second.
-     - Goal ``distinct_gdesc_per_s`` from ``+test=distinct`` in the grade's sign-off (4.8 in clean-2.0), and
-       ``+test=workload`` (3.883 a cycle at 0.833 ns).
+     - Goal ``distinct_gdesc_per_s`` from ``+test=distinct`` in the grade's sign-off (4.8 in clean-2.0b),
+       and ``+test=workload`` (3.891 a cycle at 0.832 ns in clean-2.0b).
    * - 27
      - The 1.0 hand-off manifest's GDS line carries the old write time stamp, so no rebuild matches it byte for byte.
      - minor
@@ -274,3 +274,16 @@ that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and ``run
        was not kept, so the bytes that differ cannot be shown.
      - ``make handoff MANIFEST=runs/release_1.0_rebuild_manifest.txt`` and ``make handoff-eco
        MANIFEST=runs/release_1.1_manifest.txt`` in the clean-checkout run of release 2.0.
+   * - 28
+     - At 0.833 ns the unchanged 1.1 bench, whose sources fix a time precision of 1 ps, runs its clock's half period
+       of 0.4165 ns as 0.417 ns, so its clock runs at 0.834 ns, slower than the grade. Run ``apb`` predicts the
+       capture edge of its drop-edge reads from the ideal period, is 0.463 ns off the real edge by edge 15,507 and
+       fails four timing checks; gate-level simulation fails with it, and coverage and mutants stop at it
+       (clean-2.0).
+     - serious
+     - The grade's period is 0.832 ns (1.202 GHz), the longest period at or under 1/1.2 GHz whose half period is a
+       whole picosecond, so the bench's clock runs at exactly the constrained period. The bench, its 1.1 patch and
+       the specification's limits are unchanged: the limit's 0.833 ns is the longest period.
+     - The locked bench's twelve runs at ``+period_ns=0.832`` on the grade's sources before any layout
+       (``bench_832``), and the grade's sign-off in clean-2.0b: bench, gate-level simulation on both netlists,
+       coverage and mutants.

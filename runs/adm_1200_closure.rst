@@ -304,3 +304,8 @@ decision product (+23.5 ps). On the routed layout (``CLASS_STAGE=7_final``, glob
 are the flow-bank read into ``res_count`` (+7.4 ps, 192 ends), the pick into ``iss_thr_qword`` (+7.5 ps) and the
 decision product (+9.6 ps); the flow-bank loops read +49.3 ps (768 ends) and the queue-bank loops +88.3 ps (108 ends).
 Nothing missed, so no script changed.
+
+The grade's sign-off in the clean-checkout run clean-2.0b, on this layout byte for byte, reads +12.5 ps of setup at SS
+and +6.4 ps of hold at FF in mode func, and +489.5 ps and +7.1 ps in mode shift; its worst setup path is the read of
+flow bank 5 into ``res_count[0]``. The loop check passes: none of the 615 write-data pins within 100 ps of setup has a
+delay cell on its worst setup path.
