@@ -10,50 +10,50 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz (releases 1.0 and 1.1) 
 
 ![Placed adm block with its cells coloured by unit: 24 register files in two rows of MY/R0 pairs along the north and south edges, the lanes at the west end of the central band and the decision units at the east end](doc/images/adm_placed.png)
 
-**Status: release 2.0, the 1.2 GHz grade, meets timing at 0.833 ns but is not signed off.** The grade is a new
-layout of the release 1.1 RTL, unchanged, on the 1.0 outline, pins and macro rows (`adm_1200/`, `make adm-1200`).
-Every layout check of its sign-off passes, but the unchanged 1.1 testbench fails 4 checks of its run `apb` at 0.833
-ns: its sources fix a time precision of 1 ps, so its clock runs at 0.834 ns, and the run's drop-edge reads predict
-the capture edge from the ideal period. The same bench built at 100 fs passes all 12 runs at exactly 0.833 ns
-(`make bench-fine-1200`). Because that run fails, the grade's gate-level simulation, coverage and mutant checks fail
-too. These five items stand in `signoff/pending`. In the clean-checkout run clean-2.0 the grade's sign-off ended SIGNOFF
-OPEN (26 checks passed) and its `--release` run SIGNOFF FAIL on those four checks (27 passed, record 43 of 43), so the
-grade is not signed off; its hand-off is taken from that layout. In the same run releases 1.0 and 1.1 gave SIGNOFF
-PASS again (29 and 30 checks), their own checks passed 7 of 7 and 8 of 8, and both layouts matched their manifests
-(runs/release_2.0.rst).
+**Status: release 2.0, the 1.2 GHz grade `adm_1200` at 0.832 ns, is signed off.** The clean-checkout run clean-2.0b
+(`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit `901f92a`, record committed as
+`aa71f6b`) gave SIGNOFF PASS on all three configurations: `adm` (1.0, 29 checks passed), `read_clear` (1.1, 30) and
+`adm_1200` (30), with the own checks 7 of 7, 8 of 8 and 10 of 10. `signoff run signoff/adm_1200.toml --release` on that
+layout then gave SIGNOFF PASS with nothing open (31 passed, record 43 of 43), and `signoff/pending` is empty. The 1.0
+and 1.1 layouts rebuilt unchanged against their manifests (runs/release_2.0.rst). The grade is a new layout of the
+release 1.1 RTL, unchanged, on the 1.0 outline, pins and macro rows (`adm_1200/`, `make adm-1200`). Its first attempt
+at 0.833 ns, clean-2.0, was not signed off: the locked bench keeps a time precision of 1 ps, at which a 0.833 ns clock
+runs at 0.834 ns, and its run `apb` failed; 0.832 ns is the longest period at or under 1/1.2 GHz whose half period is a
+whole picosecond.
 
 ## Release 2.0: the 1.2 GHz grade
 
 The grade `adm_1200` runs `clk` at 1.2 GHz so that four descriptors a cycle carry line rate for 64-byte frames on
-distinct banks (4.76 G frames a second). It keeps the function of release 1.1, the ports and their names, the
+distinct banks (4.76 G frames a second), at a period of 0.832 ns (1.202 GHz) so that the 1 ps bench runs its clock at
+exactly that period. It keeps the function of release 1.1, the ports and their names, the
 195.21 x 130.14 um outline, the pin order, the macro rows and every pipeline station, so the slice top can place
 either grade in the same spot and the 1.1 bench runs on it unchanged. `doc/plan.rst` (The 1.2 GHz grade) derives
 its budgets, `doc/interface.rst` gives its port budgets and the drop-counter read interval of 2^32 core cycles
-(3.58 s), and `doc/integration.rst` what the slice top sees. The grade's constraints, settings and stage scripts
+(3.57 s), and `doc/integration.rst` what the slice top sees. The grade's constraints, settings and stage scripts
 stand in `adm_1200/`, which the 1.0 and 1.1 builds never read; its RTL is the 1.1 RTL file for file, with no grade
 patch.
 
-The figures below come from the clean-checkout run "clean-2.0" (`make signoff NUM_THREADS=8
-SIGNOFF_FLAGS=--record` in a fresh clone of commit `fe4602e`, runs/release_2.0.rst) unless the run column names
-another; the 1.1 column is clean-1.1's.
+The figures below come from the clean-checkout run "clean-2.0b" (`make signoff NUM_THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `901f92a`) and the grade's `--release` run on its layout
+(runs/release_2.0.rst); the 1.1 column is clean-1.1's.
 
 | Target | Specification | 1.2 GHz grade | Release 1.1 | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.833 ns (1.1: 1.0 ns), 30 ps uncertainty, 5% OCV | slack >= 0 | +10.2 ps (func), +465.8 ps (shift) | +30.2 ps (func), +552.9 ps (shift) | clean-2.0 |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +6.4 / +25.7 ps (func), +7.3 / +25.7 ps (shift) | +6.4 / +23.9 ps (func), +7.2 / +26.4 ps (shift) | clean-2.0 |
-| Clock slew at the registers (TT) | <= 60 ps | 30.2 ps, skew 25.4 ps | 27.7 ps, skew 20.3 ps | clean-2.0 |
-| Port budgets | 45%, 50%, 55% of the cycle | met in the setup figure above | met | clean-2.0 |
-| Latency without contention | <= 20 cycles, exactly 14 for the unchanged bench | 14 | 14 | bench in clean-2.0 |
-| Throughput on distinct banks | 4.0 per cycle, 4.76 G a second | 4.00, 4.8 G a second | 4.00 | bench in clean-2.0 |
-| Throughput on uniform flows | >= 3.5 per cycle | 3.883 | 3.887 | bench in clean-2.0 |
-| Throughput with one hot queue | >= 3.5 per cycle | 3.966 | 3.970 | bench in clean-2.0 |
-| Bench runs | all 12 pass | 11 of 12 (run `apb` fails 4 checks, see Status); 12 of 12 at 100 fs | 12 of 12 | clean-2.0, bench_fine |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not run: both stop at run `apb` | 100% / 99.1%; 28 of 30, 19 of 20 | clean-2.0 |
-| Standard cells | about 50,000 | 39,071 synthesized, 50,956 final | 38,588 synthesized, 48,781 final | clean-2.0 |
-| Outline and utilization | the 1.0 outline; utilization reported | 195.21 x 130.14 um; 52.3% at the floorplan, 56.5% of the core with all cells | 51.9% at the floorplan | clean-2.0 |
-| Static IR drop, 1.8 mW a register file (1.1: 1.5) | <= 3% | 1.75% (estimate) | 1.46% (estimate) | clean-2.0 |
-| SLVT share | <= 28% of cells | 20.92% (10,658 of 50,956 cells) | 4.46% | own checks of clean-2.0 |
-| Idle power against full load | <= 15% | 4.77% (1.384 of 29.023 mW, estimate at TT) | 4.60% (1.078 of 23.444 mW) | own checks of clean-2.0 |
+| Setup at SS, 0.832 ns (1.1: 1.0 ns), 30 ps uncertainty, 5% OCV | slack >= 0 | +12.5 ps (func), +489.5 ps (shift) | +30.2 ps (func), +552.9 ps (shift) | clean-2.0b |
+| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +6.4 / +25.3 ps (func), +7.1 / +25.3 ps (shift) | +6.4 / +23.9 ps (func), +7.2 / +26.4 ps (shift) | clean-2.0b |
+| Clock slew at the registers (TT) | <= 60 ps | 24.6 ps, skew 23.8 ps | 27.7 ps, skew 20.3 ps | clean-2.0b |
+| Port budgets | 375, 417 and 459 ps (45.1%, 50.1%, 55.2% of 0.832 ns) | met in the setup figure above | met | clean-2.0b |
+| Latency without contention | <= 20 cycles, exactly 14 for the unchanged bench | 14 | 14 | bench in clean-2.0b |
+| Throughput on distinct banks | 4.0 per cycle, 4.76 G a second | 4.00, 4.8 G a second by the specification's 1.2 G cycles (4.81 G at 1.202 GHz) | 4.00 | bench in clean-2.0b |
+| Throughput on uniform flows | >= 3.5 per cycle | 3.891 | 3.887 | bench in clean-2.0b |
+| Throughput with one hot queue | >= 3.5 per cycle | 3.967 | 3.970 | bench in clean-2.0b |
+| Bench runs | all 12 pass | 12 of 12 on the RTL and on both netlists | 12 of 12 | clean-2.0b |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.70% / 98.21%; 28 of 30, 19 of 20 | 100% / 99.1%; 28 of 30, 19 of 20 | clean-2.0b |
+| Standard cells | about 50,000 | 39,366 synthesized, 52,175 final | 38,296 synthesized, 48,781 final | clean-2.0b |
+| Outline and utilization | the 1.0 outline; utilization reported | 195.21 x 130.14 um; 52.4% at the floorplan, 57.1% of the core with all cells | 51.9% at the floorplan | clean-2.0b |
+| Static IR drop, 1.8 mW a register file (1.1: 1.5) | <= 3% | 1.75% (estimate) | 1.46% (estimate) | clean-2.0b |
+| SLVT share | <= 28% of cells | 21.95% (11,451 of 52,175 cells) | 4.46% | own checks of clean-2.0b |
+| Idle power against full load | <= 15% | 4.79% (1.417 of 29.604 mW, estimate at TT) | 4.60% (1.078 of 23.444 mW) | own checks of clean-2.0b |
 
 Timing closed in the flow's scripts alone, with no change to the RTL. The first placed run listed every path class
 within 150 ps of its worst (runs/adm_1200_closure.rst); after the clock tree the flow-bank read-modify-write loops
@@ -63,22 +63,24 @@ their write data, and the 1.0 flow padded that hold with about 170 ps of delay c
 grade clocks each register file two tree levels higher and pads hold at its pins only on the short branches, where
 setup keeps 100 ps beyond the cell, and it keeps the tool's own repairs off the write-data nets and their logic
 cones (`adm_1200/flow/hold.tcl`). No write-data pin is driven by a delay cell, and `make check-loop-hold` finds none on
-the worst setup path of any of the 630 write-data pins within 100 ps of setup. The loops then met 0.833 ns with
+the worst setup path of any of the 615 write-data pins within 100 ps of setup. The loops then met the clock with
 their ripple adders and without more SLVT, so the plan's second and third fixes were not needed; the worst paths are
-now the 16-candidate pick and the decision product. Closing took nine attempts after the 1.0 flow's run. All
-but one met timing (that one left 24 scan links short of hold), and from the second on they served the plan's rule
-against hold cells on near-critical loops.
+now a flow-bank read into its result register, the 16-candidate pick and the decision product. Closing took nine
+attempts at 0.833 ns after the 1.0 flow's run. All but one met timing (that one left 24 scan links short of hold),
+and from the second on they served the plan's rule against hold cells on near-critical loops. The tenth attempt
+rebuilt the grade at 0.832 ns with the same scripts, and it met timing at once.
 
 The grade's sign-off holds the outline, ports, pin shapes and pin order to the 1.1 layout in its `[frozen]` table,
 proves its netlist equal to its RTL, and its RTL is the 1.1 RTL file for file (`make equiv-1200` says so and would
 prove the netlist against the 1.1 RTL as well if a grade patch existed). `make own-checks-1200` runs the 1.1 own
 checks on the grade (scan shift through every chain, the four-state reset check, SLVT share, idle power from the
-workload at 0.833 ns, the floorplan check with the utilization reported against the frozen outline, the views of both
+workload at 0.832 ns, the floorplan check with the utilization reported against the frozen outline, the views of both
 modes against the flat block, the LEF against the DEF) and adds the abstract's footprint and pins against the 1.1
 layout and the loop check. Its views stand in `views/adm_1200/`, and `make handoff-1200` gathers LEF, Liberty of
 both modes at SS, TT and FF, netlist, SPEF, SDC and GDS under a manifest (runs/release_2.0_manifest.txt). CI adds the
 grade's flow through placement with the floorplan check and the early sign-off, and the equivalence of its placed
-netlist (8 of 8 steps in about 20 minutes, run ci_s5).
+netlist (8 of 8 steps in 20 minutes, run ci_s6). `make bench-fine-1200` and `make bench-fine-1200-bad` build the
+bench at 100 fs; they are the record of the diagnosis at 0.833 ns and not sign-off items.
 
 ## Targets and results of release 1.1
 
@@ -176,21 +178,25 @@ rows 13 to 22).
 
 Release 2.0, the 1.2 GHz grade:
 
-- The grade is not signed off. Its sign-off ends SIGNOFF OPEN on four checks, all from the bench's run `apb` at
-  0.833 ns: the bench (4 timing checks of that run), gate-level simulation (that run on both netlists), coverage and
-  mutants (which stop at it). The cause is the bench's own 1 ps time precision, at which its clock runs at 0.834 ns
-  and its drop-edge reads predict the wrong edge; the bench may not change in this release, and at 100 fs all 12 runs
-  pass (runs/release_2.0.rst). The five rows stand in `signoff/pending`, and the grade's `--release` run does not
-  pass.
-- Coverage and mutants were therefore not measured on the grade. Its RTL is the 1.1 RTL file for file, whose figures
-  at 1.0 ns stand below.
-- DRC on the grade: the default draw and six further seeds (`--only drc --seed 1` to `6`) passed and covered 155 of
-  the die's 280 windows (55.4%), the last seeds adding 6 and 7. The die as a whole has not passed the deck.
+- DRC on the grade: the default draw and ten further seeds (`--only drc --seed 1` to `10`) passed and covered
+  184 of the die's 280 windows (65.7%), the last seeds adding 2 and 6. The 96 windows never checked are listed in
+  runs/release_2.0.rst; the die as a whole has not passed the deck.
 - The grade's timing, power and IR figures rest on the typical-only register-file Liberty and on the
   specification's 1.8 mW a register file, and are estimates. The idle ratio is standard-cell power at TT from one
-  seed of the workload at 0.833 ns (in the bench's 0.834 ns clock, see above).
-- The grade pads hold at the register files with 5,235 delay cells on short branches and keeps the tool's repairs off
-  the loop logic; it has 50,956 cells against 48,781 in 1.1.
+  seed of the workload at 0.832 ns.
+- Mutant survivors on the grade are 5, 11 and 96, as on 1.1; mutant 5 is still not traced to a port (below).
+- At 0.832 ns the bench no longer reaches three branches of the APB bridge and the saturated sum of a queue bank,
+  which it reaches at 1.0 ns (coverage 99.70% of lines and 98.21% of branches against 100% and 99.1%): its resets and
+  APB accesses sit at fixed times in ns, so their phase against the core clock moves with the period
+  (runs/release_2.0.rst).
+- Bench tests that wait for a later release, since the bench was locked for this one: drop-edge reads that take the
+  capture edge from observed clock edges rather than the ideal period; an APB reset aborting a read on a busy bridge;
+  a descriptors-a-second figure at the run's own period beside the per-cycle rates; and resets and accesses placed in
+  core cycles, so that the branches above are reached at any period.
+- The specification's goal `distinct_gdesc_per_s` counts 1.2 G cycles a second, 0.16% under the grade's clock of
+  1.202 GHz, so it reads 4.8 where the clock gives 4.81.
+- The grade pads hold at the register files with 6,730 delay cells on short branches and 76 at end pins, and keeps the
+  tool's repairs off the loop logic; it has 52,175 cells against 48,781 in 1.1.
 
 Releases 1.0 and 1.1:
 
@@ -217,7 +223,7 @@ Releases 1.0 and 1.1:
 - The path record's timer reads output-port paths up to 30 ps apart from sign-off; no recorded path ends at an
   output port. Unit colours and the unit power split of unnamed logic are inferred from fanout, and the congestion
   picture is OpenROAD's global route, not the router's.
-- `signoff/pending` holds only the grade's five rows above.
+- `signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -272,13 +278,13 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is cop
 | `bash tb/run.sh` | every testbench run on the RTL |
 | `make final` | synthesis to GDS, netlist, parasitics and the hand-off views (LEF, Liberty at SS, TT and FF) in build/adm |
 | `make signoff` | every level from a clean checkout: `make final`, `make read-clear` and `make adm-1200`, the whole sign-off of `signoff/adm.toml`, `signoff/read_clear.toml` and `signoff/adm_1200.toml` one after another (`SIGNOFF_FLAGS=--record` adds an option to all three), and the own checks of each layout |
-| `make adm-1200` | the 1.2 GHz grade: the 1.1 sources, synthesis at 0.833 ns, the grade's floorplan to final stages, GDS and views of both modes in build/adm_1200 |
+| `make adm-1200` | the 1.2 GHz grade: the 1.1 sources, synthesis at 0.832 ns, the grade's floorplan to final stages, GDS and views of both modes in build/adm_1200 |
 | `make signoff-1200` | `make adm-1200`, the sign-off of `signoff/adm_1200.toml` and the grade's own checks |
 | `make own-checks-1200` | the 1.1 own checks on the grade, the abstract's footprint and pins against the 1.1 layout, and the loop check (`check-loop-hold`; `check-loop-hold-bad` shows it failing) |
 | `make handoff-1200` | the grade's hand-off in build/handoff_adm_1200, compared with MANIFEST=FILE when given |
 | `make classes-1200` | the path classes of a grade stage within 150 ps of its worst (`CLASS_STAGE=4_place`, say) |
 | `make equiv-1200` | the grade's placed netlist against its RTL, and against the 1.1 RTL where a grade patch makes them differ |
-| `make bench-fine-1200` | the grade's bench built at 100 fs, where its clock runs at exactly 0.833 ns |
+| `make bench-fine-1200` | not a sign-off item: the record of the diagnosis at 0.833 ns, the grade's bench built at 100 fs, where a clock of 0.833 ns runs exactly (`make bench-fine-1200-bad` shows it failing on the 1.0 RTL) |
 | `make pictures-1200` | the pictures of the grade's routed layout, `doc/images/adm_1200_*.png` |
 | `make read-clear` | the release 1.1 ECO on a built 1.0 folder: the patched sources, the reference synthesis, the ECO stages, GDS and views of both modes in build/read_clear |
 | `make signoff-eco` | `make read-clear`, the sign-off of `signoff/read_clear.toml` and the own checks of the ECO layout |
