@@ -45,7 +45,7 @@ g_832,make adm-1200 NUM_THREADS=8 at 29d46bd (the grade's scripts unchanged but 
 own_g832,make own-checks-1200 NUM_THREADS=8 on the layout of g_832 (byte for byte the layout of the clean run clean-2.0b),own checks,,,,,,,"10 of 10: scan 8 chains of 8479 flops, xcheck, SLVT 21.95% of 52175 standard cells with fill, idle 1.417 of 29.604 mW (4.79%) at 0.832 ns, floorplan, views of both modes, LEF against the DEF and against 1.1, loop check (615 write-data pins within 100 ps of setup, none with a delay cell on its worst setup path)"
 fn_g832,signoff run signoff/adm_1200.toml --only gatesim coverage mutants on the layout of g_832,function,,,,,,,"gatesim 24 of 24, coverage 3 of 3 (99.70% of lines, 98.21% of branches), mutants 28 of 30 and 19 of 20 (survivors 5, 11, 96)"
 ci_s6a,d218d67 in a fresh clone under env -i with only PATH and an empty HOME,ci,,,,,,,"invocation fault: env -i also dropped FLOW_HOME, so synthesis could not find the kit and the flow steps failed in seconds; stopped and run again as ci_s6"
-ci_s6,d218d67 (the tree of 99a4118 but for runs/signoff.csv; the record commit was later put under it) in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"8 of 8 steps passed in 20 minutes: 1.0 function 1194 s, patch 0 s, 1.1 function with mutants 1197 s, 1.0 flow 632 s, equivalence 24 s, floorplan bad inputs 9 s, grade flow through placement at 0.832 ns with floorplan check and early sign-off 618 s, grade equivalence 28 s"
+ci_s6,d218d67 (the tree of 7db4a71 but for runs/signoff.csv; the record commit was later put under it) in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"8 of 8 steps passed in 20 minutes: 1.0 function 1194 s, patch 0 s, 1.1 function with mutants 1197 s, 1.0 flow 632 s, equivalence 24 s, floorplan bad inputs 9 s, grade flow through placement at 0.832 ns with floorplan check and early sign-off 618 s, grade equivalence 28 s"
 clean-2.0b,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 901f92a with an empty build folder,signoff,12.5,0.0,6.4,,0,7218.0,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed); own checks 7 of 7, 8 of 8, 10 of 10; record committed in the clone as aa71f6b (1.0 and 1.1 records unchanged); 1.0 matches runs/release_1.0_rebuild_manifest.txt 14 of 14 and 1.1 runs/release_1.1_manifest.txt 17 of 17; grade layout equal to g_832; 04:41 to 06:59; runs/release_2.0.rst"
 release_2.0b,signoff run signoff/adm_1200.toml --release on the grade's layout of clean-2.0b at aa71f6b,signoff,12.5,0.0,6.4,,0,7218.0,"SIGNOFF PASS, 31 passed, nothing open, record 43 of 43; setup func SS/TT/FF +12.5/+151.3/+205.3 ps, shift +489.5/+594.4/+648.3; hold func +25.3/+13.0/+6.4, shift +25.3/+13.0/+7.1; coverage 99.70%/98.21%; mutants 28 of 30, 19 of 20; IR 1.75%; 07:09 to 07:52"
 handoff_2.0b,make handoff-1200 in the clean-2.0b clone at aa71f6b; then make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt on the working build of g_832,handoff,,,,,,,"17 files gathered under runs/release_2.0_manifest.txt; the working build matched all 17, database included"
