@@ -141,6 +141,23 @@ pictures-1200:
 		QT_QPA_PLATFORM=offscreen PICTURES_DIR=$(PICTURES_DIR) NUM_THREADS=$(PICTURES_THREADS) \
 		openroad -no_init -gui -exit scripts/layout_pictures.tcl 2>&1 | tee $(PICTURES_WORK)_1200/final.log
 
+# DRC windows of the grade covered by DRC-only runs of further seeds, counted
+# from their window files; the windows that seeds 1 to 10 left (their folders
+# are gone) stand in runs/drc_grade_not_covered_seeds1-10.txt. The bad case
+# gives the counter an unreadable window and must fail.
+.PHONY: drc-coverage-1200 drc-coverage-bad
+PYTHON_EXE ?= python3
+DRC_SEED_DIRS ?= $(sort $(wildcard build/drc_832/default build/drc_832/seed*[0-9]))
+drc-coverage-1200:
+	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_SEED_DIRS) --die 195.21 130.14 \
+		--not-covered-before runs/drc_grade_not_covered_seeds1-10.txt
+drc-coverage-bad:
+	@mkdir -p build/drc_coverage_bad
+	! $(PYTHON_EXE) scripts/drc_coverage.py build/drc_coverage_bad --die 195.21 130.14 \
+		--not-covered-before tests/cases/drc_not_covered_bad.txt > build/drc_coverage_bad/bad.log 2>&1
+	grep -q "^FAIL drc-coverage: tests/cases/drc_not_covered_bad.txt: unreadable window '7,x'" build/drc_coverage_bad/bad.log
+	@echo "drc-coverage-bad: the unreadable window fails as it must"
+
 # Zoomed picture of the cells that the read-to-clear ECO added
 pictures-eco:
 	@mkdir -p $(PICTURES_WORK)

@@ -157,18 +157,26 @@ DRC on further seeds
 The sign-off's DRC check draws 56 of the die's 280 windows of 10 um, the same in every run. On the grade's layout the
 check ran alone with seeds 1 to 10 (``signoff run signoff/adm_1200.toml --only drc --seed N -j 2`` with an own
 ``--out``, on the working layout of g_832, which is byte for byte the clean-2.0b layout), 29 to 42 minutes each beside
-the clean-checkout and release runs. Every run passed its rules. Placed from the check's window files by
-``scripts/drc_coverage.py``, the default draw of the release run and seeds 1 to 10 cover 184 of the 280 windows
-(65.7%), each seed adding 36, 21, 14, 16, 6, 8, 10, 9, 2 and 6 new windows. These 96 windows (column, row, from the
-south-west corner, 20 columns by 14 rows) were never checked, and the die as a whole has not passed the deck:
+the clean-checkout and release runs (run drc_g832). Every run passed its rules. Placed from the check's window files by
+``scripts/drc_coverage.py``, the default draw of the release run and seeds 1 to 10 covered 184 of the 280 windows
+(65.7%), each seed adding 36, 21, 14, 16, 6, 8, 10, 9, 2 and 6 new windows; the 96 windows they left are kept in
+``runs/drc_grade_not_covered_seeds1-10.txt``.
+
+Run drc_g832b, on a replaced machine, rebuilt the grade from the committed files (``make adm-1200 NUM_THREADS=8``,
+about 6 minutes), and ``make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt`` matched all 17 files of the release
+manifest, the database and GDS included. On that layout the default draw and seeds 11 to 16 ran side by side at
+``-j 2`` each, in under 48 minutes, and every run passed. The default draw covered the same 56 windows as before (none
+new). ``scripts/drc_coverage.py --not-covered-before runs/drc_grade_not_covered_seeds1-10.txt`` counts the earlier
+runs' 184 windows as covered, since their window folders are gone, and adds the new runs: seeds 11 to 16 added 5, 2,
+6, 3, 3 and 2 windows. That gives 205 of the 280 windows (73.2%). These 75 windows (column, row, from the south-west
+corner, 20 columns by 14 rows) were never checked, and the die as a whole has not passed the deck:
 
 .. code-block:: text
 
-   0,0 0,2 0,3 0,10 0,11 0,12 0,13 1,4 1,5 1,6 1,7 1,13 2,0 2,13 3,0 3,2 3,3 3,11 3,13 5,0 5,13 6,0 6,1 6,2 6,3
-   6,10 6,11 6,12 7,0 7,2 7,10 7,11 7,13 8,8 8,13 9,1 9,3 9,10 9,12 9,13 10,0 10,1 10,2 10,3 10,4 10,6 10,10 10,11
-   10,12 10,13 11,7 11,8 11,13 12,0 12,2 12,6 12,7 12,12 12,13 13,0 13,1 13,2 13,3 13,4 13,10 13,11 13,12 13,13
-   14,12 14,13 15,0 15,13 16,0 16,2 16,12 16,13 17,13 18,3 18,5 18,6 18,7 18,10 18,13 19,1 19,2 19,3 19,4 19,5
-   19,6 19,7 19,8 19,9 19,10 19,11 19,12 19,13
+   0,0 0,2 0,3 0,10 0,11 0,12 0,13 1,4 1,5 1,7 1,13 2,13 3,0 3,2 3,3 3,11 3,13 5,13 6,0 6,1 6,2 6,3 6,10 6,11
+   6,12 7,0 7,10 7,13 8,13 9,1 9,3 9,10 9,13 10,0 10,1 10,10 10,12 10,13 11,7 11,8 11,13 12,0 12,6 12,7 12,12
+   12,13 13,0 13,1 13,2 13,3 13,10 13,11 13,12 13,13 14,13 15,13 16,0 16,2 16,12 16,13 18,5 18,6 18,13 19,1 19,2
+   19,3 19,4 19,6 19,7 19,8 19,9 19,10 19,11 19,12 19,13
 
 First attempt: clean-2.0 at 0.833 ns
 ------------------------------------

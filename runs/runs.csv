@@ -50,3 +50,5 @@ clean-2.0b,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of
 release_2.0b,signoff run signoff/adm_1200.toml --release on the grade's layout of clean-2.0b at aa71f6b,signoff,12.5,0.0,6.4,,0,7218.0,"SIGNOFF PASS, 31 passed, nothing open, record 43 of 43; setup func SS/TT/FF +12.5/+151.3/+205.3 ps, shift +489.5/+594.4/+648.3; hold func +25.3/+13.0/+6.4, shift +25.3/+13.0/+7.1; coverage 99.70%/98.21%; mutants 28 of 30, 19 of 20; IR 1.75%; 07:09 to 07:52"
 handoff_2.0b,make handoff-1200 in the clean-2.0b clone at aa71f6b; then make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt on the working build of g_832,handoff,,,,,,,"17 files gathered under runs/release_2.0_manifest.txt; the working build matched all 17, database included"
 drc_g832,signoff run signoff/adm_1200.toml --only drc --seed 1 to 10 on the grade's layout of g_832 (equal to clean-2.0b),drc,,,,,0,,"every seed passed; with the release run's default draw 184 of 280 windows covered (65.7%), new windows per seed 36, 21, 14, 16, 6, 8, 10, 9, 2, 6"
+rebuild_g832,make adm-1200 NUM_THREADS=8 at 0dec10d on a replaced machine with an empty build folder; then make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt,handoff,,,,,,,"synthesis to views in about 6 minutes; all 17 files of the release 2.0 manifest matched, database and GDS included"
+drc_g832b,signoff run signoff/adm_1200.toml --only drc (default draw) and --seed 11 to 16 on the layout of rebuild_g832,drc,,,,,0,,"every run passed; the default draw covered the same 56 windows as in drc_g832; make drc-coverage-1200 (the 184 windows of drc_g832 from runs/drc_grade_not_covered_seeds1-10.txt) gives 205 of 280 windows (73.2%), new windows per seed 5, 2, 6, 3, 3, 2; make drc-coverage-bad fails on an unreadable window as it must"

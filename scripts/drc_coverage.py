@@ -53,12 +53,32 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with a drc folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--not-covered-before", metavar="FILE",
+                        help="the windows left uncovered by earlier runs whose folders are gone, as column,row "
+                             "tokens; every other window counts as covered by them")
     args = parser.parse_args()
 
     columns = int(-(-args.die[0] // args.window))
     rows = int(-(-args.die[1] // args.window))
     covered = set()
     failed = False
+    if args.not_covered_before:
+        earlier_missing = set()
+        with open(args.not_covered_before) as file:
+            for line in file:
+                line = line.split("#", 1)[0]
+                for token in line.split():
+                    parts = token.split(",")
+                    if (len(parts) != 2 or not all(part.isdigit() for part in parts)
+                            or int(parts[0]) >= columns or int(parts[1]) >= rows):
+                        print(f"FAIL drc-coverage: {args.not_covered_before}: unreadable window {token!r}")
+                        return 1
+                    earlier_missing.add((int(parts[0]), int(parts[1])))
+        if not earlier_missing:
+            print(f"FAIL drc-coverage: {args.not_covered_before} lists no window")
+            return 1
+        covered = {(column, row) for column in range(columns) for row in range(rows)} - earlier_missing
+        print(f"drc-coverage: earlier runs ({args.not_covered_before}): {len(covered)} of {columns * rows} covered")
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:

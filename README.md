@@ -178,9 +178,9 @@ rows 13 to 22).
 
 Release 2.0, the 1.2 GHz grade:
 
-- DRC on the grade: the default draw and ten further seeds (`--only drc --seed 1` to `10`) passed and covered
-  184 of the die's 280 windows (65.7%), the last seeds adding 2 and 6. The 96 windows never checked are listed in
-  runs/release_2.0.rst; the die as a whole has not passed the deck.
+- DRC on the grade: the default draw and sixteen further seeds (`--only drc --seed 1` to `16`) passed and covered
+  205 of the die's 280 windows (73.2%), the last seeds adding 3, 3 and 2 (runs drc_g832 and drc_g832b). The 75
+  windows never checked are listed in runs/release_2.0.rst; the die as a whole has not passed the deck.
 - The grade's timing, power and IR figures rest on the typical-only register-file Liberty and on the
   specification's 1.8 mW a register file, and are estimates. The idle ratio is standard-cell power at TT from one
   seed of the workload at 0.832 ns.
