@@ -162,21 +162,26 @@ the clean-checkout and release runs (run drc_g832). Every run passed its rules. 
 (65.7%), each seed adding 36, 21, 14, 16, 6, 8, 10, 9, 2 and 6 new windows; the 96 windows they left are kept in
 ``runs/drc_grade_not_covered_seeds1-10.txt``.
 
-Run drc_g832b, on a replaced machine, rebuilt the grade from the committed files (``make adm-1200 NUM_THREADS=8``,
-about 6 minutes), and ``make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt`` matched all 17 files of the release
-manifest, the database and GDS included. On that layout the default draw and seeds 11 to 16 ran side by side at
-``-j 2`` each, in under 48 minutes, and every run passed. The default draw covered the same 56 windows as before (none
-new). ``scripts/drc_coverage.py --not-covered-before runs/drc_grade_not_covered_seeds1-10.txt`` counts the earlier
-runs' 184 windows as covered, since their window folders are gone, and adds the new runs: seeds 11 to 16 added 5, 2,
-6, 3, 3 and 2 windows. That gives 205 of the 280 windows (73.2%). These 75 windows (column, row, from the south-west
-corner, 20 columns by 14 rows) were never checked, and the die as a whole has not passed the deck:
+Run drc_g832b ran on a replaced machine. It rebuilt the grade from the committed files (``make adm-1200
+NUM_THREADS=8``, about 6 minutes), and ``make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt`` matched all 17
+files of the release manifest, the database and GDS included. On that layout:
+
+- The default draw and seeds 11 to 16 ran side by side at ``-j 2`` each, finishing within 48 minutes.
+- Seeds 17 to 23 ran the same way after them, 964 to 1,019 s of DRC each.
+- Every run passed.
+- The default draw covered the same 56 windows as before (none new).
+
+``make drc-coverage-1200`` runs ``scripts/drc_coverage.py --not-covered-before
+runs/drc_grade_not_covered_seeds1-10.txt``. Because the earlier runs' window folders are gone, it counts their 184
+windows as covered and then adds the new runs. Seeds 11 to 23 added 5, 2, 6, 3, 3, 2, 1, 3, 0, 1, 1, 4 and 2 windows.
+That gives 217 of the 280 windows (77.5%). These 63 windows (column, row, from the south-west corner, 20 columns by
+14 rows) were never checked, and the die as a whole has not passed the deck:
 
 .. code-block:: text
 
-   0,0 0,2 0,3 0,10 0,11 0,12 0,13 1,4 1,5 1,7 1,13 2,13 3,0 3,2 3,3 3,11 3,13 5,13 6,0 6,1 6,2 6,3 6,10 6,11
-   6,12 7,0 7,10 7,13 8,13 9,1 9,3 9,10 9,13 10,0 10,1 10,10 10,12 10,13 11,7 11,8 11,13 12,0 12,6 12,7 12,12
-   12,13 13,0 13,1 13,2 13,3 13,10 13,11 13,12 13,13 14,13 15,13 16,0 16,2 16,12 16,13 18,5 18,6 18,13 19,1 19,2
-   19,3 19,4 19,6 19,7 19,8 19,9 19,10 19,11 19,12 19,13
+   0,0 0,2 0,10 0,11 0,12 0,13 1,5 1,7 1,13 2,13 3,0 3,2 3,3 3,11 3,13 5,13 6,0 6,1 6,2 6,3 6,10 6,11 6,12 7,13
+   9,1 9,3 9,10 9,13 10,0 10,1 10,10 10,12 10,13 12,0 12,6 12,7 12,12 12,13 13,0 13,1 13,2 13,3 13,10 13,11 13,12
+   13,13 14,13 16,2 16,12 16,13 18,5 18,6 19,1 19,2 19,3 19,4 19,6 19,7 19,8 19,9 19,10 19,11 19,13
 
 First attempt: clean-2.0 at 0.833 ns
 ------------------------------------

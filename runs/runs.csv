@@ -51,4 +51,4 @@ release_2.0b,signoff run signoff/adm_1200.toml --release on the grade's layout o
 handoff_2.0b,make handoff-1200 in the clean-2.0b clone at aa71f6b; then make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt on the working build of g_832,handoff,,,,,,,"17 files gathered under runs/release_2.0_manifest.txt; the working build matched all 17, database included"
 drc_g832,signoff run signoff/adm_1200.toml --only drc --seed 1 to 10 on the grade's layout of g_832 (equal to clean-2.0b),drc,,,,,0,,"every seed passed; with the release run's default draw 184 of 280 windows covered (65.7%), new windows per seed 36, 21, 14, 16, 6, 8, 10, 9, 2, 6"
 rebuild_g832,make adm-1200 NUM_THREADS=8 at 0dec10d on a replaced machine with an empty build folder; then make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt,handoff,,,,,,,"synthesis to views in about 6 minutes; all 17 files of the release 2.0 manifest matched, database and GDS included"
-drc_g832b,signoff run signoff/adm_1200.toml --only drc (default draw) and --seed 11 to 16 on the layout of rebuild_g832,drc,,,,,0,,"every run passed; the default draw covered the same 56 windows as in drc_g832; make drc-coverage-1200 (the 184 windows of drc_g832 from runs/drc_grade_not_covered_seeds1-10.txt) gives 205 of 280 windows (73.2%), new windows per seed 5, 2, 6, 3, 3, 2; make drc-coverage-bad fails on an unreadable window as it must"
+drc_g832b,signoff run signoff/adm_1200.toml --only drc (default draw) and --seed 11 to 23 on the layout of rebuild_g832,drc,,,,,0,,"every run passed; the default draw covered the same 56 windows as in drc_g832; make drc-coverage-1200 (the 184 windows of drc_g832 from runs/drc_grade_not_covered_seeds1-10.txt) gives 217 of 280 windows (77.5%), 63 never checked, new windows per seed 5, 2, 6, 3, 3, 2, 1, 3, 0, 1, 1, 4, 2; make drc-coverage-bad fails on an unreadable window as it must"

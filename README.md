@@ -178,9 +178,11 @@ rows 13 to 22).
 
 Release 2.0, the 1.2 GHz grade:
 
-- DRC on the grade: the default draw and sixteen further seeds (`--only drc --seed 1` to `16`) passed and covered
-  205 of the die's 280 windows (73.2%), the last seeds adding 3, 3 and 2 (runs drc_g832 and drc_g832b). The 75
-  windows never checked are listed in runs/release_2.0.rst; the die as a whole has not passed the deck.
+- DRC on the grade: the default draw and 23 further seeds (`--only drc --seed 1` to `23`) passed.
+  - Together they covered 217 of the die's 280 windows (77.5%), from runs drc_g832 and drc_g832b.
+  - Each of the last seven seeds added 0 to 4 new windows.
+  - The 63 windows never checked are listed in runs/release_2.0.rst.
+  - The die as a whole has not passed the deck.
 - The grade's timing, power and IR figures rest on the typical-only register-file Liberty and on the
   specification's 1.8 mW a register file, and are estimates. The idle ratio is standard-cell power at TT from one
   seed of the workload at 0.832 ns.
