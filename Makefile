@@ -592,7 +592,7 @@ handoff-eco:
 # The grade is a new netlist and layout of the 1.1 RTL on the 1.0 outline,
 # pins and macro rows. Its constraints, settings and stage scripts live in
 # adm_1200/, which the 1.0 and 1.1 builds never read.
-.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-vt grade-final grade
 
 GRADE := adm_1200
 GRADE_DIR := build/$(GRADE)
@@ -668,11 +668,21 @@ $(eval $(call grade_key,6_eco,$(GRADE_DIR)/6_route.odb $(GRADE_DIR)/6_route.spef
 $(GRADE_DIR)/6_eco.odb $(GRADE_DIR)/6_eco.def &: $(GRADE_DIR)/6_eco.key
 	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/6_eco.log $(GRADE)/flow/eco.tcl
 
-# Final database, netlist, parasitics and constraints of both modes
+# SLVT cells with setup to spare taken back to LVT on the routed database.
+# The twins share footprint and pins, so the wires stay as routed.
+$(eval $(call grade_key,6_vt,$(GRADE_DIR)/6_eco.odb $(GRADE_LAYOUT_FILES) $(GRADE)/flow/vt.tcl,$(LAYOUT_SETTINGS)))
+$(GRADE_DIR)/6_vt.odb $(GRADE_DIR)/6_vt.def $(GRADE_DIR)/6_vt.spef &: $(GRADE_DIR)/6_vt.key
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/6_vt.log $(GRADE)/flow/vt.tcl
+grade-vt: $(GRADE_DIR)/6_vt.odb
+
+# Final database, netlist, parasitics and constraints of both modes. The grade
+# runs its own copy of the final stage, which reads 6_vt.odb. An edit of the
+# shared flow/final.tcl would change the commit stamped into the 1.0 and 1.1
+# views, which their manifests hold.
 GRADE_FINAL = $(addprefix $(GRADE_DIR)/7_final,.odb .def .v .spef .sdc _shift.sdc)
-$(eval $(call grade_key,7_final,$(GRADE_DIR)/6_eco.odb $(GRADE_LAYOUT_FILES) flow/final.tcl,$(LAYOUT_SETTINGS)))
+$(eval $(call grade_key,7_final,$(GRADE_DIR)/6_vt.odb $(GRADE_LAYOUT_FILES) $(GRADE)/flow/final.tcl,$(LAYOUT_SETTINGS)))
 $(GRADE_FINAL) &: $(GRADE_DIR)/7_final.key
-	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/7_final.log flow/final.tcl
+	$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/7_final.log $(GRADE)/flow/final.tcl
 grade-final: $(GRADE_FINAL)
 
 $(GRADE_DIR)/7_final.gds: $(GRADE_DIR)/7_final.def flow/gds.py
@@ -683,7 +693,7 @@ $(GRADE_DIR)/7_final.gds: $(GRADE_DIR)/7_final.def flow/gds.py
 # changed the grade's layout inputs.
 GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 GRADE_INPUTS := rtl flow tools/synth.tcl eco/$(ECO)/rtl.patch $(GRADE)/rtl.patch $(GRADE)/constraints \
-	$(addprefix $(GRADE)/flow/,settings.tcl hold.tcl floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
+	$(addprefix $(GRADE)/flow/,settings.tcl hold.tcl floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl vt.tcl final.tcl)
 GRADE_COMMIT ?= $(shell git log -1 --format=%h -- $(GRADE_INPUTS) 2>/dev/null)
 GRADE_VIEW_RUN = $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) LAYOUT_COMMIT=$(GRADE_COMMIT)
 GRADE_SHIFT_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS_DIR)/adm_shift_$(corner).lib)
