@@ -745,7 +745,7 @@ ci-flow-1200: grade-place check-floorplan-1200 early-1200 equiv-1200
 # products, idle power at the grade's clock, and the floorplan check on the
 # floorplan, placement and final databases
 GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef \
-	check-lef-footprint check-loop-hold
+	check-lef-footprint check-loop-hold check-rf-gates
 GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
 	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
 	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.832 \
@@ -778,6 +778,24 @@ check-loop-hold-bad:
 	! CHECK_CASE=tests/cases/loop_hold_cell.tcl $(GRADE_PNR) scripts/check_loop_hold.tcl > $(GRADE_DIR)/reports/loop_hold_bad.log
 	grep -q '^FAIL loop-hold: 1 of them' $(GRADE_DIR)/reports/loop_hold_bad.log
 	@echo "check-loop-hold-bad: the delay cell on the worst loop fails as it must"
+
+# Each register-file clock pin behind a clock gate of its own, one buffer after
+# it at most, whose enable is the net on that pin's own enable pin (rclk with
+# ren_in, wclk with wen_in). GATE_STAGE=4_place, say, checks an earlier stage.
+.PHONY: check-rf-gates check-rf-gates-bad
+check-rf-gates:
+	$(GRADE_PNR) scripts/check_rf_gates.tcl
+
+# The same check must fail when one read gate takes its register file's write
+# enable
+check-rf-gates-bad:
+	@mkdir -p $(GRADE_DIR)/reports
+	! CHECK_CASE=tests/cases/rf_gate_swapped_enable.tcl $(GRADE_PNR) scripts/check_rf_gates.tcl \
+		> $(GRADE_DIR)/reports/rf_gates_bad.log
+	grep -q '^FAIL rf-gates: 1 of 48 register-file clock pins not on their own gate$$' $(GRADE_DIR)/reports/rf_gates_bad.log
+	grep -q '^rf-gates: .*/rclk has the gate .* with ENA on .*, the net of wen_in, not of ren_in$$' \
+		$(GRADE_DIR)/reports/rf_gates_bad.log
+	@echo "check-rf-gates-bad: the read gate on the write enable fails as it must"
 
 # Record of the diagnosis at 0.833 ns, not a sign-off item: the grade's bench
 # at a time precision of 100 fs, at which a clock of 0.833 ns runs exactly;
