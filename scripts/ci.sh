@@ -59,11 +59,14 @@ flow() {
   step flow floorplan-bad-input make check-floorplan-bad
 }
 
-# The grade's flow through placement, its early sign-off and the equivalence of
-# its placed netlist with its RTL
+# The grade's flow through placement, its early sign-off, the equivalence of
+# its placed netlist with its RTL, and the register-file clock gates on the
+# placed database with their bad case
 release_20() {
   step release_20 flow_1200 make grade-place check-floorplan-1200 early-1200
   step release_20 equivalence_1200 make equiv-1200
+  step release_20 rf_gates_1200 make check-rf-gates GATE_STAGE=4_place
+  step release_20 rf_gates_bad_1200 make check-rf-gates-bad GATE_STAGE=4_place
 }
 
 # The patched sources serve the 1.1 bench and the grade, so they are made once
@@ -100,4 +103,4 @@ done
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

@@ -276,13 +276,13 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is cop
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of release 1.0 and, on the patched RTL, of release 1.1, the flow through placement with the floorplan check and the early sign-off, equivalence of the placed netlist, and the floorplan check on bad inputs, then the 1.2 GHz grade's flow through placement with its floorplan check and early sign-off and the equivalence of its placed netlist |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of release 1.0 and, on the patched RTL, of release 1.1, the flow through placement with the floorplan check and the early sign-off, equivalence of the placed netlist, and the floorplan check on bad inputs, then the 1.2 GHz grade's flow through placement with its floorplan check and early sign-off, the equivalence of its placed netlist, and the register-file clock-gate check on its placed database with its bad case |
 | `bash tb/run.sh` | every testbench run on the RTL |
 | `make final` | synthesis to GDS, netlist, parasitics and the hand-off views (LEF, Liberty at SS, TT and FF) in build/adm |
 | `make signoff` | every level from a clean checkout: `make final`, `make read-clear` and `make adm-1200`, the whole sign-off of `signoff/adm.toml`, `signoff/read_clear.toml` and `signoff/adm_1200.toml` one after another (`SIGNOFF_FLAGS=--record` adds an option to all three), and the own checks of each layout |
 | `make adm-1200` | the 1.2 GHz grade: the 1.1 sources, synthesis at 0.832 ns, the grade's floorplan to final stages, GDS and views of both modes in build/adm_1200 |
 | `make signoff-1200` | `make adm-1200`, the sign-off of `signoff/adm_1200.toml` and the grade's own checks |
-| `make own-checks-1200` | the 1.1 own checks on the grade, the abstract's footprint and pins against the 1.1 layout, and the loop check (`check-loop-hold`; `check-loop-hold-bad` shows it failing) |
+| `make own-checks-1200` | the 1.1 own checks on the grade, the abstract's footprint and pins against the 1.1 layout, the loop check (`check-loop-hold`; `check-loop-hold-bad` shows it failing), and the register-file clock gates (`check-rf-gates`, every `rclk` and `wclk` behind a gate of its own on that pin's enable; `check-rf-gates-bad` shows it failing) |
 | `make handoff-1200` | the grade's hand-off in build/handoff_adm_1200, compared with MANIFEST=FILE when given |
 | `make classes-1200` | the path classes of a grade stage within 150 ps of its worst (`CLASS_STAGE=4_place`, say) |
 | `make equiv-1200` | the grade's placed netlist against its RTL, and against the 1.1 RTL where a grade patch makes them differ |
