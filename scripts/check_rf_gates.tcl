@@ -51,6 +51,15 @@ proc net_loads {net} {
   return $loads
 }
 
+# Name a few pins of a list and count the rest
+proc pins {names} {
+  set text [join [lrange $names 0 2] ", "]
+  if {[llength $names] > 3} {
+    append text " and [expr {[llength $names] - 3}] more"
+  }
+  return $text
+}
+
 proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -205,13 +214,13 @@ set walk [catch {
         set buffer_loads [net_loads [$clock_iterm getNet]]
         set extra [lsearch -all -inline -exact -not $buffer_loads $pin]
         if {[llength $extra] > 0} {
-          fault $pin "has the buffer [$buffer getName], which drives [llength $extra] other pins too: [lrange $extra 0 3]"
+          fault $pin "has the buffer [$buffer getName], which also drives [pins $extra]"
         }
       }
       set gate_loads [net_loads [[$gate findITerm GCLK] getNet]]
       set extra [lsearch -all -inline -exact -not $gate_loads [lindex $expected_gate_loads 0]]
       if {[llength $extra] > 0} {
-        fault $pin "has the gate $gate_name, which drives [llength $extra] other pins too: [lrange $extra 0 3]"
+        fault $pin "has the gate $gate_name, which also drives [pins $extra]"
       }
     }
   }
@@ -226,7 +235,7 @@ dict for {gate_name served} $gate_pins {
   if {[llength $served] > 1} {
     foreach pin $served {
       set others [lsearch -all -inline -exact -not $served $pin]
-      fault $pin "shares the gate $gate_name with [llength $others] other pins: [lrange $others 0 1]"
+      fault $pin "shares the gate $gate_name with [pins $others]"
     }
   }
 }
