@@ -711,19 +711,87 @@ classes-1200:
 	CLASS_STAGE=$(CLASS_STAGE) $(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/reports/$(CLASS_STAGE)_classes.log \
 		$(GRADE)/flow/path_classes.tcl
 
-# Equivalence of the grade's placed netlist with its RTL. Where a grade patch
-# makes the grade's RTL differ from the 1.1 RTL, the netlist is proven against
-# the 1.1 RTL as well, which fails if any register's function moved.
+# Equivalence checking of the grade. The placed netlist is proven equal to the
+# grade's RTL, with the register files compared at their pins. The grade's
+# patch gates each register-file clock pin with that pin's own enable, so its
+# RTL is compared with the 1.1 RTL in two parts. The netlist synthesized from
+# the 1.1 RTL is proven equal to the 1.1 RTL and to a copy of the grade's RTL
+# whose register-file pins take the clock ahead of their gates, which shows
+# that the patch changes nothing but those pins. Each register-file wrapper of
+# the grade, with the register file's model built as logic, is then proven
+# equal to its wrapper in that copy, which shows that the model reads and
+# writes the same when only its enabled edges reach it. These proofs are
+# two-state, take the gate at its Liberty function and hold scan_en low in the
+# first part. They do not decide that a gate ever withholds an edge, nor the
+# timing of its enable, nor the model's unknown values, so the locked bench on
+# the RTL and on both netlists remains the check of the gated clocks.
 GRADE_EQUIV = $(MAKE) --no-print-directory -o $(GRADE_DIR)/4_place.v -o $(GRADE_DIR)/1_synth.v equiv RESULTS_DIR=$(GRADE_DIR)
+ECO_EQUIV = $(MAKE) --no-print-directory -o $(ECO_DIR)/1_synth.v equiv RESULTS_DIR=$(ECO_DIR) \
+	EQUIV_NETLIST=$(ECO_DIR)/1_synth.v
+UNIT_EQUIV = $(MAKE) --no-print-directory equiv-unit RESULTS_DIR=$(GRADE_DIR)
+GRADE_UNGATED := $(GRADE_DIR)/src_ungated
+REGFILE_WRAPPERS := adm_sram_flow:fakeregfile_128x64 adm_sram_queue:fakeregfile_64x64
+
+# $(call ungated_copy,SOURCES,COPY) copies SOURCES/rtl with the register-file
+# pins clocked ahead of their gates, and fails unless all four pins changed
+define ungated_copy
+rm -rf $(2)
+mkdir -p $(2)
+cp -r $(1)/rtl $(2)/
+sed -i -E 's/^(\s*\.[rw]clk\s*)\((read|write)_clock\)/\1(clk)/' $(2)/rtl/adm_sram_flow.v $(2)/rtl/adm_sram_queue.v
+test $$(cat $(2)/rtl/adm_sram_flow.v $(2)/rtl/adm_sram_queue.v | grep -cE '^\s*\.[rw]clk\s*\(clk\)') -eq 4
+@echo "ungated copy of $(1)/rtl in $(2)"
+endef
+
+# $(call unit_proofs,SOURCES,COPY[,SUFFIX]) proves each wrapper of SOURCES
+# against its copy in COPY
+define unit_proofs
+(for pair in $(REGFILE_WRAPPERS); do \
+	wrapper=$${pair%%:*}; model=$${pair#*:}; \
+	$(UNIT_EQUIV) EQUIV_UNIT_TOP=$$wrapper EQUIV_UNIT_NAME=equiv_$${wrapper}$(3) \
+		EQUIV_UNIT_GOLDEN="$(2)/rtl/$$wrapper.v $(2)/rtl/adm_clock_gate.v $(GRADE_SRC)/tb/models/$$model.v" \
+		EQUIV_UNIT_SOURCES="$(1)/rtl/$$wrapper.v $(1)/rtl/adm_clock_gate.v $(GRADE_SRC)/tb/models/$$model.v" \
+		|| exit 1; \
+done)
+endef
+
 .PHONY: equiv-1200
-equiv-1200: $(GRADE_DIR)/4_place.v $(GRADE_DIR)/1_synth.v
+equiv-1200: $(GRADE_DIR)/4_place.v $(GRADE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(GRADE_SRC)/patched
+	@echo "equiv-1200: the placed netlist against the grade's RTL"
 	$(GRADE_EQUIV) RTL_FILES="$(GRADE_RTL_FILES)"
-	@if cmp -s <(cat $(GRADE_RTL_FILES)) <(cat $(ECO_RTL_FILES)); then \
-		echo "equiv-1200: the grade's RTL is the 1.1 RTL, file for file"; \
-	else \
-		echo "equiv-1200: the grade's RTL differs from the 1.1 RTL; proving the netlist against the 1.1 RTL"; \
-		$(GRADE_EQUIV) RTL_FILES="$(ECO_RTL_FILES)"; \
-	fi
+	$(call ungated_copy,$(GRADE_SRC),$(GRADE_UNGATED))
+	@echo "equiv-1200: the 1.1 netlist against the 1.1 RTL and against the ungated copy"
+	$(ECO_EQUIV) EQUIV_NAME=equiv_rtl RTL_FILES="$(ECO_RTL_FILES)"
+	$(ECO_EQUIV) EQUIV_NAME=equiv_ungated RTL_FILES="$(addprefix $(GRADE_UNGATED)/,$(RTL_FILES))"
+	@echo "equiv-1200: each register-file wrapper against its ungated copy"
+	$(call unit_proofs,$(GRADE_SRC),$(GRADE_UNGATED))
+	@echo "equiv-1200: PASS"
+
+# Both parts must fail on a bad patch: the write gate of the flow banks on the
+# read enable, which only the wrapper proof can see, and the flow banks' write
+# enable pin on the read enable, which the proof against the 1.1 netlist must
+# catch
+GRADE_BAD := $(GRADE_DIR)/src_bad
+.PHONY: equiv-1200-bad
+equiv-1200-bad: $(ECO_DIR)/1_synth.v $(GRADE_SRC)/patched
+	@mkdir -p $(GRADE_DIR)/reports
+	rm -rf $(GRADE_BAD)
+	mkdir -p $(GRADE_BAD)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_BAD)/
+	sed -i -f tests/cases/regfile_gate_wrong_enable.sed $(GRADE_BAD)/rtl/adm_sram_flow.v
+	$(call ungated_copy,$(GRADE_BAD),$(GRADE_BAD)_ungated)
+	! $(call unit_proofs,$(GRADE_BAD),$(GRADE_BAD)_ungated,_bad) > $(GRADE_DIR)/reports/equiv_gate_bad.log 2>&1
+	grep -q '^equiv-unit: FAIL, not equal' $(GRADE_DIR)/reports/equiv_gate_bad.log
+	@echo "equiv-1200-bad: the write gate on the read enable fails as it must"
+	rm -rf $(GRADE_BAD)
+	mkdir -p $(GRADE_BAD)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_BAD)/
+	sed -i -f tests/cases/regfile_write_on_read.sed $(GRADE_BAD)/rtl/adm_sram_flow.v
+	$(call ungated_copy,$(GRADE_BAD),$(GRADE_BAD)_ungated)
+	! $(ECO_EQUIV) EQUIV_NAME=equiv_bad RTL_FILES="$(addprefix $(GRADE_BAD)_ungated/,$(RTL_FILES))" \
+		> $(GRADE_DIR)/reports/equiv_pin_bad.log 2>&1
+	grep -q '^equiv: FAIL, not equal' $(GRADE_DIR)/reports/equiv_pin_bad.log
+	@echo "equiv-1200-bad: the write enable pin on the read enable fails as it must"
 
 # The grade's floorplan and placement against the floorplan and scan targets.
 # Utilization is reported, since the outline is frozen at 1.0's.

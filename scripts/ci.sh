@@ -60,10 +60,11 @@ flow() {
 }
 
 # The grade's flow through placement, its early sign-off and the equivalence of
-# its placed netlist with its RTL
+# its placed netlist with its RTL and of its RTL with the 1.1 RTL
 release_20() {
   step release_20 flow_1200 make grade-place check-floorplan-1200 early-1200
   step release_20 equivalence_1200 make equiv-1200
+  step release_20 equivalence_1200-bad-input make equiv-1200-bad
 }
 
 # The patched sources serve the 1.1 bench and the grade, so they are made once
