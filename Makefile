@@ -793,6 +793,25 @@ equiv-1200-bad: $(ECO_DIR)/1_synth.v $(GRADE_SRC)/patched
 	grep -q '^equiv: FAIL, not equal' $(GRADE_DIR)/reports/equiv_pin_bad.log
 	@echo "equiv-1200-bad: the write enable pin on the read enable fails as it must"
 
+# Each register-file clock pin of the grade behind a gate of its own, whose
+# enable is the net on that pin's enable, through buffers and inverter pairs
+# after layout; 24 register files, and the 6 region gates besides
+REGFILE_GATES_NETLIST ?= $(GRADE_DIR)/1_synth.v
+REGFILE_GATES = python3 scripts/check_regfile_gates.py --regfiles 24 --other-gates 6
+.PHONY: check-regfile-gates check-regfile-gates-bad
+check-regfile-gates:
+	$(REGFILE_GATES) --netlist $(REGFILE_GATES_NETLIST)
+
+# The same check must fail on a copy of the netlist in which the write gate of
+# flow bank 3 is held open
+check-regfile-gates-bad:
+	@mkdir -p $(GRADE_DIR)/reports
+	sed -f tests/cases/regfile_gate_open.sed $(REGFILE_GATES_NETLIST) > $(GRADE_DIR)/reports/regfile_gate_open.v
+	! $(REGFILE_GATES) --netlist $(GRADE_DIR)/reports/regfile_gate_open.v > $(GRADE_DIR)/reports/regfile_gates_bad.log
+	grep '^FAIL' $(GRADE_DIR)/reports/regfile_gates_bad.log
+	grep -q '^FAIL enable: gen_flow_bank\[3\]\.u_flow_bank\.u_sram\.u_mem/wclk' $(GRADE_DIR)/reports/regfile_gates_bad.log
+	@echo "check-regfile-gates-bad: the open write gate of flow bank 3 fails as it must"
+
 # The grade's floorplan and placement against the floorplan and scan targets.
 # Utilization is reported, since the outline is frozen at 1.0's.
 GRADE_FLOORPLAN_VARS = $(GRADE_ENV) CHECK_UTILIZATION=report NUM_THREADS=$(CHECK_THREADS)
@@ -813,11 +832,11 @@ ci-flow-1200: grade-place check-floorplan-1200 early-1200 equiv-1200
 # products, idle power at the grade's clock, and the floorplan check on the
 # floorplan, placement and final databases
 GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef \
-	check-lef-footprint check-loop-hold
+	check-lef-footprint check-loop-hold check-regfile-gates
 GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
 	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
 	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.832 \
-	SCAN_SIM_DIR=build/scan_sim_$(GRADE) \
+	SCAN_SIM_DIR=build/scan_sim_$(GRADE) REGFILE_GATES_NETLIST=$(GRADE_DIR)/7_final.v \
 	CHECK_FLOORPLAN_DBS="$(GRADE_DIR)/2_floorplan.odb $(GRADE_DIR)/4_place.odb $(GRADE_DIR)/7_final.odb" \
 	CHECK_UTILIZATION=report NUM_THREADS=$(CHECK_THREADS)
 .PHONY: own-checks-1200 check-lef-footprint signoff-1200 handoff-1200

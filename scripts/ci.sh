@@ -59,10 +59,13 @@ flow() {
   step flow floorplan-bad-input make check-floorplan-bad
 }
 
-# The grade's flow through placement, its early sign-off and the equivalence of
-# its placed netlist with its RTL and of its RTL with the 1.1 RTL
+# The grade's flow through placement, its early sign-off, its register-file
+# clock gates and the equivalence of its placed netlist with its RTL and of its
+# RTL with the 1.1 RTL
 release_20() {
   step release_20 flow_1200 make grade-place check-floorplan-1200 early-1200
+  step release_20 regfile_gates_1200 make check-regfile-gates check-regfile-gates-bad \
+    REGFILE_GATES_NETLIST=build/adm_1200/4_place.v
   step release_20 equivalence_1200 make equiv-1200
   step release_20 equivalence_1200-bad-input make equiv-1200-bad
 }

@@ -282,10 +282,11 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is cop
 | `make signoff` | every level from a clean checkout: `make final`, `make read-clear` and `make adm-1200`, the whole sign-off of `signoff/adm.toml`, `signoff/read_clear.toml` and `signoff/adm_1200.toml` one after another (`SIGNOFF_FLAGS=--record` adds an option to all three), and the own checks of each layout |
 | `make adm-1200` | the 1.2 GHz grade: the 1.1 sources, synthesis at 0.832 ns, the grade's floorplan to final stages, GDS and views of both modes in build/adm_1200 |
 | `make signoff-1200` | `make adm-1200`, the sign-off of `signoff/adm_1200.toml` and the grade's own checks |
-| `make own-checks-1200` | the 1.1 own checks on the grade, the abstract's footprint and pins against the 1.1 layout, and the loop check (`check-loop-hold`; `check-loop-hold-bad` shows it failing) |
+| `make own-checks-1200` | the 1.1 own checks on the grade, the abstract's footprint and pins against the 1.1 layout, the loop check (`check-loop-hold`; `check-loop-hold-bad` shows it failing) and the register-file clock gates of the final netlist |
 | `make handoff-1200` | the grade's hand-off in build/handoff_adm_1200, compared with MANIFEST=FILE when given |
 | `make classes-1200` | the path classes of a grade stage within 150 ps of its worst (`CLASS_STAGE=4_place`, say) |
 | `make equiv-1200` | the grade's placed netlist against its RTL; the 1.1 netlist against the 1.1 RTL and against a copy of the grade's RTL with the register-file clock gates bypassed; each register-file wrapper of the grade, with the register file's model, against its bypassed copy (`equiv-1200-bad` shows both parts failing) |
+| `make check-regfile-gates` | each register-file clock pin of the grade behind its own gate on that pin's enable, in the netlist `REGFILE_GATES_NETLIST` (the synthesized one by default; `check-regfile-gates-bad` shows it failing) |
 | `make bench-fine-1200` | not a sign-off item: the record of the diagnosis at 0.833 ns, the grade's bench built at 100 fs, where a clock of 0.833 ns runs exactly (`make bench-fine-1200-bad` shows it failing on the 1.0 RTL) |
 | `make pictures-1200` | the pictures of the grade's routed layout, `doc/images/adm_1200_*.png` |
 | `make read-clear` | the release 1.1 ECO on a built 1.0 folder: the patched sources, the reference synthesis, the ECO stages, GDS and views of both modes in build/read_clear |
