@@ -59,12 +59,15 @@ flow() {
   step flow floorplan-bad-input make check-floorplan-bad
 }
 
-# The grade's flow through placement, its early sign-off, the equivalence of
-# its placed netlist with its RTL, and the register-file clock gates on the
-# placed database with their bad case
+# The grade's flow through placement, its early sign-off, its register-file
+# clock gates in the placed netlist and database, and the equivalence of its
+# placed netlist with its RTL and of its RTL with the 1.1 RTL
 release_20() {
   step release_20 flow_1200 make grade-place check-floorplan-1200 early-1200
+  step release_20 regfile_gates_1200 make check-regfile-gates check-regfile-gates-bad \
+    REGFILE_GATES_NETLIST=build/adm_1200/4_place.v
   step release_20 equivalence_1200 make equiv-1200
+  step release_20 equivalence_1200-bad-input make equiv-1200-bad
   step release_20 rf_gates_1200 make check-rf-gates GATE_STAGE=4_place
   step release_20 rf_gates_bad_1200 make check-rf-gates-bad GATE_STAGE=4_place
 }
@@ -103,4 +106,4 @@ done
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
