@@ -867,8 +867,9 @@ check-loop-hold-bad:
 	@echo "check-loop-hold-bad: the delay cell on the worst loop fails as it must"
 
 # Each register-file clock pin behind a clock gate of its own, one buffer after
-# it at most, whose enable is the net on that pin's own enable pin (rclk with
-# ren_in, wclk with wen_in). GATE_STAGE=4_place, say, checks an earlier stage.
+# it at most, whose enable is the signal on that pin's own enable pin (rclk with
+# ren_in, wclk with wen_in), the same net or one through buffers and inverter
+# pairs. GATE_STAGE=4_place, say, checks an earlier stage.
 .PHONY: check-rf-gates check-rf-gates-bad
 check-rf-gates:
 	$(GRADE_PNR) scripts/check_rf_gates.tcl
@@ -880,7 +881,7 @@ check-rf-gates-bad:
 	! CHECK_CASE=tests/cases/rf_gate_swapped_enable.tcl $(GRADE_PNR) scripts/check_rf_gates.tcl \
 		> $(GRADE_DIR)/reports/rf_gates_bad.log
 	grep -q '^FAIL rf-gates: 1 of 48 register-file clock pins not on their own gate$$' $(GRADE_DIR)/reports/rf_gates_bad.log
-	grep -q '^rf-gates: .*/rclk has the gate .* with ENA on .*, the net of wen_in, not of ren_in$$' \
+	grep -q '^rf-gates: .*/rclk has the gate .* with ENA on .*, the signal of wen_in, not of ren_in$$' \
 		$(GRADE_DIR)/reports/rf_gates_bad.log
 	@echo "check-rf-gates-bad: the read gate on the write enable fails as it must"
 

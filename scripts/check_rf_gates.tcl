@@ -91,6 +91,46 @@ proc is_buffer {inst} {
   return [expr {[$cell is_buffer] && $inputs == 1 && $outputs == 1}]
 }
 
+proc is_inverter {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "no Liberty cell for [[$inst getMaster] getName] of [$inst getName]"
+  }
+  return [$cell is_inverter]
+}
+
+# Return the net that a signal starts from, back through buffers and pairs of
+# inverters, with the name of the signal's net at each end. Placement repairs
+# the enables with such cells, so a gate's ENA and its register file's enable
+# pin carry one signal on different nets.
+proc signal_source {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set drivers [net_drivers $net]
+    if {[llength $drivers] != 1} {
+      return $net
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {[is_buffer $inst]} {
+      set net [[buffer_input $inst] getNet]
+      continue
+    }
+    if {![is_inverter $inst]} {
+      return $net
+    }
+    set inner [[buffer_input $inst] getNet]
+    set inner_drivers [net_drivers $inner]
+    if {[llength $inner_drivers] != 1 || ![is_inverter [[lindex $inner_drivers 0] getInst]]} {
+      return $net
+    }
+    set net [[buffer_input [[lindex $inner_drivers 0] getInst]] getNet]
+  }
+  error "no source of [$net getName] within 64 buffers"
+}
+
+proc signal_name {net source} {
+  return [expr {$net eq $source ? $net : "$net from $source"}]
+}
+
 proc buffer_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -116,6 +156,7 @@ set pins 0
 set faulty {}
 set faults {}
 set gate_pins {}
+set buffered_enables 0
 proc fault {pin text} {
   dict set ::faulty $pin 1
   lappend ::faults "rf-gates: $pin $text"
@@ -132,12 +173,14 @@ set walk [catch {
     set inst [dict get $register_files $name]
     incr macros
     set enable_nets {}
+    set enable_sources {}
     foreach enable {ren_in wen_in} {
       set iterm [$inst findITerm $enable]
       if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
         dict set enable_nets $enable ""
       } else {
         dict set enable_nets $enable [[$iterm getNet] getName]
+        dict set enable_sources $enable [[signal_source [$iterm getNet]] getName]
       }
     }
     foreach {clock enable other} {rclk ren_in wen_in wclk wen_in ren_in} {
@@ -200,10 +243,17 @@ set walk [catch {
         fault $pin "has the gate $gate_name with no net on ENA"
       } else {
         set ena_net [[$ena getNet] getName]
-        if {$ena_net eq [dict get $enable_nets $other]} {
-          fault $pin "has the gate $gate_name with ENA on $ena_net, the net of $other, not of $enable"
-        } elseif {$ena_net ne [dict get $enable_nets $enable]} {
-          fault $pin "has the gate $gate_name with ENA on $ena_net, not on [dict get $enable_nets $enable] of $enable"
+        set ena_source [[signal_source [$ena getNet]] getName]
+        if {$ena_source eq [dict get $enable_sources $enable]} {
+          if {$ena_net ne [dict get $enable_nets $enable]} {
+            incr buffered_enables
+          }
+        } elseif {$ena_source eq [dict get $enable_sources $other]} {
+          fault $pin "has the gate $gate_name with ENA on $ena_net, the signal of $other, not of $enable"
+        } else {
+          fault $pin "has the gate $gate_name with ENA on [signal_name $ena_net $ena_source],\
+            not the signal of $enable\
+            ([signal_name [dict get $enable_nets $enable] [dict get $enable_sources $enable]])"
         }
       }
 
@@ -241,6 +291,7 @@ dict for {gate_name served} $gate_pins {
 }
 
 puts "rf-gates: $stage, $macros register files, $pins clock pins, [dict size $gate_pins] clock gates found"
+puts "rf-gates: $buffered_enables gates take their enable through buffers or inverter pairs"
 foreach line [lsort $faults] {
   puts $line
 }
