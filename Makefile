@@ -721,6 +721,42 @@ classes-1200:
 	CLASS_STAGE=$(CLASS_STAGE) $(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/reports/$(CLASS_STAGE)_classes.log \
 		$(GRADE)/flow/path_classes.tcl
 
+# Each register file's clock against the registers that launch into it, with
+# the slack of its inputs and read data, SKEW_STAGE=5_cts_tree say
+SKEW_STAGE ?= 7_final
+.PHONY: skew-1200
+skew-1200:
+	SKEW_STAGE=$(SKEW_STAGE) $(if $(filter 7_final,$(SKEW_STAGE)),SKEW_SPEF=$(GRADE_DIR)/7_final.spef) \
+		$(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/reports/$(SKEW_STAGE)_register_files.log $(GRADE)/flow/register_file_skew.tcl
+	@cat $(GRADE_DIR)/reports/$(SKEW_STAGE)_register_files.txt
+
+# Delay cells of the grade's final netlist by the pins they serve and the
+# stage that put them in
+.PHONY: delay-cells-1200 delay-cells-bad
+delay-cells-1200:
+	python3 scripts/delay_cells.py --netlist $(GRADE_DIR)/7_final.v \
+		$(foreach stage,5_cts 6_route 6_eco,--stage $(stage)=$(GRADE_DIR)/$(stage).def)
+
+delay-cells-bad:
+	! python3 scripts/delay_cells.py --netlist tests/cases/delay_cells_bad.v > build/delay_cells_bad.log
+	grep -q '^FAIL delay-cells: unparsed statement' build/delay_cells_bad.log
+	@echo "delay-cells-bad: the broken netlist fails as it must"
+
+# Power of a sign-off run of the grade by class of cell, with the register
+# files' clock pins apart and their power were each pin clocked only while its
+# enable is high
+POWER_RUN ?= build/signoff/$(GRADE)
+.PHONY: power-classes-1200 power-classes-bad
+power-classes-1200:
+	python3 scripts/power_classes.py --run $(POWER_RUN) --limits signoff/$(GRADE).limits.toml
+
+power-classes-bad:
+	@mkdir -p build
+	! python3 scripts/power_classes.py --run tests/cases/power_classes_bad --limits signoff/$(GRADE).limits.toml \
+		> build/power_classes_bad.log
+	grep -q '^FAIL power-classes: unparsed line' build/power_classes_bad.log
+	@echo "power-classes-bad: the truncated table fails as it must"
+
 # Equivalence checking of the grade. The placed netlist is proven equal to the
 # grade's RTL, with the register files compared at their pins. The grade's
 # patch gates each register-file clock pin with that pin's own enable, so its

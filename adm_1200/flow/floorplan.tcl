@@ -195,10 +195,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $pin_count pins placed from $pin_order"
 
+# Find the register files' own clock gates, one on each clock pin
+set register_file_gates {}
+foreach inst [$block getInsts] {
+  if {![string match $macro_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set driver ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $clock_gate_cell} {
+      error "[$inst getName]/$pin is not driven by a $clock_gate_cell"
+    }
+    lappend register_file_gates $inst $pin $driver
+  }
+}
+
 # Place the region clock gates at the clock entry, inside the middle channel
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && $inst ni $register_file_gates} {
     lappend gates $inst
   }
 }
@@ -219,5 +239,33 @@ foreach gate $gates {
   incr row_index 2
 }
 puts "floorplan: [llength $gates] clock gates placed at x [format %.2f $clock_x]"
+
+# Size each register file's two gates to drive its clock pin within the slew
+# limit, and place them one above the other in the channel beside the pins.
+# The gate of the netlist, an ICGx1, gave the pin a 268 ps edge at SS.
+set gate_master [[ord::get_db] findMaster $register_file_gate_cell]
+foreach {macro pin gate} $register_file_gates {
+  $gate swapMaster $gate_master
+  set pin_box [[$macro findITerm rclk] getBBox]
+  set width [um [$gate_master getWidth]]
+  set side [expr {[$macro getOrient] in {R0 MX} ? -1 : 1}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set x [expr {$side < 0 ? $pin_x - $register_file_gate_offset - $width : $pin_x + $register_file_gate_offset}]
+  set row_offset [expr {$pin eq "rclk" ? 0 : 1}]
+  set y [expr {$core_ly + (int(floor(($pin_y - $core_ly) / $row_height)) + $row_offset) * $row_height}]
+  set x [expr {round(($core_lx + [snap [expr {$x - $core_lx}] $site_width]) * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && $x >= [$box xMin] && $x <= [$box xMax]} {
+      $gate setOrient [$row getOrient]
+    }
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  $gate setDoNotTouch 1
+}
+puts "floorplan: [expr {[llength $register_file_gates] / 3}] register-file clock gates sized to $register_file_gate_cell and placed beside their pins"
 
 save_stage 2_floorplan

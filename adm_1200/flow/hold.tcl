@@ -1,8 +1,8 @@
 # Register-file clocks and hold of adm_1200
 
-# Levels of the register tree above the nearest register's leaf at which each
-# register file's clock buffer is hung
-set register_file_clock_lift 2
+# Levels of the register tree above the nearest register's leaf at which
+# each register file's two clock gates are hung
+set register_file_clock_lift 3
 
 # Hold at the register-file pins is padded on the short branches of each pin's
 # hold path. A hold cell on a write-data pin itself would also delay the
@@ -192,4 +192,135 @@ proc repair_endpoint_hold {margin} {
     }
   }
   puts "end hold: $added cells added in all"
+}
+
+# Registers whose short paths into a register-file pin miss this hold slack
+# at the fast corner are clocked later, by one clock buffer on their leaf for
+# each step of the delay that they lack
+set register_file_hold_target 12
+set late_leaf_buffer BUFx4_ASAP7_75t_L
+set late_leaf_step 12
+set late_leaf_stages 4
+
+proc delay_launching_leaves {target} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::macro_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![$iterm isClocked]} {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+
+  # Find each launching register's largest lack
+  set lacks {}
+  set ends [find_timing_paths -path_delay min -scene func_fast -to $pins -group_path_count 100000 \
+    -endpoint_path_count 64 -unique_paths_to_endpoint -slack_max $target]
+  foreach end $ends {
+    set start [get_property $end startpoint]
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    if {[string match $::macro_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set lack [expr {$target - [get_property $end slack]}]
+    set name [$inst getName]
+    if {![dict exists $lacks $name] || [dict get $lacks $name] < $lack} {
+      dict set lacks $name $lack
+    }
+  }
+
+  # Group their clock pins by leaf and by the steps that they lack
+  set groups {}
+  dict for {name lack} $lacks {
+    set inst [[ord::get_db_block] findInst $name]
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set clock_pin $iterm
+      }
+    }
+    set steps [expr {min($::late_leaf_stages, int(ceil($lack / $::late_leaf_step)))}]
+    dict lappend groups [list [[$clock_pin getNet] getName] $steps] "$name/[[$clock_pin getMTerm] getName]"
+  }
+
+  # Put the steps in front of each group
+  set cell [get_lib_cells */$::late_leaf_buffer]
+  set added 0
+  dict for {key clock_pins} $groups {
+    set steps [lindex $key 1]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $cell -load_pins [lmap pin $clock_pins {sta::find_pin $pin}] \
+        -buffer_name late_leaf -net_name late_leaf
+      incr added
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match late_leaf* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts [format "late leaves: %d registers launching into the register files under %.1f ps of hold, %d buffers on %d leaves" \
+    [dict size $lacks] $target $added [dict size $groups]]
+}
+
+# Registers that capture a register file's read data with less than this
+# setup slack at the slow corner are clocked one step later, where what they
+# launch keeps the reserve. After the tree the placement's wires read these
+# paths some 35 ps better than the extracted layout does.
+set read_capture_target 60
+set read_capture_reserve 80
+
+proc delay_read_captures {target reserve} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::macro_pattern [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set ends [find_timing_paths -path_delay max -scene func_slow -through $pins -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $target]
+  set groups {}
+  set kept 0
+  foreach end $ends {
+    set inst [[sta::sta_to_db_pin [get_property $end endpoint]] getInst]
+    if {[string match $::macro_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin ""
+    set launch_slack ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set clock_pin $iterm
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && ($launch_slack eq "" || $slack < $launch_slack)} {
+          set launch_slack $slack
+        }
+      }
+    }
+    if {$clock_pin eq "" || $launch_slack eq "" || $launch_slack < $reserve} {
+      incr kept
+      continue
+    }
+    dict lappend groups [[$clock_pin getNet] getName] "[$inst getName]/[[$clock_pin getMTerm] getName]"
+  }
+  set cell [get_lib_cells */$::late_leaf_buffer]
+  dict for {net clock_pins} $groups {
+    insert_buffer -buffer_cell $cell -load_pins [lmap pin [lsort -unique $clock_pins] {sta::find_pin $pin}] \
+      -buffer_name late_capture -net_name late_capture
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match late_capture* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts [format "late captures: %d registers under %.1f ps of setup from read data, %d leaves delayed a step, %d kept for what they launch" \
+    [llength $ends] $target [dict size $groups] $kept]
 }

@@ -15,3 +15,8 @@ file mkdir $reports_dir
 # The outline, pin order and macro rows are those of 1.0. The grade's cells
 # fill the frozen core to whatever utilization they need, which is reported.
 set utilization_limit 0.60
+
+# Each register-file clock pin has a gate of its own, sized up from the
+# netlist's ICGx1 and placed beside the pins
+set register_file_gate_cell ICGx8DC_ASAP7_75t_L
+set register_file_gate_offset 3.0
