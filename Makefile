@@ -288,7 +288,7 @@ xcheck-bad:
 VT_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 vt-share:
-	python3 scripts/vt_share.py --def $(RESULTS_DIR)/7_final.def $(VT_LEFS) --limit-pct $(SLVT_LIMIT_PCT)
+	python3 scripts/vt_share.py --def $(RESULTS_DIR)/7_final.def $(VT_LEFS) --limit-pct $(SLVT_LIMIT_PCT) $(VT_GOALS)
 
 vt-share-bad:
 	@mkdir -p build/vt_share
@@ -721,6 +721,11 @@ classes-1200:
 	CLASS_STAGE=$(CLASS_STAGE) $(GRADE_PNR) $(PNR_LOG) $(GRADE_DIR)/reports/$(CLASS_STAGE)_classes.log \
 		$(GRADE)/flow/path_classes.tcl
 
+# Counts that release 2.1 of the grade is held to: at most 2.0's SLVT cells and
+# 1.1's standard cells, and a quarter of 2.0's branch and end hold cells
+GRADE_VT_GOALS := --max-slvt 11451 --max-cells 48781
+GRADE_MAX_HOLD_CELLS := 1700
+
 # Each register file's clock against the registers that launch into it, with
 # the slack of its inputs and read data, SKEW_STAGE=5_cts_tree say
 SKEW_STAGE ?= 7_final
@@ -734,7 +739,7 @@ skew-1200:
 # stage that put them in
 .PHONY: delay-cells-1200 delay-cells-bad
 delay-cells-1200:
-	python3 scripts/delay_cells.py --netlist $(GRADE_DIR)/7_final.v \
+	python3 scripts/delay_cells.py --netlist $(GRADE_DIR)/7_final.v --max-hold $(GRADE_MAX_HOLD_CELLS) \
 		$(foreach stage,5_cts 6_route 6_eco,--stage $(stage)=$(GRADE_DIR)/$(stage).def)
 
 delay-cells-bad:
@@ -877,9 +882,9 @@ ci-flow-1200: grade-place check-floorplan-1200 early-1200 equiv-1200
 # Own checks on the grade's layout: the 1.1 set on the grade's RTL, bench and
 # products, idle power at the grade's clock, and the floorplan check on the
 # floorplan, placement and final databases
-GRADE_OWN_CHECKS := scan-sim xcheck vt-share idle-power check-floorplan check-views check-views-shift check-lef \
+GRADE_OWN_CHECKS := scan-sim xcheck vt-share delay-cells-1200 idle-power check-floorplan check-views check-views-shift check-lef \
 	check-lef-footprint check-loop-hold check-regfile-gates check-rf-gates
-GRADE_CHECK_VARS := $(GRADE_ENV) VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
+GRADE_CHECK_VARS := $(GRADE_ENV) VT_GOALS="$(GRADE_VT_GOALS)" EXTRA_MODELS=scripts/models/ICGx8DC_ASAP7_75t_L.v VIEWS_DIR=$(GRADE_VIEWS_DIR) POWER_DIR=build/power_$(GRADE) \
 	VIEW_CHECK_DIR=build/check_views_$(GRADE) XCHECK_DIR=build/xcheck_$(GRADE) XCHECK_RTL="$(GRADE_RTL_FILES)" \
 	XCHECK_NETLIST=$(GRADE_DIR)/7_final.v POWER_BENCH_DIR=$(GRADE_SRC)/tb IDLE_POWER_PERIOD_NS=0.832 \
 	SCAN_SIM_DIR=build/scan_sim_$(GRADE) REGFILE_GATES_NETLIST=$(GRADE_DIR)/7_final.v \

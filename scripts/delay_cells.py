@@ -95,6 +95,9 @@ def main():
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
                         help="a stage's DEF, in order, to tell which stage put each cell in")
     parser.add_argument("--cells", default="HB")
+    parser.add_argument("--hold-sources", default="branch_hold,end_hold",
+                        help="names of the cells that hold repair put in, counted against --max-hold")
+    parser.add_argument("--max-hold", type=int, help="most cells put in for hold")
     args = parser.parse_args()
 
     instances, loads, outputs = read_netlist(args.netlist)
@@ -142,7 +145,12 @@ def main():
         print(f"{'first seen in':28s}" + "".join(f"{source:>12s}" for source in sources))
         for stage_name in names:
             print(f"{stage_name:28s}" + "".join(f"{by_stage[(source, stage_name)]:12d}" for source in sources))
-    print("PASS delay-cells")
+    hold = sum(count for (source, _), count in table.items() if source in args.hold_sources.split(","))
+    print(f"FIGURE hold_cells {hold}")
+    if args.max_hold is not None and hold > args.max_hold:
+        fail(f"{hold} cells named {args.hold_sources} put in for hold, more than {args.max_hold}")
+    print(f"PASS delay-cells: {hold} cells put in for hold by {args.hold_sources}"
+          + (f", at most {args.max_hold}" if args.max_hold is not None else ""))
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ threads=${CHECK_THREADS:-4}
 models=${CELL_MODELS:-build/cell_models/asap7_tt.v}
 start=$SECONDS
 bench=${POWER_BENCH_DIR:-tb}
-sources=("$bench/adm_model.sv" "$bench/adm_tb.sv" "$netlist" "$models" tb/models/ICGx1_ASAP7_75t_L.v
+sources=("$bench/adm_model.sv" "$bench/adm_tb.sv" "$netlist" "$models" tb/models/ICGx1_ASAP7_75t_L.v ${EXTRA_MODELS:-}
   tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v scripts/power_harness.cpp)
 
 for file in "${sources[@]}"; do

@@ -24,7 +24,7 @@ cp -p "$netlist" "$build/netlist.v" || fail "cannot copy $netlist"
 python3 scripts/scan_chains.py "$build/netlist.v" --chains "$chains" --args "$build/chains.args" || fail "the chains could not be traced"
 
 # Build the simulation again only when a source changed
-sources=("$build/netlist.v" "$models" tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.v
+sources=("$build/netlist.v" "$models" tb/models/ICGx1_ASAP7_75t_L.v ${EXTRA_MODELS:-} tb/models/fakeregfile_128x64.v
   tb/models/fakeregfile_64x64.v tests/scan_shift_tb.sv)
 key=$(sha256sum "${sources[@]}" | sha256sum | cut -c1-64)
 if [ -x "$build/obj/scan_shift_tb" ] && [ "$(cat "$build/obj.key" 2>/dev/null)" = "$key" ]; then

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--max-slvt", type=int, help="most SLVT cells allowed")
+    parser.add_argument("--max-cells", type=int, help="most standard cells allowed")
     args = parser.parse_args()
 
     # Classify the masters by their LEF class
@@ -108,10 +110,19 @@ def main():
     share = 100.0 * counts["slvt"] / counts["cells"]
     line = f"{counts['slvt']} of {counts['cells']} standard cells are SLVT, {share:.2f}%, limit {args.limit_pct:g}%"
     print(f"FIGURE slvt_share_pct {share:.2f}")
-    if share <= args.limit_pct:
+    print(f"FIGURE slvt_cells {counts['slvt']}")
+    print(f"FIGURE standard_cells {counts['cells']}")
+    faults = []
+    if share > args.limit_pct:
+        faults.append(f"share over {args.limit_pct:g}%")
+    if args.max_slvt is not None and counts["slvt"] > args.max_slvt:
+        faults.append(f"more than {args.max_slvt} SLVT cells")
+    if args.max_cells is not None and counts["cells"] > args.max_cells:
+        faults.append(f"more than {args.max_cells} standard cells")
+    if not faults:
         print(f"PASS vt-share: {line}")
         return 0
-    print(f"FAIL vt-share: {line}")
+    print(f"FAIL vt-share: {line}; {', '.join(faults)}")
     return 1
 
 

@@ -41,7 +41,7 @@ if [ -n "${XCHECK_DESIGN:-}" ]; then
   run case $XCHECK_DESIGN
 else
   run rtl ${XCHECK_RTL:-rtl/*.v} tb/models/*.v
-  run synth "${XCHECK_NETLIST:-build/adm/1_synth.v}" "$models" tb/models/ICGx1_ASAP7_75t_L.v \
+  run synth "${XCHECK_NETLIST:-build/adm/1_synth.v}" "$models" tb/models/ICGx1_ASAP7_75t_L.v ${EXTRA_MODELS:-} \
     tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
 fi
 

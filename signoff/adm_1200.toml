@@ -46,6 +46,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# Release 2.1 goals beside the specification's limits: the margins that 2.0
+# kept, and a quarter off 2.0's 232.7 mW on the workload, which the register
+# files' clock gates are to bring
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 174.5
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
