@@ -803,3 +803,220 @@ that misses.
 
 ``make adm-1200`` builds the grade's layout into ``build/adm_1200``, and ``make signoff-1200`` signs it off against the
 specification's limits for the grade. The README gives the grade's measured figures with the run that made each.
+
+Release 2.1
+-----------
+
+Release 2.0 signs off the grade at 0.832 ns, but two of its costs have one cause each, and both sit at the register
+files. Release 2.1 recovers them on the same level, limits, outline, pins, pin order, bench and pipeline stations. Its
+layout replaces 2.0 as the grade's release, and 2.0 still builds from its own commit (``aa71f6b``).
+
+- Area. Each register file asks for 50 ps of hold on every input pin, and hold uncertainty adds 10 ps. In 2.0 the
+  register files see the clock 20 to 60 ps after the registers that launch into them, so the short branches into
+  their pins are padded with delay cells.
+- Power. The register-file model charges 1.345 pJ on each edge of each of its two clock pins, whatever the
+  enables. At 1.202 GHz that is 6.47 mW a register file and 155.2 mW for the 24, although a flow bank reads and writes
+  on about a quarter of the cycles and a queue bank on about half.
+
+The estimate below was taken from the 2.0 layout (run g_832, byte for byte the layout of clean-2.0b) before any 2.1
+layout was built. ``make skew-1200``, ``make delay-cells-1200`` and ``make power-classes-1200`` make its reports.
+
+Delay cells of 2.0
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Delay cells of the 2.0 layout by the pin they serve and by who put them in
+   :header-rows: 1
+   :widths: 34 18 14 18 16
+
+   * - Served pin
+     - branch repair
+     - end padding
+     - the router's hold repair
+     - all
+   * - register-file write data
+     - 5,518
+     - 0
+     - 0
+     - 5,518
+   * - register-file address
+     - 1,129
+     - 0
+     - 280
+     - 1,409
+   * - register-file enable
+     - 83
+     - 0
+     - 42
+     - 125
+   * - register end in func
+     - 0
+     - 0
+     - 757
+     - 757
+   * - scan link in shift
+     - 0
+     - 76
+     - 321
+     - 397
+   * - all
+     - 6,730
+     - 76
+     - 1,402
+     - 8,208
+
+The clock-tree stage put in 6,625 of the branch cells, 63 of the end cells and 829 of the router's, global routing
+the rest but 66, which the ECO added. The release 2.0 record counts the first two columns, 6,806 cells, as the cells
+put in for hold, and 2.1 is held to the same count. Port buffers and the router's setup buffers that happen to be
+delay cells (474) are no hold cells.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Before repair, with the tree of 2.0, each register file's pins see the edge at SS 226 to 268 ps and at FF 130 to
+166 ps. The bank registers that launch into the write pins see it at SS 204 to 220 ps (FF 116 to 130 ps), and the
+crossbar stations that launch the read addresses at SS 179 to 184 ps (FF 104 to 109 ps). Hold at FF then misses by up
+to 36.8 ps at a write pin and 41.6 ps at a read pin. To meet hold at FF with 8 ps to spare, the register file must
+see the edge earlier, against its launching registers, by the amounts below.
+
+.. list-table:: Skew that each register file lacks at FF before repair, 2.0 tree
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Register files
+     - write pins
+     - read pins
+     - needed
+   * - flow banks 0 to 7 (far row)
+     - 36.4 to 44.8 ps
+     - 36.2 to 49.6 ps
+     - 36 to 50 ps
+   * - flow banks 8 to 15
+     - 19.7 to 33.2 ps
+     - 13.5 to 34.3 ps
+     - 23 to 34 ps
+   * - queue banks 0 to 7
+     - 19.4 to 23.1 ps
+     - 9.8 to 19.4 ps
+     - 19 to 23 ps
+
+The tap cannot give this (finding 19 of the design review). In the 2.0 tree the root buffer drives at FF 13 to 16 ps,
+the row gates 28 to 33 ps, the first level below them 41 to 48 ps and the second 67 to 79 ps, and the leaves 116 to
+130 ps. A register file's gate must go behind a tap and a route of up to 200 um, and the sized gate itself (ICGx8DC)
+takes about 45 ps at SS by its Liberty at one 25 fF pin. From the first level below a row gate, with two repeated
+stages of route,
+the pins would see the edge at about 185 ps at SS, 20 to 35 ps before the launching bank registers but not before the
+crossbar stations. That covers the queue banks and part of the near flow banks only. The rest is built by making the
+launching registers' leaves later: a clock buffer on a leaf, in front of the registers that lack skew, gives about
+12 ps at FF and 20 ps at SS, so two to four buffers a leaf cover the far row.
+
+Setup that moves with the skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class below was read at SS on the 2.0 layout. A shift of 50 ps at FF is about 80 ps at SS.
+
+.. list-table:: Setup at SS on the 2.0 layout and what the skew does to it
+   :header-rows: 1
+   :widths: 42 22 36
+
+   * - Path class
+     - 2.0 worst
+     - with the register files 80 ps earlier, or the launchers later
+   * - register into a write pin (``forward_hit`` select into the write data, fanout 64, included)
+     - +124.7 ps (flow bank 8)
+     - loses the skew: +45 ps or more
+   * - crossbar station into a read pin
+     - +287 ps and more
+     - loses the skew: +200 ps or more
+   * - read data into a bank register (``res_count``)
+     - +10.6 ps (flow bank 5)
+     - gains what the register file gains, loses what the capturing register gains
+   * - bank loop, read data into the write data
+     - +49 ps at global route
+     - none from the skew; the gates fed from one net keep the reconvergence credit up to the gates
+   * - read and write enables into the gates
+     - +287.8 ps (read), +475.9 ps (write)
+     - lose the gate's delay and the skew: +150 ps or more; the queue banks' enables from the second queue
+       station have +377 ps or more
+
+Power
+~~~~~
+
+.. list-table:: Power on the sign-off workload, 2.0 layout (``make power-classes-1200`` on run so_power_g832)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - mW
+     - share
+   * - register-file clock pins
+     - 155.2
+     - 66.7%
+   * - register files at the specification's 1.8 mW each
+     - 43.2
+     - 18.6%
+   * - register files, reads and writes
+     - 3.4
+     - 1.5%
+   * - registers
+     - 15.8
+     - 6.8%
+   * - logic
+     - 7.3
+     - 3.1%
+   * - clock tree
+     - 7.0
+     - 3.0%
+   * - delay cells
+     - 0.7
+     - 0.3%
+   * - total
+     - 232.7
+     -
+
+On the workload a flow bank reads on 21 to 33% of the cycles and writes on as many, and a queue bank on 44 to 57%.
+With each clock pin clocked only while its enable is high, the register files' clock pins would take 52.8 mW and the
+total 130.3 mW, 44% lower. The gates hang below the row gates, so the idle figure should barely move.
+
+Goals
+~~~~~
+
+.. list-table:: Goals of release 2.1, set from the estimate
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - 2.0 (clean-2.0b)
+     - 2.1 goal
+   * - setup at SS in func; hold at FF and SS in both modes
+     - +12.5 ps; +6.4 / +25.3 ps
+     - at least +10 ps; at least +5 ps at every corner of both modes
+   * - delay cells put in for hold (branch repair and end padding)
+     - 6,806
+     - at most 1,700
+   * - standard cells, final
+     - 52,175
+     - at most 48,781
+   * - total power on the sign-off workload
+     - 232.7 mW
+     - at most 174.5 mW (25% lower); about 130 mW expected
+   * - standard-cell power at TT, full load; idle ratio
+     - 29.604 mW; 4.79%
+     - not higher; at most 15%
+   * - SLVT cells
+     - 11,451 (21.95%)
+     - at most 11,451; share at most 28%
+
+The sign-off configuration of the grade holds the setup, hold and power goals, and the grade's own checks hold the
+counts. IR drop, the bench's rates and latency, coverage, mutants, DRC, LVS and clock slew stay as the limits ask.
+
+The 2.1 layout
+~~~~~~~~~~~~~~
+
+The grade's patch gates ``rclk`` with the net on ``ren_in`` and ``wclk`` with the net on ``wen_in``, with an ICGx1 in
+each register-file wrapper. The floorplan sizes each gate to ICGx8DC and places the two gates of a register file one
+above the other beside its clock pins. In shift the gates open on ``scan_en``, as the row gates do. The clock-tree
+stage builds the tree with the gates as sinks of the register tree and puts both gates of a register file on one net.
+It then clocks later, by one clock buffer a step on their leaf, the registers whose short paths into a register-file
+pin miss 12 ps of hold at FF, and a step later the registers that capture a register file's read data with less than
+60 ps of setup where what they launch keeps 80 ps. A stage after the hold ECO takes SLVT cells back to LVT wherever
+every path through them keeps 20 ps of setup at SS. ``runs/adm_1200_closure.rst`` records each attempt.

@@ -309,3 +309,105 @@ The grade's sign-off in the clean-checkout run clean-2.0b, on this layout byte f
 and +6.4 ps of hold at FF in mode func, and +489.5 ps and +7.1 ps in mode shift; its worst setup path is the read of
 flow bank 5 into ``res_count[0]``. The loop check passes: none of the 615 write-data pins within 100 ps of setup has a
 delay cell on its worst setup path.
+
+Release 2.1: the register files' hold met by the tree
+-----------------------------------------------------
+
+Release 2.1 gates each register-file clock pin with its own enable (the grade's patch) and asks the tree, not delay
+cells, to meet the hold of the short branches into the register files. The estimate in the plan's section
+"Release 2.1" was taken first on the 2.0 layout. Every attempt below runs the patched RTL at 0.832 ns, with the gates
+sized to ICGx8DC and placed beside the clock pins by the floorplan, and is judged after the tree. Figures are the
+flow's own, at SS for setup and at FF for hold.
+
+Attempt 11: the gates on the register tree, their pins asked early. The gates were left as sinks of the tree, and
+each register-file clock pin was given a latency of -40 ps, then -100 ps, which the tree builder is to build as skew
+and then remove. Both runs gave the same tree: the builder ignores a latency on a pin behind a gate. It balanced the
+gates with the registers and put a buffer behind each gate, so the pins saw the edge 15 to 50 ps after their
+launching registers at SS. Hold missed by 31.7 ps before repair, and the branch repair put in 4,052 cells.
+
+Attempt 12: the gates three levels above the nearest register's leaf. The gates were taken off the tree and hung, as
+2.0 hung its register-file buffers, three levels above the leaf of the register nearest each register file, with no
+buffer of their own. Sixteen gate pins and up to 200 um of wire on an upper net slowed the tree for everyone: the far
+register files saw the edge at 403 ps at SS and their launching registers at 353 ps, and hold missed by 245 ps. The
+attempt was stopped after the tree.
+
+Attempt 13: a tree of their own for the register files of each row. A buffer at each row gate drove that row's gates,
+and the tree builder was run on those four nets after the register tree. Where the register tree still saw the gates
+behind the buffers, it balanced against them and cloned the row gates (skew 47 ps, 2,520 branch cells). Built with the
+gates off the register tree, the row trees took 104 to 162 ps from their buffers, so the register files saw the edge
+no earlier than the registers, hold missed by 50 ps and the branch repair put in 7,660 cells. This is finding 19 of
+the design review: no tap and route reach the far banks early enough.
+
+Attempt 14: later leaves for the launching registers. The gates stay on the register tree as in attempt 11 (now with
+no cloned gates), both gates of a register file are put on one net, and the registers whose short paths into a
+register-file pin miss 12 ps of hold at FF are clocked later by one BUFx4 on their leaf for each 12 ps they lack, up
+to four. 769 registers on 141 leaves took 191 buffers. The branch repair then put in 285 cells and the end padding 432.
+The routed layout read +9.1 ps of setup, all of it in the flow-bank reads into ``res_count`` (179 ends under +20 ps).
+
+Attempt 15: a later step for the registers that capture read data. On top of attempt 14, the registers that capture a
+register file's read data with under 60 ps of setup after the tree are clocked one step later where what they launch
+keeps 80 ps. The placement's wires read these paths about 35 ps better than the extracted layout, hence the target of
+60 ps. 164 registers on 30 leaves moved. The routed layout read +17.2 ps of setup and +7.6 ps of hold at FF, with 295
+branch and 493 end cells.
+
+Attempt 16: SLVT back to LVT. The Vt stage after the hold ECO took 7,291 of the 10,412 SLVT cells back to LVT, each
+where every path through it keeps 20 ps of setup at SS and no hold end loses slack under 10 ps. This is the 2.1
+layout.
+
+.. list-table:: The attempts after the tree and on the routed layout
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Attempt
+     - hold FF before repair
+     - branch and end cells
+     - setup SS, final
+     - hold FF, final
+     - SLVT, final
+   * - 10 (2.0, ``g_832``)
+     - -41.6 ps
+     - 6,806
+     - +10.6 ps
+     - +7.3 ps
+     - 11,451
+   * - 11
+     - -31.7 ps
+     - 4,114
+     - not routed
+     -
+     -
+   * - 12
+     - -245.6 ps
+     - stopped
+     -
+     -
+     -
+   * - 13, row trees
+     - -21.0 and -50.2 ps
+     - 2,578 and 7,718
+     - not routed
+     -
+     -
+   * - 14
+     - -32.7 ps
+     - 717 after the tree
+     - +9.1 ps
+     - +7.6 ps
+     - 7,655
+   * - 15
+     - -32.7 ps
+     - 788
+     - +17.2 ps
+     - +7.6 ps
+     - 10,412
+   * - 16 (2.1)
+     - -32.7 ps
+     - 788
+     - +18.6 ps
+     - +7.6 ps
+     - 3,121
+
+Before repair attempts 14 to 16 still miss hold at FF by 32.7 ps, in shift at a scan link and in func at ends whose
+launching registers now clock early against them. These ends are what the router's hold repair pads: 2,528 cells
+against 1,402 in 2.0, 1,524 of them at register ends in func and 685 at scan links. The branch and end cells serve the
+register files, and across all three kinds the layout puts in 3,316 cells for hold against 8,208 in 2.0.
