@@ -25,6 +25,10 @@ set units {
   apb {^u_apb[.]} #d8b070 "APB bridge"
   clock_gates {^u_gate_} #ffffff "clock gates"
 }
+# The grade's register-file clock gates first, where the layout has them
+if {[setting PICTURES_REGISTER_FILE_GATES 0]} {
+  set units [concat {register_file_gates {[.]u_(read|write)_gate[.]} #ff1493 "register-file clock gates"} $units]
+}
 set other_color #6c6c6c
 set repair_pattern {^(hold|rebuffer|input|output|load_slew|split|repeater|wire|max_cap|max_length|fanout|clkbuf|register_file_clock|scan_out_buffer)[0-9_]}
 set logic_pattern {^(_[0-9]+_|remap[0-9]+)$}
