@@ -287,3 +287,58 @@ recorded in ``runs/adm_1200_closure.rst`` and ``runs/release_2.0.rst``.
      - The locked bench's twelve runs at ``+period_ns=0.832`` on the grade's sources before any layout
        (``bench_832``), and the grade's sign-off in clean-2.0b: bench, gate-level simulation on both netlists,
        coverage and mutants.
+
+Release 2.1, power and area recovery of the grade
+-------------------------------------------------
+
+The plan's section for release 2.1 was read against the requirements, the grade's sign-off and closure records, its
+RTL and scripts, and the register files' model and Liberty, hunting faults against the budgets. Four findings follow,
+each with its fix and the run that covers it. The runs are recorded in ``runs/adm_1200_closure.rst`` and
+``runs/release_2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The tree cannot clock the far register files early by moving their tap. The row gates stand at the root beside
+       the ``clk`` pin, the launching bank registers see the edge at about 200 ps at SS, and 60 ps of skew at FF is
+       about 115 ps at SS. The north row's pins would need their edge some 30 ps after the row gate, through a gate
+       and some 200 um of route, so the far banks keep their short branches short of hold and the delay-cell and
+       cell goals fail.
+     - serious
+     - Where the tap cannot reach the skew, the launching registers' leaves are made later by clock buffers, its cost
+       on the paths out of those registers listed in the estimate. The goals come from each register file's
+       reachable arrival.
+     - The estimate in the plan (section "Release 2.1"), attempts 12 and 13 of the closure record, which failed as
+       the finding says, and attempts 14 to 16; ``make skew-1200`` and ``make delay-cells-1200`` on the layout of
+       clean-2.1 (788 branch and end cells against 6,806).
+   * - 30
+     - The RTL's clock gate cannot drive a register-file clock pin. An ICGx1 driving 25 fF takes about 130 ps with a
+       268 ps edge at SS against the 60 ps slew limit, and separate read and write gates cost the bank loop
+       reconvergence credit.
+     - moderate
+     - The floorplan sizes each gate to ICGx8DC and places the two gates of a register file side by side beside its
+       pins. The tree puts both on one net and may put one buffer behind a gate.
+     - Clock slew and slack in the grade's sign-off of clean-2.1; ``make check-rf-gates`` and ``make
+       check-regfile-gates`` on its layout and netlist; the loops by path class in the closure record.
+   * - 31
+     - A goal on the SLVT share moves the wrong way. Removing some 5,000 LVT delay cells at 11,451 SLVT cells gives
+       24.3% against 2.0's 21.95%, and the early clock frees little SLVT.
+     - moderate
+     - The goal is a count of at most 11,451 SLVT cells, with the specification's 28% share. A stage after the hold
+       ECO takes SLVT cells back to LVT where their paths keep 20 ps of setup.
+     - ``make vt-share`` with the grade's goals on the layout of clean-2.1 (3,121 SLVT cells, 6.54%).
+   * - 32
+     - The plan budgeted the setup that register-to-register-file paths lose at the wrong corner, from mixed runs:
+       clock-to-output at SS is 59 to 85 ps, not 45, and the arrivals came from older attempts.
+     - minor
+     - The losses are taken at SS from the 0.832 ns layout (g_832), per bank, with the paths that lose skew and the
+       enable paths listed before the tap was chosen.
+     - The estimate in the plan; ``make skew-1200`` on the layout of clean-2.1 (register into register file at
+       least +27.9 ps at SS, enables +287 ps or more).
