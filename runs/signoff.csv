@@ -66,20 +66,20 @@ adm_1200,bench_two_hot_queues_rate,3.424
 adm_1200,bench_uniform_rate,3.891
 adm_1200,bench_workload_decisions,16881
 adm_1200,bench_workload_drops,262
-adm_1200,cell_area_um2,7218.05
+adm_1200,cell_area_um2,6893.42
 adm_1200,core_area_um2,24017.8
 adm_1200,die_area_um2,25404.6
 adm_1200,distinct_gdesc_per_s,4.8
 adm_1200,excepted_endpoints,1318
 adm_1200,exceptions,17
-adm_1200,hold_slack_ns,0.006363
+adm_1200,hold_slack_ns,0.007409
 adm_1200,max_delays_ns,0.832
 adm_1200,period_ns,0.832
-adm_1200,power_mw,232.673
-adm_1200,setup_slack_ns,0.012547
-adm_1200,synth_cells,39366
-adm_1200,timed_endpoints,46282
-adm_1200,wire_length_um,307892
+adm_1200,power_mw,129.73
+adm_1200,setup_slack_ns,0.013444
+adm_1200,synth_cells,38958
+adm_1200,timed_endpoints,46426
+adm_1200,wire_length_um,315724
 read_clear,bench_apb_after_reset_pclk_cycles,11
 read_clear,bench_apb_idle_pclk_cycles,5
 read_clear,bench_crowd_passed_entries,2684
