@@ -52,3 +52,14 @@ handoff_2.0b,make handoff-1200 in the clean-2.0b clone at aa71f6b; then make han
 drc_g832,signoff run signoff/adm_1200.toml --only drc --seed 1 to 10 on the grade's layout of g_832 (equal to clean-2.0b),drc,,,,,0,,"every seed passed; with the release run's default draw 184 of 280 windows covered (65.7%), new windows per seed 36, 21, 14, 16, 6, 8, 10, 9, 2, 6"
 rebuild_g832,make adm-1200 NUM_THREADS=8 at 0dec10d on a replaced machine with an empty build folder; then make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt,handoff,,,,,,,"synthesis to views in about 6 minutes; all 17 files of the release 2.0 manifest matched, database and GDS included"
 drc_g832b,signoff run signoff/adm_1200.toml --only drc (default draw) and --seed 11 to 23 on the layout of rebuild_g832,drc,,,,,0,,"every run passed; the default draw covered the same 56 windows as in drc_g832; make drc-coverage-1200 (the 184 windows of drc_g832 from runs/drc_grade_not_covered_seeds1-10.txt) gives 217 of 280 windows (77.5%), 63 never checked, new windows per seed 5, 2, 6, 3, 3, 2, 1, 3, 0, 1, 1, 4, 2; make drc-coverage-bad fails on an unreadable window as it must"
+g21_a11,gates on the register tree with -latency_as_skew and pin latencies of -40 and -100 ps (working tree above 03f60dc),cts,,,-31.7,,,,"the builder ignored a latency on a pin behind a gate: both runs gave one tree, register files 15 to 50 ps after their launching registers at SS; branch repair 4,052 cells, end padding 62"
+g21_a12,gates off the tree and hung three levels above the nearest register's leaf,cts,-88.9,,-245.6,,,,"16 gate pins and up to 200 um of wire on an upper net: far register files at 403 ps at SS, their launching registers at 353 ps; stopped after the tree"
+g21_a13,a buffer at each row gate for that row's register-file gates; row trees built with -clk_nets,cts,-17.0,,-50.2,,,,"with the gates seen by the register tree: skew 47 ps, row gates cloned, branch repair 2,520 cells; with the gates off it: row trees 104 to 162 ps, hold -50.2 ps, branch repair 7,660 cells; not routed"
+g21_a14,gates on the register tree without clones; launching registers' leaves later by one BUFx4 a 12 ps step (769 registers on 141 leaves with 191 buffers),final,9.1,,7.6,,,,"branch repair 285 and end padding 432 after the tree; flow's figures at 7_final; worst class flow-bank read into res_count (179 ends under +20 ps)"
+g21_a15,attempt 14 and a later step for 164 registers (30 leaves) that capture read data with under 60 ps of setup after the tree,final,17.2,,7.6,,,,"branch 295 and end 493 cells; 10,412 SLVT of 47,692 cells; flow's figures at 7_final"
+g21_a16,attempt 15 and the Vt stage after the hold ECO (make adm-1200 NUM_THREADS=8 at the tree of 36d61c5),final,18.6,0.0,7.6,,,,"the 2.1 layout: 7,291 SLVT cells back to LVT, 3,121 of 47,692 (6.54%) left; flow's figures at 7_final, hold SS +27.2"
+so_power_g832,signoff run signoff/adm_1200.toml --only power on the 2.0 layout (g_832),power,,,,,,,"232.7 mW; by class (make power-classes-1200): register-file clock pins 155.2, the specification's 1.8 mW a register file 43.2, registers 15.8, logic 7.3, clock tree 7.0 mW; 130.3 mW expected with each pin clocked only while its enable is high"
+so_power_a9,signoff run signoff/adm_1200.toml --only power on the layout of attempt 15,power,,,,,,,"130.08 mW; register-file clock pins 52.8 mW"
+so_part_a16,"signoff run signoff/adm_1200.toml --only (22 checks, not bench, coverage, mutants, gatesim, drc, lvs, rebuilt, lock, record) on the layout of g21_a16",signoff,13.4,0.0,7.4,,0,6893.4,"20 passed; frozen failed for want of the 1.1 layout in the working build, goals for want of the bench's figures; power 129.73 mW, IR 1.10%, clock slew 33.7 ps, skew 97.6 ps, setup shift +426.1 ps, hold SS +26.7 ps"
+own_a16,make own-checks-1200 on the layout of g21_a16,own checks,,,,,,,"12 of 12: scan 8 chains of 8479 flops, xcheck, SLVT 3,121 of 47,692 (6.54%), idle 1.298 of 29.077 mW (4.46%), floorplan, views of both modes, LEF against the DEF and against 1.1, loop check, register-file gates on the netlist and on the database"
+rebuild_r20,"git worktree of aa71f6b (release 2.0), make adm-1200 NUM_THREADS=8, make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt of the current tree",handoff,10.6,,7.3,,,,"all 17 files matched; NUM_THREADS=6 gave another layout (16 of 17 differ), and the manifest at aa71f6b itself is that of the 0.833 ns attempt clean-2.0"
