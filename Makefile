@@ -903,6 +903,21 @@ own-checks-1200:
 	echo "own-checks-1200: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The grade's own checks and reports on their bad inputs, where each must fail
+GRADE_CHECKS_BAD := check-loop-hold-bad check-rf-gates-bad check-regfile-gates-bad delay-cells-bad power-classes-bad \
+	drc-coverage-bad
+.PHONY: own-checks-bad-1200
+own-checks-bad-1200:
+	@passed=0; failed=0; failures=""; \
+	for check in $(GRADE_CHECKS_BAD); do \
+		echo "own-checks-bad-1200: $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "own-checks-bad-1200: failed:$${failures:- none}"; \
+	echo "own-checks-bad-1200: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # No delay cell on the worst setup path of a write-data pin within 100 ps of
 # setup, where the plan allows hold cells on the short branches only
 .PHONY: check-loop-hold check-loop-hold-bad

@@ -63,3 +63,4 @@ so_power_a9,signoff run signoff/adm_1200.toml --only power on the layout of atte
 so_part_a16,"signoff run signoff/adm_1200.toml --only (22 checks, not bench, coverage, mutants, gatesim, drc, lvs, rebuilt, lock, record) on the layout of g21_a16",signoff,13.4,0.0,7.4,,0,6893.4,"20 passed; frozen failed for want of the 1.1 layout in the working build, goals for want of the bench's figures; power 129.73 mW, IR 1.10%, clock slew 33.7 ps, skew 97.6 ps, setup shift +426.1 ps, hold SS +26.7 ps"
 own_a16,make own-checks-1200 on the layout of g21_a16,own checks,,,,,,,"12 of 12: scan 8 chains of 8479 flops, xcheck, SLVT 3,121 of 47,692 (6.54%), idle 1.298 of 29.077 mW (4.46%), floorplan, views of both modes, LEF against the DEF and against 1.1, loop check, register-file gates on the netlist and on the database"
 rebuild_r20,"git worktree of aa71f6b (release 2.0), make adm-1200 NUM_THREADS=8, make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt of the current tree",handoff,10.6,,7.3,,,,"all 17 files matched; NUM_THREADS=6 gave another layout (16 of 17 differ), and the manifest at aa71f6b itself is that of the 0.833 ns attempt clean-2.0"
+ci_s7,bcec866 in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"12 of 12 steps passed in 9 minutes 13 s, the grade's flow through placement with the register-file clock gates (229 s), its equivalence with the gates and the bad cases, and both gate checks on the placed layout with their bad cases"

@@ -283,6 +283,10 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is cop
 | `make adm-1200` | the 1.2 GHz grade: the 1.1 sources, synthesis at 0.832 ns, the grade's floorplan to final stages, GDS and views of both modes in build/adm_1200 |
 | `make signoff-1200` | `make adm-1200`, the sign-off of `signoff/adm_1200.toml` and the grade's own checks |
 | `make own-checks-1200` | the 1.1 own checks on the grade, the abstract's footprint and pins against the 1.1 layout, the loop check (`check-loop-hold`; `check-loop-hold-bad` shows it failing), the register-file clock gates of the final netlist, and those of the final database (`check-rf-gates`, every `rclk` and `wclk` behind a gate of its own on that pin's enable; `check-rf-gates-bad` shows it failing) |
+| `make own-checks-bad-1200` | the grade's own checks and reports on their bad inputs in tests/cases, where each must fail |
+| `make skew-1200` | each register file's clock against the registers that launch into it at SS and FF, with the slack of its inputs, read data and enables (`SKEW_STAGE=5_cts_tree` for the tree before repair) |
+| `make delay-cells-1200` | the grade's delay cells by the pins they serve and the stage that put them in, failing over 1,700 branch and end hold cells |
+| `make power-classes-1200` | a sign-off run's power by class of cell (`POWER_RUN=DIR`), the register files' clock pins apart |
 | `make handoff-1200` | the grade's hand-off in build/handoff_adm_1200, compared with MANIFEST=FILE when given |
 | `make classes-1200` | the path classes of a grade stage within 150 ps of its worst (`CLASS_STAGE=4_place`, say) |
 | `make equiv-1200` | the grade's placed netlist against its RTL; the 1.1 netlist against the 1.1 RTL and against a copy of the grade's RTL with the register-file clock gates bypassed; each register-file wrapper of the grade, with the register file's model, against its bypassed copy (`equiv-1200-bad` shows both parts failing) |
