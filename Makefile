@@ -142,15 +142,17 @@ pictures-1200:
 		openroad -no_init -gui -exit scripts/layout_pictures.tcl 2>&1 | tee $(PICTURES_WORK)_1200/final.log
 
 # DRC windows of the grade covered by DRC-only runs of further seeds, counted
-# from their window files; the windows that seeds 1 to 10 left (their folders
-# are gone) stand in runs/drc_grade_not_covered_seeds1-10.txt. The bad case
-# gives the counter an unreadable window and must fail.
+# from their window files. For the 2.0 layout, whose first ten seeds' folders
+# are gone, give DRC_NOT_COVERED_BEFORE=runs/drc_grade_not_covered_seeds1-10.txt
+# and the 2.0 folders. The bad case gives the counter an unreadable window and
+# must fail.
 .PHONY: drc-coverage-1200 drc-coverage-bad
 PYTHON_EXE ?= python3
-DRC_SEED_DIRS ?= $(sort $(wildcard build/drc_832/default build/drc_832/seed*[0-9]))
+DRC_SEED_DIRS ?= $(sort $(wildcard build/drc_21/default build/drc_21/seed*[0-9]))
+DRC_NOT_COVERED_BEFORE ?=
 drc-coverage-1200:
 	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_SEED_DIRS) --die 195.21 130.14 \
-		--not-covered-before runs/drc_grade_not_covered_seeds1-10.txt
+		$(if $(DRC_NOT_COVERED_BEFORE),--not-covered-before $(DRC_NOT_COVERED_BEFORE))
 drc-coverage-bad:
 	@mkdir -p build/drc_coverage_bad
 	! $(PYTHON_EXE) scripts/drc_coverage.py build/drc_coverage_bad --die 195.21 130.14 \
