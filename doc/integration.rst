@@ -461,6 +461,13 @@ The grade's hand-off is the same set as that of 1.1: the LEF, the Liberty views 
 netlist, the SPEF, the constraints of both modes and the GDS, under a manifest. The 1.0 and 1.1 layouts still rebuild
 unchanged from the same tree.
 
+Release 2.1 of the grade replaces the layout of release 2.0 in the same spot, with the same ports, pins and
+function. Each register-file clock pin now sits behind a clock gate of its own, so the grade draws about 130 mW on
+the sign-off workload instead of about 233 mW, and the static drop falls with it. The clock tree is built with
+skew on purpose, and the insertion delay at the registers grew from about 199 ps to about 246 ps at SS, so take the
+latency from the 2.1 views (``runs/release_2.1_manifest.txt``) and not from those of 2.0. If you need the 2.0
+layout, build it from its commit ``aa71f6b`` with ``make adm-1200 NUM_THREADS=8``, as the README describes.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
