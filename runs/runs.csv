@@ -64,3 +64,7 @@ so_part_a16,"signoff run signoff/adm_1200.toml --only (22 checks, not bench, cov
 own_a16,make own-checks-1200 on the layout of g21_a16,own checks,,,,,,,"12 of 12: scan 8 chains of 8479 flops, xcheck, SLVT 3,121 of 47,692 (6.54%), idle 1.298 of 29.077 mW (4.46%), floorplan, views of both modes, LEF against the DEF and against 1.1, loop check, register-file gates on the netlist and on the database"
 rebuild_r20,"git worktree of aa71f6b (release 2.0), make adm-1200 NUM_THREADS=8, make handoff-1200 MANIFEST=runs/release_2.0_manifest.txt of the current tree",handoff,10.6,,7.3,,,,"all 17 files matched; NUM_THREADS=6 gave another layout (16 of 17 differ), and the manifest at aa71f6b itself is that of the 0.833 ns attempt clean-2.0"
 ci_s7,bcec866 in a fresh clone with an empty HOME; CI_JOBS=2 CI_FLOW_THREADS=3 beside the clean-checkout run,ci,,,,,,,"12 of 12 steps passed in 9 minutes 13 s, the grade's flow through placement with the register-file clock gates (229 s), its equivalence with the gates and the bad cases, and both gate checks on the placed layout with their bad cases"
+clean-2.1,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of bcec866 with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed, goals 9 of 9); own checks 7 of 7, 8 of 8, 13 of 13; 20:47 to 22:15; record committed in the clone as 24e4a60 (1.0 and 1.1 records unchanged); 1.0 matches runs/release_1.0_rebuild_manifest.txt 14 of 14 and 1.1 runs/release_1.1_manifest.txt 17 of 17; the grade's layout equals that of g21_a16 byte for byte"
+release_2.1,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.1 at 24e4a60,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, record 43 of 43; setup func SS/TT/FF +13.4/+131.2/+195.9 ps, shift +426.1/+553.2/+622.4; hold func and shift +26.7/+14.0/+7.4; power 129.73 mW; IR 1.10%; mutants 28 of 30 (survivors 3, 6) and 19 of 20 (96); 22:16 to 22:48"
+handoff_2.1,make handoff-1200 in the clean-2.1 clone at 24e4a60; then make handoff-1200 MANIFEST=runs/release_2.1_manifest.txt on the working build of g21_a16,handoff,,,,,,,"17 files gathered under runs/release_2.1_manifest.txt; the working build matched all 17, database and GDS included"
+drc_21,signoff run signoff/adm_1200.toml --only drc (default draw) and --seed 1 to 16 -j 2 on the layout of g21_a16 (equal to clean-2.1),drc,,,,,0,,"every run passed, 919 to 1,346 s each, three at a time beside the clean-checkout and release runs; make drc-coverage-1200: default and seeds 1 to 10 cover 181 of 280 windows (64.6%), seeds 1 to 16 cover 203 (72.5%); 77 never checked"

@@ -10,16 +10,71 @@ written in Verilog, implemented flat in ASAP7 at 1.0 GHz (releases 1.0 and 1.1) 
 
 ![Placed adm block with its cells coloured by unit: 24 register files in two rows of MY/R0 pairs along the north and south edges, the lanes at the west end of the central band and the decision units at the east end](doc/images/adm_placed.png)
 
-**Status: release 2.0, the 1.2 GHz grade `adm_1200` at 0.832 ns, is signed off.** The clean-checkout run clean-2.0b
-(`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit `901f92a`, record committed as
-`aa71f6b`) gave SIGNOFF PASS on all three configurations: `adm` (1.0, 29 checks passed), `read_clear` (1.1, 30) and
-`adm_1200` (30), with the own checks 7 of 7, 8 of 8 and 10 of 10. `signoff run signoff/adm_1200.toml --release` on that
-layout then gave SIGNOFF PASS with nothing open (31 passed, record 43 of 43), and `signoff/pending` is empty. The 1.0
-and 1.1 layouts rebuilt unchanged against their manifests (runs/release_2.0.rst). The grade is a new layout of the
-release 1.1 RTL, unchanged, on the 1.0 outline, pins and macro rows (`adm_1200/`, `make adm-1200`). Its first attempt
-at 0.833 ns, clean-2.0, was not signed off: the locked bench keeps a time precision of 1 ps, at which a 0.833 ns clock
-runs at 0.834 ns, and its run `apb` failed; 0.832 ns is the longest period at or under 1/1.2 GHz whose half period is a
-whole picosecond.
+**Status: release 2.1 of the 1.2 GHz grade `adm_1200` is signed off at 0.832 ns.** The clean-checkout run clean-2.1
+(`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit `bcec866`, record committed as
+`24e4a60`) gave SIGNOFF PASS on all three configurations: `adm` (1.0, 29 checks passed), `read_clear` (1.1, 30) and
+`adm_1200` (30), with the own checks 7 of 7, 8 of 8 and 13 of 13, and the 1.0 and 1.1 layouts rebuilt unchanged
+against their manifests. `signoff run signoff/adm_1200.toml --release` on that layout at `24e4a60` then gave SIGNOFF PASS with nothing open (31 passed, record 43 of 43), and `signoff/pending` is empty. Release 2.1 gates each register-file clock pin with its own enable and meets
+the register files' hold in the clock tree: against release 2.0 it takes 44% less power on the workload (129.7 mW
+against 232.7 mW) and 4,483 fewer cells, within every goal of the plan. Release 2.0 still builds from its own commit
+`aa71f6b` (below). DRC covers 203 of the die's 280 windows on the 2.1 layout (the default draw and seeds 1 to 16 all pass), so the die as a whole has not
+passed the deck (Open items).
+
+## Release 2.1: power and area recovery of the grade
+
+Release 2.1 is a new layout of the grade `adm_1200` at the same 0.832 ns, on the same outline, ports, pin shapes, pin
+order, macro rows and pipeline stations, and with the locked bench unchanged. It replaces the 2.0 layout as the
+grade's release. Two costs of 2.0 came from the register files, and 2.1 removes both:
+
+- Each register-file clock pin is gated with its own enable: `rclk` with the net on `ren_in` and `wclk` with the net
+  on `wen_in`, in the register-file wrappers (`adm_1200/rtl.patch`, applied by make after the 1.1 patch). The
+  register-file model charges 1.345 pJ on every clock edge whatever the enables, and a bank reads and writes on a
+  quarter to a half of the workload's cycles.
+- The register files' hold is met by the clock tree instead of delay cells. The gates are sized to ICGx8DC and
+  placed beside the pins, and the registers that launch short paths into a register file are clocked later by a few
+  clock buffers on their leaves, because no tap reaches the far banks early enough (design review, row 29).
+- A stage after the hold ECO takes SLVT cells back to LVT wherever every path through them keeps 20 ps of setup at
+  SS.
+
+`doc/plan.rst` (Release 2.1) gives the estimate made on the 2.0 layout and the goals, and
+`runs/adm_1200_closure.rst` the six attempts that led to this layout. The saving is a figure of the kit's
+register-file model. A compiled register file that gates its own clock on its enables would already save most of
+it, and the clock gates would then save mostly the tree and wire to its pins.
+
+The figures come from the clean-checkout run "clean-2.1" (`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a
+fresh clone of commit `bcec866`, record committed as `24e4a60`), and the grade's `--release` run on its layout (SIGNOFF PASS, 31 passed, nothing open).The 2.0 column is clean-2.0b's.
+
+| Figure | Goal of 2.1 | 2.1 (clean-2.1) | 2.0 (clean-2.0b) |
+|---|---|---|---|
+| Setup at SS, func; shift | >= +10 ps | +13.4 ps; +426.1 ps | +12.5 ps; +489.5 ps |
+| Hold at FF / SS, func and shift | >= +5 ps | +7.4 / +26.7 ps in both modes | +6.4 / +25.3 ps (func), +7.1 / +25.3 ps (shift) |
+| Cells put in for hold (branch repair and end padding) | <= 1,700 | 788 | 6,806 |
+| Standard cells, final | <= 48,781 | 47,692 (38,958 synthesized) | 52,175 (39,366 synthesized) |
+| Total power on the workload | <= 174.5 mW (25% lower) | 129.7 mW (44% lower), register-file clock pins 52.8 mW | 232.7 mW, register-file clock pins 155.2 mW |
+| Standard-cell power at TT, full load; idle ratio | <= 29.604 mW; <= 15% | 29.077 mW; 4.46% | 29.604 mW; 4.79% |
+| SLVT cells | <= 11,451, share <= 28% | 3,121 (6.54%) | 11,451 (21.95%) |
+| Static IR drop (1.8 mW a register file) | <= 3% | 1.10% | 1.75% |
+| Clock slew at the registers; skew | <= 60 ps | 33.7 ps; 97.6 ps, built on purpose | 24.6 ps; 23.8 ps |
+| Bench, latency, rates | all 12 runs; as the limits ask | 12 of 12 on the RTL and both netlists; 14 cycles; 4.00, 3.891, 3.967 | the same |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.70% / 98.21%; 28 of 30, 19 of 20 | the same |
+| DRC, LVS | pass | pass | pass |
+
+The router's own hold repair grew from 1,402 to 2,528 cells, because a register clocked later also captures later,
+so across all kinds the layout puts in 3,316 cells for hold against 8,208 (runs/release_2.1.rst).
+
+The gates change the RTL, so the grade's netlist is proven equal to its patched RTL, and the patched RTL is compared
+with the 1.1 RTL in two parts (`make equiv-1200`): the 1.1 netlist is proven equal to a copy of the grade's RTL with
+the gates bypassed, which shows that the patch changes nothing but the register files' clock pins, and each
+register-file wrapper with the model built as logic is proven equal to its bypassed copy. The proofs hold `scan_en`
+low and do not decide that a gate ever withholds an edge or the timing of its enable, so the locked bench on the RTL
+and on both netlists remains the check of the gated clocks. Two own checks hold each register-file clock pin behind
+its own gate on that pin's enable, through at most one buffer: `check-regfile-gates` on the netlist and
+`check-rf-gates` on the routed database. Each fails on its bad case.
+
+Release 2.0 stays buildable from its own commit. In a separate checkout of `aa71f6b`, `make adm-1200 NUM_THREADS=8`
+and then `make handoff-1200 MANIFEST=FILE`, with FILE this tree's `runs/release_2.0_manifest.txt`, match all 17 files
+(run rebuild_r20). The manifest file at `aa71f6b` itself is that of the first attempt at 0.833 ns, and another thread
+count gives another layout.
 
 ## Release 2.0: the 1.2 GHz grade
 
@@ -30,8 +85,8 @@ exactly that period. It keeps the function of release 1.1, the ports and their n
 either grade in the same spot and the 1.1 bench runs on it unchanged. `doc/plan.rst` (The 1.2 GHz grade) derives
 its budgets, `doc/interface.rst` gives its port budgets and the drop-counter read interval of 2^32 core cycles
 (3.57 s), and `doc/integration.rst` what the slice top sees. The grade's constraints, settings and stage scripts
-stand in `adm_1200/`, which the 1.0 and 1.1 builds never read; its RTL is the 1.1 RTL file for file, with no grade
-patch.
+stand in `adm_1200/`, which the 1.0 and 1.1 builds never read. In release 2.0 its RTL was the 1.1 RTL file for file,
+with no grade patch; release 2.1 adds the register-file clock gates (above).
 
 The figures below come from the clean-checkout run "clean-2.0b" (`make signoff NUM_THREADS=8
 SIGNOFF_FLAGS=--record` in a fresh clone of commit `901f92a`) and the grade's `--release` run on its layout
@@ -70,9 +125,8 @@ attempts at 0.833 ns after the 1.0 flow's run. All but one met timing (that one 
 and from the second on they served the plan's rule against hold cells on near-critical loops. The tenth attempt
 rebuilt the grade at 0.832 ns with the same scripts, and it met timing at once.
 
-The grade's sign-off holds the outline, ports, pin shapes and pin order to the 1.1 layout in its `[frozen]` table,
-proves its netlist equal to its RTL, and its RTL is the 1.1 RTL file for file (`make equiv-1200` says so and would
-prove the netlist against the 1.1 RTL as well if a grade patch existed). `make own-checks-1200` runs the 1.1 own
+The grade's sign-off holds the outline, ports, pin shapes and pin order to the 1.1 layout in its `[frozen]` table and
+proves its netlist equal to its RTL; in release 2.0 that RTL was the 1.1 RTL file for file. `make own-checks-1200` runs the 1.1 own
 checks on the grade (scan shift through every chain, the four-state reset check, SLVT share, idle power from the
 workload at 0.832 ns, the floorplan check with the utilization reported against the frozen outline, the views of both
 modes against the flat block, the LEF against the DEF) and adds the abstract's footprint and pins against the 1.1
@@ -176,29 +230,33 @@ rows 13 to 22).
 
 ## Open items and estimates
 
-Release 2.0, the 1.2 GHz grade:
+The 1.2 GHz grade, release 2.1:
 
-- DRC on the grade: the default draw and 23 further seeds (`--only drc --seed 1` to `23`) passed.
-  - Together they covered 217 of the die's 280 windows (77.5%), from runs drc_g832 and drc_g832b.
-  - Each of the last seven seeds added 0 to 4 new windows.
-  - The 63 windows never checked are listed in runs/release_2.0.rst.
-  - The die as a whole has not passed the deck.
-- The grade's timing, power and IR figures rest on the typical-only register-file Liberty and on the
-  specification's 1.8 mW a register file, and are estimates. The idle ratio is standard-cell power at TT from one
-  seed of the workload at 0.832 ns.
-- Mutant survivors on the grade are 5, 11 and 96, as on 1.1; mutant 5 is still not traced to a port (below).
+- DRC on the 2.1 layout: the default draw and seeds 1 to 10 of the DRC check alone passed and cover 181 of the
+  die's 280 windows (64.6%), and seeds 11 to 16 passed too and take it
+  to 203 (72.5%). The 77 windows never checked are listed in runs/release_2.1.rst, and the die as a whole has not
+  passed the deck. On the 2.0 layout 217 windows were covered by 23 seeds.
+- The grade's timing, power and IR figures rest on the typical-only register-file Liberty and on the specification's
+  1.8 mW a register file, and are estimates. The power saved by the clock gates is a figure of the kit's model, which
+  charges every clock edge whatever the enables; a compiled register file that gates its own clock would save most
+  of it already. The idle ratio is standard-cell power at TT from one seed of the workload at 0.832 ns.
+- The router's own hold repair puts in 2,528 cells against 1,402 in 2.0, at register ends and scan links behind the
+  later leaves (runs/release_2.1.rst).
+- Mutant survivors on the grade are 3, 6 and 96. Mutant 3 holds a register-file gate open, which changes no value at
+  any pin. Mutant 6 inverts a reset constant in a queue bank's forwarding and needs a bench test of a read right after
+  reset, which waits for a later release of the bench. Mutant 5 of the earlier draws is still not traced to a port.
+- `make equiv-1200` does not decide that a gate ever withholds an edge or the timing of its enable; the locked bench
+  on the RTL and both netlists stands for it.
 - At 0.832 ns the bench no longer reaches three branches of the APB bridge and the saturated sum of a queue bank,
   which it reaches at 1.0 ns (coverage 99.70% of lines and 98.21% of branches against 100% and 99.1%): its resets and
   APB accesses sit at fixed times in ns, so their phase against the core clock moves with the period
   (runs/release_2.0.rst).
-- Bench tests that wait for a later release, since the bench was locked for this one: drop-edge reads that take the
-  capture edge from observed clock edges rather than the ideal period; an APB reset aborting a read on a busy bridge;
-  a descriptors-a-second figure at the run's own period beside the per-cycle rates; and resets and accesses placed in
-  core cycles, so that the branches above are reached at any period.
+- Bench tests that wait for a later release, since the bench is locked: drop-edge reads that take the capture edge
+  from observed clock edges rather than the ideal period; an APB reset aborting a read on a busy bridge; a
+  descriptors-a-second figure at the run's own period beside the per-cycle rates; resets and accesses placed in core
+  cycles, so that the branches above are reached at any period; and a read of a queue-bank word right after reset.
 - The specification's goal `distinct_gdesc_per_s` counts 1.2 G cycles a second, 0.16% under the grade's clock of
   1.202 GHz, so it reads 4.8 where the clock gives 4.81.
-- The grade pads hold at the register files with 6,730 delay cells on short branches and 76 at end pins, and keeps the
-  tool's repairs off the loop logic; it has 52,175 cells against 48,781 in 1.1.
 
 Releases 1.0 and 1.1:
 
