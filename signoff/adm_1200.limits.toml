@@ -93,10 +93,10 @@ min = 3.5
 figure = "bench_latency_cycles"
 max = 20
 
-# line rate for 64-byte frames: 4.76 G descriptors a second on distinct banks
+# line rate for 64-byte frames: 4.76 G descriptors a second on distinct banks,
+# counted by the bench over the run's own clock edges
 [[goal]]
-figure = "distinct_gdesc_per_s"
-value = "bench_distinct_rate * 1.2"
+figure = "bench_distinct_gdesc_per_s"
 min = 4.76
 
 # the outline of 1.0 and 1.1, so that either grade fits the same spot
