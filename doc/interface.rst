@@ -322,6 +322,10 @@ issued before it. The table gives the outcome wherever requests can meet on one 
    * - two DROP_COUNTi reads back to back
      - The second returns the drops counted from the first read's capture edge, that edge included, up to its own
        capture edge, which it excludes. No drop is counted twice or lost. (Release 1.1.)
+   * - an APB reset during a DROP_COUNTi read
+     - A read that the bridge had taken before ``presetn`` fell is captured at its capture edge and clears the
+       counter, and the count it took is lost. One not yet taken clears nothing. On a busy bridge either can occur
+       (see Resets, APB reset during a read).
    * - APB access while the core is in reset or initializing
      - The access completes with ``apb_slverr`` high, and ``apb_ready`` is high at the first or second edge of its
        access phase when its setup phase comes three or more ``pclk`` cycles after ``rst_n`` fell, or during
@@ -370,12 +374,8 @@ Core reset alone
 APB reset alone
    Only the ``pclk`` half of the bridge resets. The core keeps running and keeps every register and threshold, and
    every count except one that an abandoned read has already captured, and decisions go on unchanged. An access
-   in progress is abandoned. From release 1.1, a DROP_COUNTi read whose setup phase has been taken at a ``pclk``
-   edge when ``presetn`` falls is still captured by the core within three ``clk`` cycles, because the request
-   stays up until the next ``pclk`` edge, and the read clears the counter there. The captured count is never
-   returned and is lost, so the lane's final count then holds only the drops counted from that capture edge on. A
-   read whose setup phase had not been taken when ``presetn`` fell captures and clears nothing. In release 1.0 the
-   counters keep every count. A write that was in flight when
+   in progress is abandoned. A DROP_COUNTi read that it abandons can still clear its counter, as given under APB
+   reset during a read below. A write that was in flight when
    ``presetn`` fell may or may not have taken effect, and either outcome is allowed. A threshold write that the core
    half has already taken is issued exactly once. The next access, even one whose setup phase falls on the first
    ``pclk`` edge after ``presetn`` rises, completes without ``apb_slverr`` within 16 edges of its access phase. The
@@ -383,6 +383,34 @@ APB reset alone
    with the acknowledge low before it sends a request, so that a late acknowledge of the abandoned access is never
    taken for the new one. The first access after an APB reset therefore waits up to six cycles longer than one on an
    idle bridge. The bridge waits in the same way after an access that a core reset cut short.
+
+APB reset during a read
+   The request of the ``pclk`` half stays up until the first ``pclk`` edge after ``presetn`` falls, and a ``pclk``
+   cycle is longer than the three ``clk`` cycles from the setup edge to the capture edge. A read that the bridge has
+   taken is therefore captured at its usual capture edge even when ``presetn`` falls before that edge. From release
+   1.1 the capture clears the counter, and the word it takes (L below) is never returned and is lost. For every lane
+   i, the words of DROP_COUNTi that complete without ``apb_slverr``, plus L of every abandoned read of the lane, plus
+   its final count, equal the lane's drops since the end of the last core reset, modulo 2\ :sup:`32`. L depends on
+   where ``presetn`` falls.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 45 55
+
+      * - ``presetn`` falls
+        - L
+      * - before the ``pclk`` edge at which the bridge takes the setup phase
+        - 0, and the counter keeps every count
+      * - after that edge and before the capture edge
+        - the count at the capture edge, which the reset does not move
+      * - at or after the capture edge, before the edge at which the access would complete
+        - the count at the capture edge
+
+   On an idle bridge the bridge takes the setup phase at its first ``pclk`` edge and the capture edge is the third
+   rising edge of ``clk`` after it, so L is exact. On a busy bridge these edges are not fixed by the ports, and L is
+   either 0 or the count that a capture would take at one rising edge of ``clk`` after the first ``pclk`` edge of the
+   setup phase and no later than the second rising edge of ``clk`` after the first ``pclk`` edge after ``presetn``
+   falls. In release 1.0 a read clears nothing, so L is always 0 and the final count holds every drop.
 
 Core reset during a read
    The acknowledge of a captured read rises at its capture edge, and a core reset takes it down at the second rising
