@@ -107,6 +107,19 @@ module adm_tb;
   bit [3:0] first_transfer;
   longint unsigned random_state;
 
+  // Observed clock edges and the resets placed against them
+  longint pclk_rises;
+  real pclk_rise_time;
+  longint setup_pclk;
+  longint core_release_pclk;
+  longint apb_release_pclk;
+  longint first_ready_edge;
+  bit full_first_required;
+  bit offer_after_apb_reset;
+  bit apb_release_pending;
+  longint port_decisions;
+  longint window_decisions;
+
   // Stimulus state
   int lane_mode [LANES];
   int duty [LANES];
@@ -157,6 +170,22 @@ module adm_tb;
       #(PCLK_PERIOD / 2.0);
       pclk = ~pclk;
     end
+  end
+
+  // Count pclk edges; a setup phase is the one pclk edge with apb_sel high and apb_enable low
+  always @(posedge pclk) begin
+    pclk_rises++;
+    pclk_rise_time = $realtime;
+    if (apb_sel && !apb_enable)
+      setup_pclk = pclk_rises;
+  end
+
+  always @(posedge rst_n)
+    core_release_pclk = pclk_rises;
+
+  always @(posedge presetn) begin
+    apb_release_pclk = pclk_rises;
+    apb_release_pending = 1'b1;
   end
 
   // Random numbers
@@ -286,6 +315,13 @@ module adm_tb;
     $display("[%0.1f ns] %s: %s", $realtime, test_name, name);
   endfunction
 
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Drive the core inputs for the coming edge
   function automatic void drive_core();
     for (int l = 0; l < LANES; l++) begin
@@ -342,6 +378,11 @@ module adm_tb;
     accepted = desc_valid & ready;
     if (!judging)
       return;
+    if (apb_release_pending) begin
+      apb_release_pending = 1'b0;
+      if (offer_after_apb_reset && rst_n && desc_valid != 4'hF)
+        fail($sformatf("bench: lanes %b offered no descriptor in the first cycle after presetn rose", ~desc_valid));
+    end
     if (!rst_n) begin
       if (ready != 4'd0)
         fail($sformatf("desc_ready %b during core reset", ready));
@@ -357,11 +398,24 @@ module adm_tb;
     end
     if (release_edge < 0)
       release_edge = index;
+    for (int l = 0; l < LANES; l++)
+      if (seen_valid[l])
+        port_decisions++;
     if (!core_ready) begin
       if (ready != 4'd0) begin
         core_ready = 1'b1;
         core_change_time = $realtime;
         first_transfer = accepted;
+        first_ready_edge = index;
+        if (full_first_required) begin
+          full_first_required = 1'b0;
+          $display("[%0.1f ns] %s: first edge with desc_ready high after the core reset is edge %0d, %0d edges after the release, desc_ready %b, desc_valid %b",
+                   $realtime, test_name, index, index - release_edge, ready, desc_valid);
+          if (ready != 4'hF)
+            fail($sformatf("desc_ready %b on the first edge after the core reset at which any lane is ready", ready));
+          if (desc_valid != 4'hF)
+            fail($sformatf("bench: lanes %b offered no descriptor on the first edge with desc_ready high", ~desc_valid));
+        end
         if (index - release_edge < INIT_MIN)
           fail($sformatf("desc_ready rose %0d edges after reset, before every bank word could be initialized",
                          index - release_edge));
@@ -375,6 +429,9 @@ module adm_tb;
       fail($sformatf("desc_ready %b under distinct traffic", ready));
     if (!model.core_edge(index, edge_time, accepted, offer, bm_tick, bm_fill, seen_valid, seen_data, ready,
                          core_ready)) begin
+      if (first_ready_edge >= 0 && has_text(model.failure, $sformatf("accepted at edge %0d)", first_ready_edge)))
+        fail($sformatf("a descriptor taken on the first edge with desc_ready high after the core reset (edge %0d) was not decided like any other",
+                       first_ready_edge));
       fail($sformatf("model mismatch: %s", model.failure));
       finish_bench();
     end
@@ -474,10 +531,11 @@ module adm_tb;
     rst_n = 1'b1;
   endtask
 
-  // One APB transfer; reset_at drops presetn just before that access edge
+  // One APB transfer; reset_at drops presetn just before that access edge, at_once takes the setup phase on the
+  // coming pclk edge
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit error, output bit aborted,
-                              input int reset_at = 0, input bit release_reset = 1'b0);
+                              input int reset_at = 0, input bit release_reset = 1'b0, input bit at_once = 1'b0);
     real setup_time;
     real done_time;
     int cycles;
@@ -486,7 +544,8 @@ module adm_tb;
     aborted = 1'b0;
     error = 1'b0;
     read_data = 32'd0;
-    @(negedge pclk);
+    if (!at_once || pclk)
+      @(negedge pclk);
     if (release_reset) begin
       presetn = 1'b1;
       apb_release_time = $realtime;
@@ -496,7 +555,7 @@ module adm_tb;
     apb_write = write;
     apb_addr = address;
     apb_wdata = write ? data : random32();
-    setup_time = $realtime + PCLK_PERIOD / 2.0;
+    setup_time = at_once ? pclk_rise_time + PCLK_PERIOD : $realtime + PCLK_PERIOD / 2.0;
     if (write && core_ready)
       model.write_begin(setup_time, address, data);
     if (!write)
@@ -535,6 +594,9 @@ module adm_tb;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     apb_write = 1'b0;
+    if (release_reset && setup_pclk != apb_release_pclk + 1)
+      fail($sformatf("the access after the APB reset took its setup phase %0d pclk edges after presetn rose, not on the first",
+                     setup_pclk - apb_release_pclk));
 
     // Judge the outcome
     if (aborted) begin
@@ -635,12 +697,15 @@ module adm_tb;
   // Accepted descriptors per edge over a window
   task automatic measure_rate(int edges, output real rate, output real start_ns, output real end_ns);
     longint accepted_before;
+    longint decisions_before;
     @(posedge clk);
     start_ns = $realtime;
     accepted_before = accepted_sum();
+    decisions_before = port_decisions;
     wait_edges(edges);
     end_ns = $realtime;
     rate = real'(accepted_sum() - accepted_before) / real'(edges);
+    window_decisions = port_decisions - decisions_before;
   endtask
 
   // Program a set of thresholds and return the queues
@@ -731,6 +796,8 @@ module adm_tb;
     ready_required = 1'b0;
     drain();
     $display("FIGURE distinct_rate %0.2f", rate);
+    // Decisions per ns between the window's first and last observed clk edges are G decisions a second
+    $display("FIGURE distinct_gdesc_per_s %0.3f", real'(window_decisions) / (end_ns - start_ns));
     $display("FIGURE latency_cycles %0d", model.primary().max_latency);
     if (rate < 4.0)
       fail($sformatf("distinct rate %0.3f below 4", rate));
@@ -846,22 +913,31 @@ module adm_tb;
     wait_edges(400);
 
     phase("core reset just before an edge with every lane valid");
+    full_first_required = 1'b1;
     fork
-      core_reset(80);
+      core_reset(160);
       begin
         wait_edges(30);
         apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted);
         apb_transfer(1'b1, 12'h000, 32'd5, read_data, error, aborted);
+        @(posedge rst_n);
+        phase("access on the first pclk edge after rst_n rises");
+        apb_transfer(1'b0, 12'h010, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
+        if (setup_pclk != core_release_pclk + 1)
+          fail($sformatf("the access after the core reset took its setup phase %0d pclk edges after rst_n rose, not on the first",
+                         setup_pclk - core_release_pclk));
       end
     join
     phase("initialization: accesses answer with an error");
     wait_edges(20);
-    apb_transfer(1'b0, 12'h010, 32'd0, read_data, error, aborted);
     apb_transfer(1'b1, 12'h000, 32'd7, read_data, error, aborted);
     wait_core_ready();
     if (first_transfer == 4'd0)
       fail("no descriptor offered on the first edge with desc_ready high");
-    phase("first accesses after initialization");
+    phase("access on the first pclk edge after desc_ready rises, then the first accesses after initialization");
+    apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
+    if (!error && read_data[0] != 1'b1)
+      fail($sformatf("STATUS %08h without apb_slverr does not show initialization done", read_data));
     status_after_init();
     apb_read_expect(12'h000, 32'd1024);
     read_drop_counts();
@@ -916,6 +992,7 @@ module adm_tb;
     tick_period = 2;
     fill_mode = 1;
     set_lanes(MODE_UNIFORM);
+    offer_after_apb_reset = 1'b1;
     wait_edges(200);
 
     phase("APB reset just before an access edge of an EPOCH_LEN write");
@@ -955,6 +1032,7 @@ module adm_tb;
                      apb_last_cycles, idle_cycles, APB_RESET_DRAIN));
     write_threshold(77, 32'd400);
     wait_edges(300);
+    offer_after_apb_reset = 1'b0;
     drain();
     read_drop_counts();
     if (model.primary().queue_drops[77] == 0)
@@ -1379,6 +1457,11 @@ module adm_tb;
     longint seed;
     errors = 0;
     finished = 1'b0;
+    pclk_rises = 0;
+    pclk_rise_time = 0.0;
+    setup_pclk = -1;
+    core_release_pclk = -1;
+    apb_release_pclk = -1;
     judging = 1'b0;
     apb_judging = 1'b0;
     edge_count = 0;
@@ -1388,6 +1471,12 @@ module adm_tb;
     release_edge = -1;
     core_reset_request = 1'b0;
     first_transfer = 4'd0;
+    first_ready_edge = -1;
+    full_first_required = 1'b0;
+    offer_after_apb_reset = 1'b0;
+    apb_release_pending = 1'b0;
+    port_decisions = 0;
+    window_decisions = 0;
     ready_required = 1'b0;
     hot_queue = -1;
     one_bank = 0;
@@ -1442,10 +1531,10 @@ module adm_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     phase("reset");
-    #(0.2);
+    @(negedge clk);
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (3) @(posedge clk);
     judging = 1'b1;
     repeat (2) @(posedge pclk);
     apb_judging = 1'b1;

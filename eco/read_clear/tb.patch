@@ -128,7 +128,7 @@
    class adm_model #(int FLOW_BANKS = 12);
  
      typedef adm_state #(FLOW_BANKS) state_t;
-@@ -827,6 +884,22 @@
+@@ -827,6 +884,23 @@
      bit [11:0] read_address;
      bit [31:0] read_values [$];
  
@@ -144,14 +144,15 @@
 +    bit exact_known;
 +    bit [31:0] exact_value;
 +
-+    // counts captured by reads that an APB reset abandoned, since the core reset
++    // counts captured by reads that an APB reset abandoned, since the core reset: exact ones summed, and the sums
++    // that reads abandoned on a busy bridge can have lost
 +    bit [31:0] lost_count [LANES];
-+    bit lost_unknown [LANES];
++    bit [31:0] lost_options [LANES][$];
 +
      function new();
        state_t first;
        first = new();
-@@ -838,6 +911,13 @@
+@@ -838,6 +912,13 @@
        most_timings = 1;
        write_kind = 0;
        read_open = 1'b0;
@@ -160,12 +161,12 @@
 +      exact_known = 1'b0;
 +      for (int l = 0; l < LANES; l++) begin
 +        lost_count[l] = 32'd0;
-+        lost_unknown[l] = 1'b0;
++        lost_options[l].delete();
 +      end
      endfunction
  
      function state_t primary();
-@@ -845,11 +925,32 @@
+@@ -845,11 +926,32 @@
      endfunction
  
      // Core reset: one timing, back to the initialized state
@@ -186,7 +187,7 @@
        write_kind = 0;
 +      for (int l = 0; l < LANES; l++) begin
 +        lost_count[l] = 32'd0;
-+        lost_unknown[l] = 1'b0;
++        lost_options[l].delete();
 +      end
 +    endfunction
 +
@@ -198,7 +199,7 @@
      endfunction
  
      function void note_value(bit [31:0] value);
-@@ -868,13 +969,6 @@
+@@ -868,13 +970,6 @@
          case (read_address)
            12'h000: note_value({16'd0, s.epoch_length});
            12'h004: note_value({24'd0, s.epoch, 4'd1});
@@ -212,7 +213,7 @@
            default: note_value(32'd0);
          endcase
        end
-@@ -901,6 +995,9 @@
+@@ -901,6 +996,9 @@
        state_t alive [$];
        string deaths [$];
        fill_history[edge_index % HISTORY] = fill;
@@ -222,7 +223,7 @@
  
        // Close a finished write: every timing must have completed it before the bridge acknowledged
        if (write_kind != 0 && write_done && write_done_time < edge_time) begin
-@@ -963,6 +1060,46 @@
+@@ -963,6 +1061,50 @@
          return 1'b0;
        end
  
@@ -252,6 +253,8 @@
 +        end
 +        else if (!read_exact) begin
 +          int existing;
++          bit [31:0] taken [$];
++          taken.push_back(32'd0);
 +          existing = timings.size();
 +          for (int t = 0; t < existing; t++) begin
 +            foreach (timings[t].candidate_values[v]) begin
@@ -259,9 +262,11 @@
 +              branch = timings[t].clone();
 +              branch.drop_count[read_lane] = branch.drop_count[read_lane] - timings[t].candidate_values[v];
 +              timings.push_back(branch);
-+              lost_unknown[read_lane] = 1'b1;
++              if (!known_option(taken, timings[t].candidate_values[v]))
++                taken.push_back(timings[t].candidate_values[v]);
 +            end
 +          end
++          add_lost_options(read_lane, taken);
 +        end
 +        close_read();
 +      end
@@ -269,7 +274,7 @@
        // Branch for an open write that may take effect at this edge
        if (write_kind != 0 && edge_time > write_setup_time && !(write_done && edge_time >= write_done_time)
            && !(write_optional && edge_time > write_last_time)) begin
-@@ -997,7 +1134,7 @@
+@@ -997,7 +1139,7 @@
        if (timings.size() > most_timings)
          most_timings = timings.size();
  
@@ -278,7 +283,7 @@
          collect_read(edge_index);
        return 1'b1;
      endfunction
-@@ -1035,17 +1172,76 @@
+@@ -1035,17 +1177,76 @@
        end
      endfunction
  
@@ -358,7 +363,7 @@
        foreach (read_values[v])
          if (read_values[v] == data)
            return 1'b1;
-@@ -1058,8 +1254,49 @@
+@@ -1058,8 +1259,78 @@
        return 1'b0;
      endfunction
  
@@ -386,8 +391,30 @@
 +      return 1'b1;
 +    endfunction
 +
-+    // presetn fell during a read: captures go on up to last_time if the setup edge had passed, else none happen
-+    function void apb_reset(real reset_time, real last_time);
++    function bit known_option(bit [31:0] options [$], bit [31:0] value);
++      foreach (options[o])
++        if (options[o] == value)
++          return 1'b1;
++      return 1'b0;
++    endfunction
++
++    // Sums of what earlier abandoned reads of the lane and this one can have lost
++    function void add_lost_options(int lane, bit [31:0] taken [$]);
++      bit [31:0] sums [$];
++      bit [31:0] earlier [$];
++      earlier = lost_options[lane];
++      if (earlier.size() == 0)
++        earlier.push_back(32'd0);
++      for (int o = 0; o < earlier.size(); o++)
++        for (int v = 0; v < taken.size(); v++)
++          if (sums.size() < 256 && !known_option(sums, earlier[o] + taken[v]))
++            sums.push_back(earlier[o] + taken[v]);
++      lost_options[lane] = sums;
++    endfunction
++
++    // presetn fell during a read: captures go on until the window closes if the setup edge had passed, else none
++    // happen
++    function void apb_reset(real reset_time);
 +      state_t alive [$];
 +      if (!read_open)
 +        return;
@@ -396,7 +423,7 @@
 +        return;
 +      end
 +      read_abandoned = 1'b1;
-+      read_last_time = last_time;
++      read_last_time = 1.0e30;
 +      if (reset_time < read_setup_time) begin
 +        foreach (timings[t])
 +          if (!timings[t].read_captured)
@@ -407,12 +434,19 @@
 +          timings[t].forget_read();
 +        read_capturing = 1'b0;
 +      end
++    endfunction
++
++    // The second clk edge after the first pclk edge after presetn fell is the last at which an abandoned read can
++    // be captured
++    function void apb_reset_window(real last_time);
++      if (read_open && read_drop && read_abandoned && last_time < read_last_time)
++        read_last_time = last_time;
      endfunction
  
      // Every accepted descriptor has had its decision
 --- a/tb/adm_tb.sv
 +++ b/tb/adm_tb.sv
-@@ -13,6 +13,10 @@
+@@ -13,6 +13,18 @@
    localparam int APB_LIMIT = 16;
    localparam int APB_ERROR_LIMIT = 2;
    localparam int APB_RESET_DRAIN = 6;
@@ -420,10 +454,18 @@
 +  // the two release edges and four quiet cycles that the bridge waits after a reset
 +  localparam int APB_IDLE_GAP = 8;
 +  localparam int CONTENTION_FREE_LATENCY = 14;
++  localparam int CAPTURE_EDGE = 3;
++
++  // Where presetn falls in a read that it cuts: on the pclk edge that drives the setup phase, just after the
++  // first clk edge after the setup edge, or just after the capture edge
++  localparam int RESET_NONE = 0;
++  localparam int RESET_BEFORE_SETUP = 1;
++  localparam int RESET_BEFORE_CAPTURE = 2;
++  localparam int RESET_AT_CAPTURE = 3;
    localparam int INIT_MIN = 128;
    localparam int INIT_LIMIT = 400;
    localparam int LATENCY_LIMIT = 20;
-@@ -106,6 +110,16 @@
+@@ -106,6 +118,22 @@
    bit core_reset_request;
    bit [3:0] first_transfer;
    longint unsigned random_state;
@@ -436,13 +478,52 @@
 +  // Drops seen at the east edge and DROP_COUNT words read since the core reset
 +  longint port_drops [LANES];
 +  bit [31:0] read_sum [LANES];
-+  real last_drop_time [LANES];
++  longint last_drop_rise [LANES];
++
++  // Observed clk edges, and the clk edges seen when the last setup phase was taken
++  longint clk_rises;
++  real clk_rise_time;
++  real clk_period_seen;
++  longint setup_clk_rises;
  
-   // Stimulus state
-   int lane_mode [LANES];
-@@ -343,6 +357,14 @@
-     if (!judging)
-       return;
+   // Observed clock edges and the resets placed against them
+   longint pclk_rises;
+@@ -176,10 +204,31 @@
+   always @(posedge pclk) begin
+     pclk_rises++;
+     pclk_rise_time = $realtime;
+-    if (apb_sel && !apb_enable)
++    if (apb_sel && !apb_enable) begin
+       setup_pclk = pclk_rises;
++      setup_clk_rises = clk_rises;
++    end
++  end
++
++  event clk_counted;
++
++  always @(posedge clk) begin
++    clk_rises++;
++    clk_period_seen = $realtime - clk_rise_time;
++    clk_rise_time = $realtime;
++    -> clk_counted;
+   end
+ 
++  // Number of the first clk edge after a moment, from the last observed edge and the observed period
++  function automatic longint clk_rise_after(real moment);
++    return clk_rises + longint'($floor((moment - clk_rise_time) / clk_period_seen + 0.001)) + 1;
++  endfunction
++
++  task automatic wait_clk_rise(longint number);
++    while (clk_rises < number)
++      @(clk_counted);
++  endtask
++
+   always @(posedge rst_n)
+     core_release_pclk = pclk_rises;
+ 
+@@ -384,6 +433,14 @@
+         fail($sformatf("bench: lanes %b offered no descriptor in the first cycle after presetn rose", ~desc_valid));
+     end
      if (!rst_n) begin
 +      if (!in_core_reset) begin
 +        in_core_reset = 1'b1;
@@ -455,39 +536,52 @@
        if (ready != 4'd0)
          fail($sformatf("desc_ready %b during core reset", ready));
        if (seen_valid != 4'd0)
-@@ -355,8 +377,15 @@
+@@ -396,11 +453,18 @@
        model.core_reset();
        return;
      end
 +    in_core_reset = 1'b0;
      if (release_edge < 0)
        release_edge = index;
+     for (int l = 0; l < LANES; l++)
+       if (seen_valid[l])
+         port_decisions++;
 +    for (int l = 0; l < LANES; l++) begin
 +      if (seen_valid[l] && seen_data[10*l+9]) begin
 +        port_drops[l]++;
-+        last_drop_time[l] = edge_time;
++        last_drop_rise[l] = clk_rises + 1;
 +      end
 +    end
      if (!core_ready) begin
        if (ready != 4'd0) begin
          core_ready = 1'b1;
-@@ -474,14 +503,23 @@
+@@ -531,22 +595,40 @@
      rst_n = 1'b1;
    endtask
  
--  // One APB transfer; reset_at drops presetn just before that access edge
-+  // presetn falls during a transfer
-+  function automatic void apb_reset_now();
++  // presetn falls during a transfer; the model closes the capture window at the second clk edge after the first
++  // pclk edge that follows
++  task automatic apb_reset_now();
 +    presetn = 1'b0;
-+    model.apb_reset($realtime, $realtime + 3.0 * period_ns + lead);
-+  endfunction
++    model.apb_reset($realtime);
++    fork
++      begin
++        @(posedge pclk);
++        repeat (2) @(posedge clk);
++        model.apb_reset_window($realtime);
++      end
++    join_none
++  endtask
 +
-+  // One APB transfer; reset_at drops presetn just before that access edge, reset_offset (if not 0) that long after
-+  // the setup edge, less than half a pclk cycle either way
+   // One APB transfer; reset_at drops presetn just before that access edge, at_once takes the setup phase on the
+-  // coming pclk edge
++  // coming pclk edge, and reset_plan drops presetn at a point of the read counted in edges. A short reset rises
++  // again after one more clk edge, before the next pclk edge, and leaves apb_sel up for the next access.
    task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
                                output bit [31:0] read_data, output bit error, output bit aborted,
--                              input int reset_at = 0, input bit release_reset = 1'b0);
-+                              input int reset_at = 0, input bit release_reset = 1'b0, input real reset_offset = 0.0);
+-                              input int reset_at = 0, input bit release_reset = 1'b0, input bit at_once = 1'b0);
++                              input int reset_at = 0, input bit release_reset = 1'b0, input bit at_once = 1'b0,
++                              input int reset_plan = RESET_NONE, input bit short_reset = 1'b0);
      real setup_time;
      real done_time;
      int cycles;
@@ -497,10 +591,18 @@
      string why;
      aborted = 1'b0;
      error = 1'b0;
-@@ -497,10 +535,20 @@
+     read_data = 32'd0;
+     if (!at_once || pclk)
+       @(negedge pclk);
+-    if (release_reset) begin
++    if (release_reset && !presetn) begin
+       presetn = 1'b1;
+       apb_release_time = $realtime;
+     end
+@@ -556,10 +638,40 @@
      apb_addr = address;
      apb_wdata = write ? data : random32();
-     setup_time = $realtime + PCLK_PERIOD / 2.0;
+     setup_time = at_once ? pclk_rise_time + PCLK_PERIOD : $realtime + PCLK_PERIOD / 2.0;
 +    resets_before = core_resets;
 +    exact = core_ready && presetn && core_change_time <= setup_time - 3.0 * PCLK_PERIOD
 +            && apb_quiet_since <= setup_time - APB_IDLE_GAP * PCLK_PERIOD
@@ -511,15 +613,35 @@
      if (!write)
 -      model.read_begin(setup_time, address);
 +      model.read_begin(setup_time, address, exact);
-+    if (reset_offset != 0.0) begin
-+      #(PCLK_PERIOD / 2.0 + reset_offset);
-+      apb_reset_now();
++
++    // Cut the read at a point counted in edges
++    if (reset_plan != RESET_NONE) begin
++      if (reset_plan == RESET_BEFORE_SETUP) begin
++        apb_reset_now();
++      end
++      else begin
++        @(posedge pclk);
++        repeat ((reset_plan == RESET_BEFORE_CAPTURE) ? 1 : CAPTURE_EDGE) @(posedge clk);
++        apb_reset_now();
++      end
 +      aborted = 1'b1;
++      if (short_reset) begin
++        @(posedge clk);
++        presetn = 1'b1;
++        apb_release_time = $realtime;
++      end
++      else begin
++        @(negedge pclk);
++        apb_sel = 1'b0;
++        apb_write = 1'b0;
++      end
++      apb_quiet_since = $realtime;
++      return;
 +    end
      @(negedge pclk);
      apb_enable = 1'b1;
      cycles = 0;
-@@ -508,7 +556,7 @@
+@@ -567,7 +679,7 @@
        cycles++;
        #(PCLK_PERIOD / 2.0 - 2.0 * PCLK_LEAD / 2.0);
        if (reset_at == cycles) begin
@@ -528,13 +650,15 @@
          aborted = 1'b1;
        end
        #(PCLK_LEAD / 2.0);
-@@ -535,13 +583,12 @@
+@@ -594,6 +706,7 @@
      apb_sel = 1'b0;
      apb_enable = 1'b0;
      apb_write = 1'b0;
 +    apb_quiet_since = $realtime;
- 
-     // Judge the outcome
+     if (release_reset && setup_pclk != apb_release_pclk + 1)
+       fail($sformatf("the access after the APB reset took its setup phase %0d pclk edges after presetn rose, not on the first",
+                      setup_pclk - apb_release_pclk));
+@@ -602,8 +715,6 @@
      if (aborted) begin
        if (write)
          model.write_abandon($realtime + 3.0 * PCLK_PERIOD);
@@ -543,7 +667,7 @@
        return;
      end
      // Allow either answer within three pclk cycles of a core reset or of initialization done, because the
-@@ -560,15 +607,22 @@
+@@ -622,15 +733,22 @@
          fail($sformatf("read of %03h with apb_slverr returned %08h", address, read_data));
        if (write)
          model.write_abandon(done_time);
@@ -569,7 +693,7 @@
      end
    endtask
  
-@@ -602,6 +656,81 @@
+@@ -664,6 +782,94 @@
        apb_read_register(12'(12'h010 + 4 * l), value);
    endtask
  
@@ -580,20 +704,40 @@
 +      fail($sformatf("%s: DROP_COUNT%0d read %0d, expected %0d", what, lane, value, expected));
 +  endtask
 +
-+  // The words read since the core reset, those lost to an APB reset and the final count add up to the drops seen
++  // The words read since the core reset, those lost to an APB reset and the final count add up to the drops seen.
++  // What reads abandoned on a busy bridge lost must be one of the sums that the model allows; the check then takes
++  // it as known.
 +  task automatic check_drop_totals();
 +    bit [31:0] value;
 +    bit [31:0] total;
++    bit [31:0] left;
++    string allowed;
++    bit found;
 +    for (int l = 0; l < LANES; l++) begin
 +      apb_read_register(12'(12'h010 + 4 * l), value);
 +      total = read_sum[l] + model.lost_count[l];
-+      $display("[%0.1f ns] %s: lane %0d, %0d drops seen, %0d read, %0d lost to an APB reset, final count %0d",
-+               $realtime, test_name, l, port_drops[l], read_sum[l] - value, model.lost_count[l], value);
-+      if (model.lost_unknown[l])
-+        fail($sformatf("lane %0d: a read abandoned on a busy bridge leaves the drop total unknown", l));
-+      else if (total != 32'(port_drops[l]))
-+        fail($sformatf("lane %0d: DROP_COUNT words read add up to %0d, with %0d lost, against %0d drops seen", l,
-+                       read_sum[l], model.lost_count[l], port_drops[l]));
++      left = 32'(port_drops[l]) - total;
++      $display("[%0.1f ns] %s: lane %0d, %0d drops seen, %0d read, %0d lost to APB resets, %0d to reads cut on a busy bridge, final count %0d",
++               $realtime, test_name, l, port_drops[l], read_sum[l] - value, model.lost_count[l], left, value);
++      if (model.lost_options[l].size() == 0) begin
++        if (left != 32'd0)
++          fail($sformatf("lane %0d: DROP_COUNT words read add up to %0d, with %0d lost, against %0d drops seen", l,
++                         read_sum[l], model.lost_count[l], port_drops[l]));
++        continue;
++      end
++      found = 1'b0;
++      allowed = "";
++      foreach (model.lost_options[l][o]) begin
++        if (model.lost_options[l][o] == left)
++          found = 1'b1;
++        if (o < 8)
++          allowed = $sformatf("%s %0d", allowed, model.lost_options[l][o]);
++      end
++      if (!found)
++        fail($sformatf("lane %0d: DROP_COUNT words read add up to %0d, with %0d lost on an idle bridge, against %0d drops seen; reads abandoned on a busy bridge can have lost only one of%s, not %0d",
++                       l, read_sum[l], model.lost_count[l], port_drops[l], allowed, left));
++      model.lost_count[l] += left;
++      model.lost_options[l].delete();
 +    end
 +  endtask
 +
@@ -607,41 +751,34 @@
 +    drain();
 +  endtask
 +
-+  // First clk edge after a time
-+  function automatic real clk_edge_after(real moment);
-+    real first;
-+    first = period_ns / 2.0;
-+    if (moment < first)
-+      return first;
-+    return first + period_ns * real'($floor((moment - first) / period_ns) + 1.0);
-+  endfunction
-+
-+  // A lone descriptor on a threshold-0 queue is dropped exactly at the capture edge of a read on an idle bridge
++  // A lone descriptor on a threshold-0 queue is dropped exactly at the capture edge of a read on an idle bridge.
++  // The setup edge is two pclk cycles after the last pclk edge, and the clk edges are counted on from the last one
++  // seen, at the period seen between the last two.
 +  task automatic drop_edge_read(int lane, int queue);
-+    real base;
 +    real setup_edge;
-+    real capture_edge;
-+    real accept_edge;
++    longint capture_rise;
++    longint accept_rise;
 +    bit [31:0] held;
 +    bit [31:0] value;
 +    bit error;
 +    bit aborted;
 +    drain();
-+    wait_edges(100);
++    repeat (APB_IDLE_GAP + 1) @(negedge pclk);
 +    held = model.primary().drop_count[lane];
-+    @(negedge pclk);
-+    base = $realtime;
-+    setup_edge = base + 1.5 * PCLK_PERIOD;
-+    capture_edge = clk_edge_after(setup_edge) + 2.0 * period_ns;
-+    accept_edge = capture_edge - CONTENTION_FREE_LATENCY * period_ns;
-+    #(accept_edge - 0.75 * period_ns - $realtime);
++    setup_edge = pclk_rise_time + 2.0 * PCLK_PERIOD;
++    capture_rise = clk_rise_after(setup_edge) + CAPTURE_EDGE - 1;
++    accept_rise = capture_rise - CONTENTION_FREE_LATENCY;
++    wait_clk_rise(accept_rise - 1);
 +    script[lane].push_back(make_descriptor(hash_in_bank(random_below(FLOW_BANKS)), 9'(queue), random_length()));
 +    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted);
 +    if (!last_read_exact)
 +      fail("bench: the read on the drop edge did not find the bridge idle");
-+    if (last_drop_time[lane] < capture_edge - 0.01 || last_drop_time[lane] > capture_edge + 0.01)
-+      fail($sformatf("bench: lane %0d dropped at %0.3f ns, not on the capture edge at %0.3f ns", lane,
-+                     last_drop_time[lane], capture_edge));
++    if (setup_clk_rises + CAPTURE_EDGE != capture_rise)
++      fail($sformatf("bench: the setup edge fell after clk edge %0d, so the capture edge is %0d, not the %0d predicted",
++                     setup_clk_rises, setup_clk_rises + CAPTURE_EDGE, capture_rise));
++    if (last_drop_rise[lane] != capture_rise)
++      fail($sformatf("bench: lane %0d dropped at clk edge %0d, not on the capture edge %0d", lane,
++                     last_drop_rise[lane], capture_rise));
 +    if (error || value != held)
 +      fail($sformatf("read capturing on a drop edge of lane %0d returned %0d (slverr %0d), expected %0d without that drop",
 +                     lane, value, error, held));
@@ -651,17 +788,17 @@
    // Poll STATUS until the bridge stops answering with an error
    task automatic status_after_init();
      bit [31:0] read_data;
-@@ -852,6 +981,9 @@
+@@ -920,6 +1126,9 @@
          wait_edges(30);
          apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted);
          apb_transfer(1'b1, 12'h000, 32'd5, read_data, error, aborted);
 +        apb_transfer(1'b0, 12'h014, 32'd0, read_data, error, aborted);
 +        if (!error)
 +          fail("DROP_COUNT1 read during the core reset completed without apb_slverr");
-       end
-     join
-     phase("initialization: accesses answer with an error");
-@@ -903,6 +1035,72 @@
+         @(posedge rst_n);
+         phase("access on the first pclk edge after rst_n rises");
+         apb_transfer(1'b0, 12'h010, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
+@@ -979,6 +1188,72 @@
      wait_edges(300);
      drain();
      read_drop_counts();
@@ -689,9 +826,8 @@
 +  // the second clk edge after rst_n falls, so rst_n falling just after the clk edge two before the first one past
 +  // the next pclk edge leaves that pclk edge inside the window, and just before it leaves none.
 +  task automatic ack_window_reset(bit late, int lane);
-+    real setup_edge;
-+    real capture_edge;
-+    real boundary;
++    longint capture_rise;
++    longint boundary_rise;
 +    bit [31:0] value;
 +    bit error;
 +    bit aborted;
@@ -703,16 +839,17 @@
 +      begin
 +        wait (apb_sel);
 +        @(posedge pclk);
-+        setup_edge = $realtime;
-+        capture_edge = clk_edge_after(setup_edge) + 2.0 * period_ns;
-+        boundary = clk_edge_after(setup_edge + PCLK_PERIOD) - 2.0 * period_ns;
-+        #(boundary + (late ? 0.2 : -0.2) - $realtime);
++        capture_rise = clk_rises + CAPTURE_EDGE;
++        boundary_rise = clk_rise_after($realtime + PCLK_PERIOD) - 2;
++        // Drop rst_n half a cycle after the boundary edge, or half a cycle before it
++        wait_clk_rise(late ? boundary_rise : boundary_rise - 1);
++        @(negedge clk);
 +        rst_n = 1'b0;
 +        core_change_time = $realtime;
 +        lane_mode[lane] = MODE_IDLE;
 +        offer_valid[lane] = 1'b0;
-+        $display("[%0.1f ns] %s: capture edge %0.3f ns, rst_n falls %0.3f ns after it, next pclk edge %0.3f ns",
-+                 $realtime, test_name, capture_edge, $realtime - capture_edge, setup_edge + PCLK_PERIOD);
++        $display("[%0.1f ns] %s: capture at clk edge %0d, rst_n falls after clk edge %0d, the next pclk edge after clk edge %0d",
++                 $realtime, test_name, capture_rise, clk_rises, boundary_rise + 1);
 +        wait_edges(20);
 +        @(negedge clk);
 +        rst_n = 1'b1;
@@ -734,44 +871,92 @@
    endtask
  
    task automatic test_reset_apb();
-@@ -959,6 +1157,36 @@
+@@ -1037,6 +1312,84 @@
      read_drop_counts();
      if (model.primary().queue_drops[77] == 0)
        fail("no drop on queue 77 after its threshold was lowered");
 +
-+    phase("APB reset during DROP_COUNT reads of an idle bridge");
++    phase("APB reset during DROP_COUNT reads of an idle bridge, on every lane at each point of the read");
 +    drop_burst(333, 5);
-+    apb_reset_read(0, -1.0, 0, 1'b0, "presetn fell 1 ns before the setup edge");
-+    apb_reset_read(1, 0.5, 0, 1'b1, "presetn fell 0.5 ns after the setup edge");
-+    apb_reset_read(2, 0.0, 1, 1'b1, "presetn fell just before the first access edge");
++    for (int l = 0; l < LANES; l++)
++      apb_reset_read(l, RESET_BEFORE_SETUP, 0, 1'b0, "presetn fell on the pclk edge that drives the setup phase");
++    drop_burst(333, 3);
++    for (int l = 0; l < LANES; l++)
++      apb_reset_read(l, RESET_BEFORE_CAPTURE, 0, l % 2 == 1, "presetn fell after the setup edge, before the capture edge");
++    drop_burst(333, 4);
++    for (int l = 0; l < LANES; l++)
++      apb_reset_read(l, RESET_AT_CAPTURE, 0, l % 2 == 0, "presetn fell at the capture edge");
++    drop_burst(333, 2);
++    for (int l = 0; l < LANES; l++)
++      apb_reset_read(l, RESET_NONE, 1, 1'b0, "presetn fell just before the first access edge");
++    check_drop_totals();
++
++    phase("APB reset during DROP_COUNT reads of a busy bridge, on every lane");
++    drop_burst(333, 3);
++    for (int l = 0; l < LANES; l++)
++      busy_reset_read(l);
 +    wait_edges(100);
 +    check_drop_totals();
 +  endtask
 +
-+  // A read cut by presetn, then a DROP_COUNT read on the first pclk edge after the APB reset
-+  task automatic apb_reset_read(int lane, real offset, int reset_at, bit cleared, string what);
++  // A read cut by presetn on an idle bridge, then a DROP_COUNT read on the first pclk edge after presetn rises.
++  // The read loses the count at its capture edge unless presetn fell before the setup edge.
++  task automatic apb_reset_read(int lane, int plan, int reset_at, bit short_reset, string what);
 +    bit [31:0] count;
++    bit [31:0] lost;
++    bit [31:0] expected;
 +    bit [31:0] value;
 +    bit error;
 +    bit aborted;
 +    count = model.primary().drop_count[lane];
 +    if (count == 32'd0)
 +      fail($sformatf("bench: no drop counted on lane %0d", lane));
-+    wait_edges(100);
-+    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted, reset_at, 1'b0, offset);
++    repeat (APB_IDLE_GAP + 1) @(negedge pclk);
++    lost = model.lost_count[lane];
++    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted, reset_at, 1'b0, 1'b0, plan,
++                 short_reset);
 +    if (!aborted || !last_read_exact)
 +      fail($sformatf("bench: the DROP_COUNT%0d read was not cut on an idle bridge", lane));
++    if (short_reset)
++      phase($sformatf("%s, and rose again one clk edge later", what));
++    else
++      repeat (3) @(negedge pclk);
++    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted, 0, 1'b1, 1'b1);
++    expected = (plan == RESET_BEFORE_SETUP) ? count : 32'd0;
++    if (model.lost_count[lane] - lost != count - expected)
++      fail($sformatf("bench: the model lost %0d of lane %0d, not %0d", model.lost_count[lane] - lost, lane,
++                     count - expected));
++    if (error)
++      fail($sformatf("DROP_COUNT%0d read on the first pclk edge after the APB reset ended with apb_slverr", lane));
++    else if (value != expected)
++      fail($sformatf("%s: DROP_COUNT%0d read %0d after the APB reset, expected %0d", what, lane, value, expected));
++  endtask
++
++  // A DROP_COUNT read cut while the bridge is busy: once as the first access after an APB reset, cut at one of its
++  // access edges, and once right after another access, cut before its first access edge
++  task automatic busy_reset_read(int lane);
++    bit [31:0] value;
++    bit error;
++    bit aborted;
++    repeat (APB_IDLE_GAP + 1) @(negedge pclk);
++    presetn = 1'b0;
++    repeat (3) @(negedge pclk);
++    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted, 4 + lane, 1'b1);
++    if (!aborted || last_read_exact)
++      fail($sformatf("bench: the DROP_COUNT%0d read after the APB reset was not cut on a busy bridge", lane));
++    repeat (3) @(negedge pclk);
++    apb_transfer(1'b0, 12'h004, 32'd0, value, error, aborted, 0, 1'b1);
++    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted, 1);
++    if (!aborted || last_read_exact)
++      fail($sformatf("bench: the DROP_COUNT%0d read after STATUS was not cut on a busy bridge", lane));
 +    repeat (3) @(negedge pclk);
 +    apb_transfer(1'b0, 12'(12'h010 + 4 * lane), 32'd0, value, error, aborted, 0, 1'b1);
 +    if (error)
 +      fail($sformatf("DROP_COUNT%0d read on the first pclk edge after the APB reset ended with apb_slverr", lane));
-+    else if (value != (cleared ? 32'd0 : count))
-+      fail($sformatf("%s: DROP_COUNT%0d read %0d after the APB reset, expected %0d", what, lane, value,
-+                     cleared ? 32'd0 : count));
    endtask
  
    task automatic test_apb();
-@@ -1055,6 +1283,77 @@
+@@ -1133,6 +1486,77 @@
      read_drop_counts();
      if (model.primary().epoch_advances < 5)
        fail("the epoch hardly advanced");
@@ -849,9 +1034,20 @@
    endtask
  
    task automatic test_epoch();
-@@ -1389,6 +1688,11 @@
-     core_reset_request = 1'b0;
-     first_transfer = 4'd0;
+@@ -1460,6 +1884,10 @@
+     pclk_rises = 0;
+     pclk_rise_time = 0.0;
+     setup_pclk = -1;
++    clk_rises = 0;
++    clk_rise_time = 0.0;
++    clk_period_seen = 1.0;
++    setup_clk_rises = -1;
+     core_release_pclk = -1;
+     apb_release_pclk = -1;
+     judging = 1'b0;
+@@ -1478,6 +1906,11 @@
+     port_decisions = 0;
+     window_decisions = 0;
      ready_required = 1'b0;
 +    apb_quiet_since = 0.0;
 +    last_read_exact = 1'b0;
@@ -861,17 +1057,17 @@
      hot_queue = -1;
      one_bank = 0;
      heavy_hash = 32'd0;
-@@ -1411,6 +1715,9 @@
+@@ -1500,6 +1933,9 @@
        accepted_total[l] = 0;
        ready_low_run[l] = 0;
        ready_low_longest[l] = 0;
 +      port_drops[l] = 0;
 +      read_sum[l] = 32'd0;
-+      last_drop_time[l] = 0.0;
++      last_drop_rise[l] = -1;
      end
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1477,6 +1784,7 @@
+@@ -1566,6 +2002,7 @@
      phase("drain and final checks");
      drain();
      wait_edges(30);
