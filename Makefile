@@ -976,6 +976,14 @@ bench-fine-1200-bad: $(GRADE_SRC)/patched
 check-lef-footprint:
 	python3 scripts/check_lef.py --lef $(GRADE_VIEWS_DIR)/adm.lef --def $(ECO_DIR)/7_final.def
 
+# Worst paths of the grade's sign-off run, written to runs/worst_paths_adm_1200.rst
+.PHONY: paths-1200
+paths-1200: $(GRADE_SRC)/patched
+	$(MAKE) --no-print-directory paths SIGNOFF_OUT=build/signoff/$(GRADE) PATHS_DIR=build/paths_$(GRADE) \
+		PATHS_DESIGN=$(GRADE) PATHS_TARGET=paths-1200 PATHS_REPORT=runs/worst_paths_$(GRADE).rst \
+		PATHS_SDC_FUNC=$(GRADE_SDC_FUNC) PATHS_SDC_SHIFT=$(GRADE_SDC_SHIFT) PATHS_TOP_RTL=$(GRADE_SRC)/rtl/adm.v \
+		LAYOUT_COMMIT=$(GRADE_COMMIT)
+
 # The grade's sign-off, from built 1.0 and 1.1 folders
 signoff-1200: adm-1200
 	status=0; signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
