@@ -466,7 +466,8 @@ function. Each register-file clock pin now sits behind a clock gate of its own, 
 the sign-off workload instead of about 233 mW, and the static drop falls with it. The clock tree is built with
 skew on purpose, and the insertion delay at the registers grew from about 199 ps to about 246 ps at SS, so take the
 latency from the 2.1 views (``runs/release_2.1_manifest.txt``) and not from those of 2.0. If you need the 2.0
-layout, build it from its commit ``aa71f6b`` with ``make adm-1200 NUM_THREADS=8``, as the README describes.
+layout, build it from its commit ``aa71f6b`` with ``make adm-1200 NUM_THREADS=8``, as the release 2.1 record
+describes.
 
 .. list-table::
    :header-rows: 1

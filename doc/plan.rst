@@ -802,7 +802,8 @@ watch. The first placed run of the grade lists every path class within 150 ps of
 that misses.
 
 ``make adm-1200`` builds the grade's layout into ``build/adm_1200``, and ``make signoff-1200`` signs it off against the
-specification's limits for the grade. The README gives the grade's measured figures with the run that made each.
+specification's limits for the grade. The README gives the current release's measured figures with the run that
+made each, and the release records give those of every release.
 
 Release 2.1
 -----------

@@ -3,7 +3,27 @@ Release 1.0
 
 Release 1.0 is the block at commit ``f908b23``: the RTL frozen at ``ebc359f``, the 1.5:1 outline and pin order
 frozen in the flow, and the hand-off views of that layout committed in ``views/``. Two whole sign-off runs judged it,
-both on one layout built from a fresh clone with an empty build folder. Both ended in SIGNOFF PASS.
+both on one layout built from a fresh clone with an empty build folder. Both ended in SIGNOFF PASS. Commit
+``3e3e1bb`` adds only the run records and the README of the release. No tag marks it, so each release is named by its
+commit, and the figures of this record come from runs at ``f908b23``.
+
+Delivered
+---------
+
+The repository at ``f908b23`` holds:
+
+- the RTL (``rtl/``, frozen at ``ebc359f``), its reference model and self-checking testbench (``tb/``)
+- the constraints of modes func and shift (``constraints/``)
+- the synthesis, scan, floorplan, power-grid, placement, clock-tree, routing, ECO, final and view scripts (``flow/``,
+  ``tools/``), with the frozen outline and the pin order (``flow/settings.tcl``, ``flow/adm_pins.csv``)
+- the hand-off views of the release layout (``views/adm.lef``, ``views/adm_SS.lib``, ``adm_TT.lib``,
+  ``adm_FF.lib``), which the sign-off's rebuilt check holds equal to the ones ``make final`` builds
+- the sign-off configuration (``signoff/``), the plan, interface, design review, integration notes and idle-power
+  report (``doc/``), the run records and the hand-off manifest of the release run (``runs/``)
+
+The routed database, GDS, netlist with scan chains and SPEF are not committed. ``make final`` builds them, and
+``make handoff`` gathers them with the views, constraints and pin order into ``build/handoff`` under a manifest of
+sizes and SHA-256 sums.
 
 Clean-checkout run
 ------------------
@@ -224,3 +244,12 @@ Not run or not closed
   and the specification's 1.5 mW a register file, so they are estimates.
 - Three mutants survive (5, 11 and 95), as in so_full3; ``runs/mutant_survivors.rst`` gives the reasons.
 - The idle-power ratio is standard-cell power at TT from one seed of the workload.
+- A core reset while a read's acknowledge crosses to the APB side clears the read word, so the access can complete
+  with 0 and no ``apb_slverr`` (design review, row 15). Release 1.0 keeps this fault, and 1.1 fixes it.
+- The Liberty views cover mode func only (1.1 adds shift views), and their arcs of the ports bounded with
+  ``-ignore_clock_latency`` include the insertion delay (integration notes, Hand-off views).
+- The bench did not measure two busy queues on one queue bank. The ``two_hot_queues`` run of 1.1 now does, on 1.0
+  too.
+- The GDS carries the time it was written, so its line of ``runs/release_1.0_manifest.txt`` never matches a rebuild.
+  The other 13 lines do.
+- Nothing stood in ``signoff/pending``.

@@ -6,6 +6,24 @@ ECO on the routed 1.0 database (``runs/read_clear_eco.rst``), the 1.0 hand-off g
 modes of the ECO layout committed in ``views/read_clear/``. Later commits add only run records and documents. No tag
 marks the release; it is named by its commit.
 
+Summary
+-------
+
+Release 1.1 makes DROP_COUNT0 to DROP_COUNT3 read-to-clear, so that software can tell a wrap from a quiet lane. The
+interface specification gives the rules with the release 1.0 behaviour beside each, and the integration notes
+(Release 1.1) give what the slice top sees. The change was made as a release takes one. Make applies the patches
+``eco/read_clear/rtl.patch`` and ``tb.patch`` to a copy of the sources in ``build/read_clear/src``, the patched RTL is
+synthesized only as the reference for equivalence, and ``eco/read_clear/insert.tcl``, ``repair.tcl`` and
+``final.tcl`` change the routed 1.0 database by script. ``runs/read_clear_eco.rst`` records the estimate, what was
+inserted and where, and the figures before and after.
+
+The bench gained a run for two busy queues on one queue bank (``+test=two_hot_queues``, 3.443 descriptors a cycle
+against the plan's model of 3.42, failing below 3.37), which was added to the 1.0 bench as well. The merged-pick
+checks moved into the ``hot_queue`` run to keep within twelve runs. The 1.1 bench adds reads in mid-traffic on every
+lane with a per-lane total of reads, lost counts and final count, reads of an idle block, a read on a drop edge,
+back-to-back reads, core and APB resets around a read, and accesses in the first cycle after each reset (design
+review, rows 13 to 22).
+
 Clean-checkout run (clean-1.1)
 ------------------------------
 
@@ -86,6 +104,18 @@ Excerpt of the ECO sign-off:
    * - idle against full load (own check)
      - 4.60% (1.077 of 23.441 mW)
      - 4.60% (1.078 of 23.444 mW)
+   * - latency; rates on distinct banks, uniform flows and one hot queue
+     - 14 cycles; 4.00, 3.887, 3.970
+     - 14 cycles; 4.00, 3.887, 3.970
+   * - standard cells
+     - 38,588 synthesized at 16 flow banks, 48,632 placed
+     - 48,781 after the ECO
+   * - SLVT share (own check)
+     - 4.47% (2,175 of 48,632)
+     - 4.46% (2,175 of 48,781)
+   * - outline, utilization at the floorplan
+     - 195.21 x 130.14 um (25,404.6 um², 1.500), 51.9%
+     - the same
 
 Release run
 -----------
@@ -109,6 +139,12 @@ It ran every check again, the record check included, beside the own checks of th
 Then ``make handoff-eco`` gathered the 1.1 hand-off, 17 files with the shift views, and its manifest is
 ``runs/release_1.1_manifest.txt``. The manifest names the commit as ``b236bb2...-dirty`` because the record run had
 rewritten ``runs/signoff.csv`` in the clone; that file is committed here as written.
+
+CI
+--
+
+``bash .ci/run`` with the 1.1 bench and mutants passed 6 of 6 steps in a fresh clone of ``b236bb2`` with an empty
+HOME (run ci_s4 in ``runs/runs.csv``).
 
 Further DRC seeds
 -----------------
@@ -143,3 +179,31 @@ many more runs than the session had. These 93 windows (column, row, from the sou
 
 A first run of seed 4 was stopped to free the cores for the clean-checkout run and started again from an empty
 folder.
+
+Open items
+----------
+
+These items of releases 1.0 and 1.1 stay open.
+
+- Timing through the register files, the power figures and the IR drop rest on the kit's typical-only register-file
+  Liberty and on the specification's 1.5 mW a register file, so they are estimates. The idle-power ratio is
+  standard-cell power only, at TT, from one seed of the workload.
+- DRC: each sign-off run checks 56 of the die's 280 windows of 10 um, and the default draw is the same in every run.
+  On the 1.1 layout the default draw and ten further seeds covered 187 of the 280 windows (66.8%), and the 93 windows
+  listed above were never checked. The die as a whole has not passed the deck.
+- The mutant figure can vary between machines: 28 or 29 of 30 (93.3% or 96.7%) over all modules, 19 of 20 for
+  control logic. Mutant 11 changes no port value, and the sign-off's proof of that needs 31 to 34 s of CPU here
+  against its limit of 20 s. A machine with faster cores can prove it equivalent within the limit and draw another
+  mutant in its place, which is the likely cause of a 29 of 30 seen elsewhere. That run's files were not available,
+  so this is inferred (``runs/mutant_survivors.rst``). Survivors 5, 11 and 95 (96 in the 1.1 draw) are explained
+  there. For mutant 5 the proof finds an output that differs two cycles after a start of all zeros, which that
+  record's reasoning does not cover, and it was not traced to a port.
+- Both views of each mode leave out hold arcs of the functional ports in mode shift, and their arcs of ports bounded
+  with ``-ignore_clock_latency`` include the insertion delay (integration notes, Hand-off views).
+- The 1.1 bench takes an idle bridge to mean eight ``pclk`` cycles after the last access or the APB reset, as the
+  specification now defines it, and no run aborts a read with an APB reset on a busy bridge, where the lane's total
+  would be unknown to the bench. The capture edge of the second of two back-to-back reads is left free in the model.
+- The path record's timer reads output-port paths up to 30 ps apart from sign-off, and no recorded path ends at an
+  output port. Unit colours and the unit power split of unnamed logic are inferred from fanout, and the congestion
+  picture is OpenROAD's global route, not the router's.
+- ``signoff/pending`` is empty.

@@ -46,6 +46,16 @@ with an empty HOME, with the grade's flow through placement at 0.832 ns.
 In the same clone, ``make handoff MANIFEST=runs/release_1.0_rebuild_manifest.txt`` matched all 14 files, and ``make
 handoff-eco MANIFEST=runs/release_1.1_manifest.txt`` all 17, as in clean-2.0.
 
+Frozen table and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's sign-off holds the outline, ports, pin shapes and pin order to the 1.1 layout in its ``[frozen]`` table
+and proves its netlist equal to its RTL, which in release 2.0 is the 1.1 RTL file for file. ``make own-checks-1200``
+runs the 1.1 own checks on the grade (scan shift through every chain, the four-state reset check, SLVT share, idle
+power from the workload at 0.832 ns, the floorplan check with the utilization reported against the frozen outline, the
+views of both modes against the flat block, the LEF against the DEF) and adds the abstract's footprint and pins
+against the 1.1 layout and the loop check. The grade's views stand in ``views/adm_1200/``.
+
 The grade against release 1.1
 -----------------------------
 
@@ -63,6 +73,9 @@ Slacks are sign-off's worst in each mode and corner.
    * - period of ``clk`` in mode func
      - 0.832 ns
      - 1.0 ns
+   * - port budgets
+     - 375, 417 and 459 ps (45.1%, 50.1% and 55.2% of 0.832 ns), met
+     - 450, 500 and 550 ps, met
    * - setup, func SS / TT / FF
      - +12.5 / +151.3 / +205.3 ps
      - +30.2 / +208.1 / +273.1 ps
@@ -93,6 +106,9 @@ Slacks are sign-off's worst in each mode and corner.
    * - cell area, utilization of the core with the register files
      - 7,218 um², 57.1%
      - 6,951 um², 56.0%
+   * - utilization at the floorplan
+     - 52.4%
+     - 51.9%
    * - wire length
      - 307,892 um
      - 310,047 um
@@ -108,6 +124,12 @@ Slacks are sign-off's worst in each mode and corner.
    * - bench: uniform, distinct, hot queue, two hot queues, latency
      - 3.891, 4.00, 3.967, 3.424, 14 cycles
      - 3.887, 4.00, 3.970, 3.443, 14 cycles
+   * - frames a second on distinct banks (goal ``distinct_gdesc_per_s``, at least 4.76 G)
+     - 4.8 G by the specification's 1.2 G cycles a second (4.81 G at 1.202 GHz)
+     - no goal
+   * - bench runs passed on the RTL and on both netlists
+     - 12 of 12
+     - 12 of 12
    * - coverage, lines and branches
      - 99.70%, 98.21%
      - 100%, 99.1%

@@ -2,11 +2,12 @@ Release 2.1: power and area recovery of the grade
 =================================================
 
 Release 2.1 is a new layout of the grade ``adm_1200`` at 0.832 ns, on the outline, ports, pin shapes, pin order, macro
-rows and pipeline stations of release 2.0, with the locked bench unchanged. Each register-file clock pin is gated
-with its own enable (``adm_1200/rtl.patch``), the clock tree clocks the registers that launch short paths into a
-register file later instead of padding those paths with delay cells, and a stage after the hold ECO takes SLVT cells
-back to LVT. The plan's section "Release 2.1" gives the estimate made on the 2.0 layout and the goals, and
-``runs/adm_1200_closure.rst`` the attempts.
+rows and pipeline stations of release 2.0, with the locked bench unchanged. Each register-file clock pin is gated with
+its own enable (``adm_1200/rtl.patch``, which make applies after the 1.1 patch), the clock tree clocks the registers
+that launch short paths into a register file later instead of padding those paths with delay cells, and a stage after
+the hold ECO takes SLVT cells back to LVT. The 2.1 layout replaces the 2.0 layout as the grade's release. The plan's
+section "Release 2.1" gives the estimate made on the 2.0 layout and the goals, and ``runs/adm_1200_closure.rst`` the
+six attempts (11 to 16) that led to this layout.
 
 Clean-checkout run clean-2.1
 ----------------------------
@@ -88,6 +89,9 @@ Slacks are sign-off's worst in each mode and corner. The 2.0 column is clean-2.0
    * - bench: uniform, distinct, hot queue, two hot queues, latency
      - 3.891, 4.00, 3.967, 3.424, 14 cycles
      - the same
+   * - bench runs passed on the RTL and on both netlists
+     - 12 of 12
+     - 12 of 12
    * - coverage, lines and branches
      - 99.70%, 98.21%
      - the same
@@ -98,7 +102,8 @@ Slacks are sign-off's worst in each mode and corner. The 2.0 column is clean-2.0
      - pass
      - pass
 
-Every goal of the plan is met. Total power falls by 44%, and the standard cells are 1,089 under 1.1's count. The
+Every goal of the plan is met. Total power falls by 44%, and the standard cells are 4,483 under 2.0's count and
+1,089 under 1.1's. The
 clock skew of 97.6 ps is built on purpose: the registers that launch short paths into a register file see the edge
 up to four buffer steps later than the rest, and those that capture read data one step later. The port registers
 keep within 11.7 ps of their mean arrival, against the limit of 41.6 ps. The slew at the registers rose from 24.6 ps
@@ -154,6 +159,22 @@ register that launches their worst hold path. The worst register-to-register-fil
 data into its result registers keeps +20.0 ps or more, and the enables keep +287 ps or more at the gates. The loop
 check finds no delay cell on the worst setup path of any of the 873 write-data pins within 100 ps of setup.
 
+Equivalence and gate checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates change the RTL, so the grade's netlist is proven equal to its patched RTL, and the patched RTL is compared
+with the 1.1 RTL in two parts (``make equiv-1200``). The 1.1 netlist is proven equal to a copy of the grade's RTL with
+the gates bypassed, which shows that the patch changes nothing but the register files' clock pins. Each register-file
+wrapper, with the register file's model built as logic, is proven equal to its bypassed copy. The proofs hold
+``scan_en`` low and do not decide that a gate ever withholds an edge, nor the timing of its enable, so the locked
+bench on the RTL and on both netlists remains the check of the gated clocks. Two own checks hold each register-file
+clock pin behind its own gate on that pin's enable, through at most one buffer: ``make check-regfile-gates`` on the
+netlist and ``make check-rf-gates`` on the routed database. Each fails on its bad case.
+
+CI ran at ``bcec866`` in a fresh clone with an empty HOME beside the clean-checkout run (run ci_s7 in
+``runs/runs.csv``) and passed 12 of 12 steps in 9 minutes 13 s, the grade's flow through placement with the gates,
+its equivalence and both gate checks with their bad cases included.
+
 The release run
 ---------------
 
@@ -200,13 +221,24 @@ What stays open
 
 - The die as a whole has not passed the DRC deck (see above).
 - The register files' timing, power and IR drop rest on their typical-only Liberty and on the specification's 1.8 mW
-  a register file, and are estimates.
+  a register file, and are estimates. The idle ratio is standard-cell power at TT from one seed of the workload at
+  0.832 ns.
 - Mutant 3 ties a register-file gate's ``SE`` at 1, which leaves the gate open and changes no value at any pin, so no
   test of function can catch it. Mutant 6 inverts a reset constant in the logic of a queue bank's ``forward_hit``
   and survives the locked bench. It needs a test of a read of the same word right after reset, which waits for a
-  later release of the bench. Mutant 96 survives as in 2.0.
+  later release of the bench. Mutant 96 survives as in 2.0. Mutant 5 of the earlier draws is still not traced to a
+  port (``runs/mutant_survivors.rst``).
 - The router's hold repair puts in 2,528 cells against 1,402 in 2.0 (above).
 - The proofs of ``make equiv-1200`` do not decide that a gate ever withholds an edge, nor the timing of its enable;
   the locked bench on the RTL and both netlists stands for them.
+- At 0.832 ns the bench does not reach three branches of the APB bridge and the saturated sum of a queue bank, which
+  it reaches at 1.0 ns (99.70% of lines and 98.21% of branches against 100% and 99.1%), because its resets and APB
+  accesses sit at fixed times in ns (``runs/release_2.0.rst``).
+- These bench tests wait for a later release, since the bench is locked: drop-edge reads that take the capture edge
+  from observed clock edges rather than the ideal period, an APB reset aborting a read on a busy bridge, a
+  descriptors-a-second figure at the run's own period beside the per-cycle rates, resets and accesses placed in core
+  cycles so that the branches above are reached at any period, and a read of a queue-bank word right after reset.
+- The specification's goal ``distinct_gdesc_per_s`` counts 1.2 G cycles a second, 0.16% under the grade's clock of
+  1.202 GHz, so it reads 4.8 where the clock gives 4.81.
 - Verilator reports 18 SYNCASYNCNET warnings on the new gates' models (the latch reads enables that flops drive);
   the sign-off's design check passes.
