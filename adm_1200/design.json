@@ -54,6 +54,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "REGFILE_GATE_CHECK": "adm"
+    },
     "plusargs": [
       "+test=workload",
       "+test=distinct",
