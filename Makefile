@@ -972,6 +972,51 @@ bench-fine-1200-bad: $(GRADE_SRC)/patched
 	grep -q '^FAIL bench-fine: [1-9][0-9]* of 12 runs failed' build/bench_fine_bad.log
 	@echo "bench-fine-1200-bad: the 1.0 RTL fails the 1.1 bench as it must"
 
+# The bench checks every register-file clock pulse of the grade against the
+# enable that its gate latched. It must fail on a copy of the grade's RTL in
+# which the write gate of the flow banks is held open. The copy is judged by the
+# sign-off's own bench check, through a scratch design description and
+# configuration in the build folder.
+GATE_OPEN := build/gate_open_$(GRADE)
+GATE_OPEN_CONFIG := $(GATE_OPEN)/$(GRADE).toml
+.PHONY: bench-gate-open-1200 gatesim-gate-open-1200
+bench-gate-open-1200: $(GRADE_SRC)/patched
+	rm -rf $(GATE_OPEN)
+	mkdir -p $(GATE_OPEN)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GATE_OPEN)/
+	sed -i -f tests/cases/regfile_gate_open_rtl.sed $(GATE_OPEN)/rtl/adm_sram_flow.v
+	! cmp -s $(GRADE_SRC)/rtl/adm_sram_flow.v $(GATE_OPEN)/rtl/adm_sram_flow.v
+	sed 's#$(GRADE_SRC)/#$(GATE_OPEN)/#' $(GRADE)/design.json > $(GATE_OPEN)/design.json
+	sed 's#^design = .*#design = "$(GATE_OPEN)/design.json"#' $(GRADE_CONFIG) > $(GATE_OPEN_CONFIG)
+	@echo "bench-gate-open-1200: running the bench on the RTL with the write gates held open"
+	! signoff run $(GATE_OPEN_CONFIG) --only bench --out $(GATE_OPEN)/signoff -j 4 > $(GATE_OPEN)/signoff.log
+	grep '^FAIL  bench' $(GATE_OPEN)/signoff.log
+	grep -q 'run/test=workload: .*gen_flow_bank\[[0-9]*\]\.u_flow_bank\.u_sram\.u_mem.*regfile gate check: wclk pulsed' \
+		$(GATE_OPEN)/signoff.log
+	@echo "bench-gate-open-1200: the open write gates fail the bench as they must"
+
+# The same on a copy of the synthesized netlist in which the write gate of
+# flow bank 3 has its enable tied high, by the sign-off's gate-level check with
+# one run of the bench. The final netlist, left as built, must pass. Both
+# come from the grade's build folder, which this target does not rebuild.
+gatesim-gate-open-1200: $(GRADE_SRC)/patched
+	rm -rf $(GATE_OPEN)_netlist
+	mkdir -p $(GATE_OPEN)_netlist
+	sed -f tests/cases/regfile_gate_open.sed $(GRADE_DIR)/1_synth.v > $(GATE_OPEN)_netlist/1_synth.v
+	! cmp -s $(GRADE_DIR)/1_synth.v $(GATE_OPEN)_netlist/1_synth.v
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = ["+test=bank"]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(GRADE)/design.json $(GATE_OPEN)_netlist/design.json
+	sed -e 's#^design = .*#design = "$(GATE_OPEN)_netlist/design.json"#' \
+		-e 's#^synth = .*#synth = "$(GATE_OPEN)_netlist/1_synth.v"#' $(GRADE_CONFIG) > $(GATE_OPEN)_netlist/$(GRADE).toml
+	@echo "gatesim-gate-open-1200: running the bench on both netlists, the synthesized one with one write gate held open"
+	! signoff run $(GATE_OPEN)_netlist/$(GRADE).toml --only gatesim --out $(GATE_OPEN)_netlist/signoff -j 4 \
+		> $(GATE_OPEN)_netlist/signoff.log
+	grep '^FAIL  gatesim' $(GATE_OPEN)_netlist/signoff.log
+	grep -q 'synth/test=bank: fails from .*gen_flow_bank\[3\]\.u_flow_bank\.u_sram\.u_mem.*regfile gate check: wclk pulsed' \
+		$(GATE_OPEN)_netlist/signoff.log
+	! grep -q 'final/test=bank' $(GATE_OPEN)_netlist/signoff.log
+	@echo "gatesim-gate-open-1200: the open write gate of flow bank 3 fails the synthesized netlist as it must"
+
 # Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
 check-lef-footprint:
 	python3 scripts/check_lef.py --lef $(GRADE_VIEWS_DIR)/adm.lef --def $(ECO_DIR)/7_final.def
