@@ -200,6 +200,59 @@ ci-flow: place check-floorplan early
 bench:
 	sh tb/run.sh
 
+# Mutant of the queue banks' forward_hit reset value, which the sign-off's
+# mutant check leaves as a survivor: the trace of the only port that shows it
+# after a core reset in traffic, and the proofs that it shows at no other port
+# and at no valid decision. The -bad targets must fail on mutants that a
+# port does show.
+FORWARD_HIT_SED := tests/cases/queue_forward_hit_reset.sed
+MUTANT_PROOF := python3 scripts/mutant_proof.py --work build/mutant_proof
+MUTANT_SRC := build/mutant_proof/src
+QUEUE_PAIR := --top adm_queue_bank --harness tests/formal/queue_bank_pair.sv \
+	--may-differ forward_hit forward_data res_thr --invariants tests/formal/queue_bank_invariants.vh
+BACK_DIFFER := u_xbar_return.rt_thr $(foreach lane,0 1 2 3,$(foreach reg,operand_limit product_limit dec_data_q,\
+	'gen_decide[$(lane)].u_decide.$(reg)'))
+BACK_PAIR := --top adm_back_path --harness tests/formal/back_path_pair.sv --wrapper tests/formal/back_path.v \
+	--engine "smtbmc z3" --depth 2 --may-differ $(BACK_DIFFER) --invariants tests/formal/back_path_invariants.vh
+GRADE_QUEUE_FILES = $(addprefix $(GRADE_SRC)/rtl/,adm_sram_queue.v adm_clock_gate.v)
+GRADE_BACK_FILES = $(addprefix $(GRADE_SRC)/rtl/,adm_xbar_return.v adm_decide.v)
+.PHONY: mutant-trace mutant-trace-bad mutant-proof mutant-proof-bad
+mutant-trace: grade-src
+	sh scripts/port_trace.sh rtl $(FORWARD_HIT_SED) 1.0 build/port_trace/adm
+	sh scripts/port_trace.sh $(GRADE_SRC)/rtl $(FORWARD_HIT_SED) 0.832 build/port_trace/adm_1200
+
+mutant-trace-bad:
+	! sh scripts/port_trace.sh rtl tests/cases/queue_forward_hit_any_word.sed 1.0 build/port_trace/bad \
+		> build/port_trace_bad.log 2>&1
+	grep -q 'with a decision valid' build/port_trace_bad.log
+	@echo "mutant-trace-bad: forwarding to any word shows at valid decisions, and the trace fails as it must"
+
+mutant-proof: grade-src
+	rm -rf $(MUTANT_SRC)
+	mkdir -p $(MUTANT_SRC)/adm $(MUTANT_SRC)/adm_1200
+	sed -f $(FORWARD_HIT_SED) rtl/adm_queue_bank.v > $(MUTANT_SRC)/adm/adm_queue_bank.v
+	sed -f $(FORWARD_HIT_SED) $(GRADE_SRC)/rtl/adm_queue_bank.v > $(MUTANT_SRC)/adm_1200/adm_queue_bank.v
+	$(MUTANT_PROOF) --name queue_bank_adm $(QUEUE_PAIR) --gold rtl/adm_queue_bank.v rtl/adm_sram_queue.v \
+		--mutant $(MUTANT_SRC)/adm/adm_queue_bank.v rtl/adm_sram_queue.v
+	$(MUTANT_PROOF) --name queue_bank_adm_1200 $(QUEUE_PAIR) --define GRADE \
+		--gold $(GRADE_SRC)/rtl/adm_queue_bank.v $(GRADE_QUEUE_FILES) \
+		--mutant $(MUTANT_SRC)/adm_1200/adm_queue_bank.v $(GRADE_QUEUE_FILES)
+	$(MUTANT_PROOF) --name back_path_adm $(BACK_PAIR) \
+		--gold rtl/adm_xbar_return.v rtl/adm_decide.v --mutant rtl/adm_xbar_return.v rtl/adm_decide.v
+	$(MUTANT_PROOF) --name back_path_adm_1200 $(BACK_PAIR) --define GRADE \
+		--gold $(GRADE_BACK_FILES) --mutant $(GRADE_BACK_FILES)
+
+mutant-proof-bad:
+	rm -rf $(MUTANT_SRC)_bad
+	mkdir -p $(MUTANT_SRC)_bad
+	sed -f tests/cases/queue_forward_hit_any_word.sed rtl/adm_queue_bank.v > $(MUTANT_SRC)_bad/adm_queue_bank.v
+	sed -f tests/cases/return_read_valid_unreset.sed rtl/adm_xbar_return.v > $(MUTANT_SRC)_bad/adm_xbar_return.v
+	$(MUTANT_PROOF) --name queue_bank_bad --expect fail $(QUEUE_PAIR) --gold rtl/adm_queue_bank.v rtl/adm_sram_queue.v \
+		--mutant $(MUTANT_SRC)_bad/adm_queue_bank.v rtl/adm_sram_queue.v
+	$(MUTANT_PROOF) --name back_path_bad --expect fail $(BACK_PAIR) \
+		--gold $(MUTANT_SRC)_bad/adm_xbar_return.v rtl/adm_decide.v --mutant $(MUTANT_SRC)_bad/adm_xbar_return.v rtl/adm_decide.v
+	@echo "mutant-proof-bad: both proofs fail on mutants that the ports show, as they must"
+
 # One testbench run in the four-state simulator
 SIM_TEST ?= workload
 SIM_SEED ?= 1
