@@ -7,9 +7,9 @@ crowds two queues onto one queue bank (``+test=limits``), and an exact wait chec
 APB reset. That caught seven of them (18, 25, 94, 98, 99, 104, 108), and the mutant check rose from 26 of 30 and 14 of
 20 to 28 of 30 and 19 of 20 (sign-off runs so_full2 and so_full3: 93.3% and 95.0%).
 
-Three survive. Each changes no port value, for the reasons below, and a run that compared every port at every edge
-against the unmutated design (dec_data included while dec_valid is low) over the reset_core, apb, threshold and mixed
-runs found no difference. No exclusion was added for them.
+Three survive. None changes a port value that the interface defines, for the reasons below, and a run that compared
+every port at every edge against the unmutated design (dec_data included while dec_valid is low) over the reset_core,
+apb, threshold and mixed runs found no difference. No exclusion was added for them.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +20,9 @@ runs found no difference. No exclusion was added for them.
      - Why no port can show it
    * - 5
      - the reset value of ``forward_hit`` in queue bank 0 inverted
-     - The flag is wrong only during reset and the cycle after it, when nothing is written to the register file. The
-       word it would forward is overwritten before it can be chosen again, and the spoiled results reach the return
-       crossbar only through selects built from lane valid bits, which are 0 then.
+     - The flag is wrong only at reset edges and in the cycle after the last one, when nothing is written to the
+       register file. It shows at one port, in the drop bit of ``dec_data`` in a cycle with ``dec_valid`` low, after a
+       core reset in traffic, and proofs show that no valid decision, count or other port changes (section below).
    * - 11
      - ``operand_limit[3]`` in decision lane 2 stuck at 1
      - The bit feeds only the drop compare 16 S > L, which for whole numbers equals S > floor(L / 16), so bits 3 to 0
@@ -109,6 +109,150 @@ killed it.
      - 29 of 30 (96.7%)
      - 19 of 20 (95.0%)
 
-Both pass the bars of 26 of 30 and 14 of 20. Not checked: the proof of mutant 5 finds an output that differs in frame 2
-from a start of zeros, which the reason in the table above does not cover, and its counterexample was not traced to a
-port.
+Both pass the bars of 26 of 30 and 14 of 20. The proof of mutant 5, which finds an output that differs in frame 2
+from a start of zeros, is traced to a port in the section below.
+
+The forward_hit reset survivors
+-------------------------------
+
+Mutant 5 of the 1.0 draw and mutant 6 of the grade's draw are one fault. The reset value of ``forward_hit`` in queue
+bank 0 is 1 instead of 0 (``rtl/adm_queue_bank.v`` line 106, line 107 of the grade's patched copy). In a run of the
+mutant check for this record, the 1.0 draw caught 29 of 30 (mutant 11 was proved equal within the limit this time and
+replaced) and 19 of 20, with survivors 5 and 95. The grade's draw caught 28 of 30 and 19 of 20, with survivors 3, 6
+and 96. Neither figure changes here, because the mutant is shown to change only a value that the interface leaves
+free.
+
+How the mutant reaches a port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag makes the bank take the word written at the last edge in place of the register file's read word. The mutant
+sets it at every edge at which the bank's reset is high, and it stays set for one cycle after the last one. A read of
+the same word right after the reset cannot see it, because the bank then writes all 64 words and blocks reads while
+it does, and ``desc_ready`` rises about 130 edges after the reset ends.
+
+The mutant shows at the first reset edge of a core reset in traffic. A read that the bank takes at that edge gets the
+threshold of the word written at the same edge. The return crossbar's select register has no reset, so it still
+routes that bank to the read's lane for one more cycle. The wrong threshold then passes through the limit, the
+product and the decision register, none of which is reset, and leaves as the drop bit of ``dec_data``. The valid
+bits along that path are reset by then, so ``dec_valid`` is low in that cycle.
+
+``make mutant-trace`` shows this on the ports (``tests/port_trace_tb.sv``, run by ``scripts/port_trace.sh`` on the
+RTL and on a copy with ``tests/cases/queue_forward_hit_reset.sed`` applied). After a core and APB reset and
+initialization, queue 9 gets a threshold of 1000 and queue 0 keeps its reset value of all ones. Both queues are words
+of queue bank 0. Lane 0 offers a descriptor of one flow in every cycle, 16,383 bytes long, to queues 0 and 9 in turn.
+Then ``rst_n`` falls 0.1 of a period before an edge and stays low for 10 edges. The design and the mutant differ at
+exactly one edge and in one port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Configuration
+     - Period
+     - First edge with ``rst_n`` low
+     - Edge that differs
+     - ``dec_data`` of the design
+     - ``dec_data`` of the mutant
+   * - adm (1.0)
+     - 1.0 ns
+     - 408
+     - 415
+     - ``00000000c0``
+     - ``00000002c0``
+   * - adm_1200
+     - 0.832 ns
+     - 426
+     - 433
+     - ``00000000c0``
+     - ``00000002c0``
+
+Lane 0 carries tag 0xc0, a descriptor to queue 0 that the design admits and the mutant drops by queue 9's threshold.
+``dec_valid`` is 0000 in both, and ``desc_ready``, ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` agree at every
+edge.
+
+The sign-off's proof starts from zeros, where the reset synchronizers read as asserted. The bank's reset therefore
+rises at the first edge and the flag at the second, and in frame 2 the register file's write data carries the
+forwarded word while its write enable is low. The proof's outputs are not named in its files, so this output was
+found from the RTL. A bounded check of the bank pair from zeros, with the bank's reset low in frame 0 and high after
+it, fails on the register file's write data in step 2, which agrees. Nothing is written in that frame, and the
+difference that lasts is the one traced above.
+
+The interface defines ``dec_data`` only in a cycle in which ``dec_valid`` is high, and a descriptor cut off by a core
+reset gets no decision (Decisions, and Resets). A testbench check that fails on this mutant would have to judge
+``dec_data`` while ``dec_valid`` is low, which the specification leaves free, so no test was added. The bench's 12 runs
+pass on the mutant, which is why the sign-off keeps it as a survivor.
+
+Proof that nothing else changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proof`` runs two proofs by k-induction (``scripts/mutant_proof.py``, harnesses in ``tests/formal/``),
+each on 1.0 and on the grade's patched RTL. Each builds the design and the mutant as two flattened copies with every
+input shared, starts both from one common state that is otherwise free, and keeps every register of the two copies
+equal except those named below. The reset state and every state reached from it are such common states. The mutant
+has the sed applied to every queue bank, which covers bank 0 of both draws.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Proof
+     - Claim
+     - Registers allowed to differ
+   * - queue bank
+     - The register file's enables agree, and its address and data whenever enabled. ``init_done``, ``res_cur`` and
+       ``res_prev`` agree always, and ``res_thr`` unless the reset was high at the edge before the last.
+     - ``forward_hit``, only right after a reset edge. ``forward_data``, one edge later. ``res_thr``.
+   * - return path
+     - Return crossbar and the four decision units, fed with any queue bank's threshold changed in the cycles that
+       the queue bank proof allows. ``dec_valid_q`` and the drop counters agree always, and each lane's
+       ``dec_data_q`` whenever its ``dec_valid_q`` is high.
+     - The crossbar's thresholds and each lane's limit, product limit and ``dec_data_q``, each only while its own
+       valid bit is 0.
+
+The register file is cut, and both copies take one free read word in every cycle. This holds because the queue bank
+proof shows equal enables, addresses and data, so the two register files hold the same words. The proofs join at the
+top level by reading ``rtl/adm.v``, not by a tool:
+
+- The queue banks' reset and the return path's reset are flops on ``clk`` with the same input, so they agree at
+  every edge.
+- Every region clock gate is held open from the first reset edge until two edges after initialization, which ends
+  more than 64 edges after the release, so the queue banks and the return path see the same edges wherever the
+  copies can differ.
+- Queue bank results feed only the return crossbar, the return path feeds only ``dec_valid``, ``dec_data`` and the
+  drop counters that APB reads, and ``init_done`` agrees.
+
+Every port except ``dec_data`` therefore agrees at every edge, and ``dec_data`` agrees in every lane and cycle in which
+``dec_valid`` is high. Each proof covers the functional mode on one clock. The APB half on ``pclk`` is left out,
+because it reads only the drop counters and the core's ready flag, both of which agree. The return path's products
+need the z3 solver, because Yices had not finished the base case after 30 minutes. The proofs that ``make
+mutant-proof-bad`` runs must fail, and ``make mutant-trace-bad`` must find a differing valid decision. These are run
+on a bank that forwards the last write to every word (``tests/cases/queue_forward_hit_any_word.sed``) and on a return
+crossbar whose read-stage valid bits are not reset (``tests/cases/return_read_valid_unreset.sed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Command
+     - adm (1.0)
+     - adm_1200
+   * - queue bank proof
+     - ``make mutant-proof``
+     - proved, depth 8, 1 s
+     - proved, depth 8, 1 s
+   * - return path proof
+     - ``make mutant-proof``
+     - proved, depth 2, 23 s
+     - proved, depth 2, 21 s
+   * - port trace
+     - ``make mutant-trace``
+     - 1 edge, ``dec_data`` only, ``dec_valid`` low
+     - 1 edge, ``dec_data`` only, ``dec_valid`` low
+   * - bad cases of both proofs and the trace
+     - ``make mutant-proof-bad``, ``make mutant-trace-bad``
+     - each fails as it must
+     - not run on the grade
+
+The mutants stay in the draws as survivors, since the bench cannot catch them. Not checked: the composition above is
+an argument from the RTL and was not run as one proof of the whole block.

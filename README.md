@@ -272,9 +272,10 @@ Releases 1.0 and 1.1:
   control logic. Mutant 11 changes no port value, and the sign-off's proof of that needs 31 to 34 s of CPU here
   against its limit of 20 s. A machine with faster cores can prove it equivalent within the limit and draw another
   mutant in its place, which is the likely cause of a 29 of 30 seen elsewhere; that run's files were not available,
-  so this is inferred (`runs/mutant_survivors.rst`). Survivors 5, 11 and 95 (96 in the 1.1 draw) are explained there. For mutant 5 the
-  proof finds an output that differs two cycles after a start of all zeros, which that record's reasoning does not
-  cover; it was not traced to a port.
+  so this is inferred (`runs/mutant_survivors.rst`). Survivors 5, 11 and 95 (96 in the 1.1 draw) are explained there.
+  Mutant 5, and mutant 6 of the grade's draw, show only in the drop bit of `dec_data` while `dec_valid` is low, after a
+  core reset in traffic (`make mutant-trace`), and `make mutant-proof` proves that they change no valid decision,
+  count or other port. The bench can't catch them, so they stay survivors.
 - Both views of each mode leave out hold arcs of the functional ports in mode shift, and their arcs of ports bounded
   with `-ignore_clock_latency` include the insertion delay (integration notes, Hand-off views).
 - The 1.1 bench takes an idle bridge to mean eight `pclk` cycles after the last access or the APB reset, as the
