@@ -17,9 +17,6 @@ REGFILES = {
 BOXES = """(* blackbox *)
 module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
 endmodule
-(* blackbox *)
-module ICGx8DC_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
-endmodule
 """
 
 

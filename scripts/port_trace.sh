@@ -1,9 +1,10 @@
 #!/bin/sh
 # Port trace of a mutant against the design
-# usage: port_trace.sh RTL_DIR SED_FILE PERIOD_NS WORK_DIR
-# Passes when the mutant differs from the design at some port, and only in
-# dec_data while both dec_valid are low.
 
+if [ $# -ne 4 ]; then
+  echo "usage: port_trace.sh RTL_DIR SED_FILE PERIOD_NS WORK_DIR"
+  exit 2
+fi
 rtl=$1
 sed_file=$2
 period=$3
@@ -39,7 +40,7 @@ for side in design mutant; do
   fi
 done
 
-# Compare edge by edge
+# Compare edge by edge; only dec_data may differ, and only while both dec_valid are low
 grep '^trace:' "$work/design.log"
 paste -d '|' "$work/design.log" "$work/mutant.log" | awk -F '|' '
   $1 != $2 {
