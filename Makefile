@@ -203,8 +203,9 @@ bench:
 # Mutant of the queue banks' forward_hit reset value, which the sign-off's
 # mutant check leaves as a survivor: the trace of the only port that shows it
 # after a core reset in traffic, and the proofs that it shows at no other port
-# and at no valid decision. The -bad targets must fail on mutants that a
-# port does show.
+# and at no valid decision, in the queue bank, in the return path, and in the
+# reset and clock gates that join them. The -bad targets must fail on their
+# bad inputs.
 FORWARD_HIT_SED := tests/cases/queue_forward_hit_reset.sed
 MUTANT_PROOF := python3 scripts/mutant_proof.py --work build/mutant_proof
 MUTANT_SRC := build/mutant_proof/src
@@ -214,6 +215,7 @@ BACK_DIFFER := u_xbar_return.rt_thr $(foreach lane,0 1 2 3,$(foreach reg,operand
 	'gen_decide[$(lane)].u_decide.$(reg)'))
 BACK_PAIR := --top adm_back_path --harness tests/formal/back_path_pair.sv --wrapper tests/formal/back_path.v \
 	--engine "smtbmc z3" --depth 2 --may-differ $(BACK_DIFFER) --invariants tests/formal/back_path_invariants.vh
+RESET_WINDOW := python3 scripts/reset_window_proof.py --work build/reset_window --depth 12
 GRADE_QUEUE_FILES = $(addprefix $(GRADE_SRC)/rtl/,adm_sram_queue.v adm_clock_gate.v)
 GRADE_BACK_FILES = $(addprefix $(GRADE_SRC)/rtl/,adm_xbar_return.v adm_decide.v)
 .PHONY: mutant-trace mutant-trace-bad mutant-proof mutant-proof-bad
@@ -241,6 +243,8 @@ mutant-proof: grade-src
 		--gold rtl/adm_xbar_return.v rtl/adm_decide.v --mutant rtl/adm_xbar_return.v rtl/adm_decide.v
 	$(MUTANT_PROOF) --name back_path_adm_1200 $(BACK_PAIR) --define GRADE \
 		--gold $(GRADE_BACK_FILES) --mutant $(GRADE_BACK_FILES)
+	$(RESET_WINDOW) --name adm --rtl $(RTL_FILES)
+	$(RESET_WINDOW) --name adm_1200 --rtl $(GRADE_RTL_FILES)
 
 mutant-proof-bad:
 	rm -rf $(MUTANT_SRC)_bad
@@ -251,7 +255,11 @@ mutant-proof-bad:
 		--mutant $(MUTANT_SRC)_bad/adm_queue_bank.v rtl/adm_sram_queue.v
 	$(MUTANT_PROOF) --name back_path_bad --expect fail $(BACK_PAIR) \
 		--gold $(MUTANT_SRC)_bad/adm_xbar_return.v rtl/adm_decide.v --mutant $(MUTANT_SRC)_bad/adm_xbar_return.v rtl/adm_decide.v
-	@echo "mutant-proof-bad: both proofs fail on mutants that the ports show, as they must"
+	mkdir -p $(MUTANT_SRC)_bad/block
+	cp $(RTL_FILES) $(MUTANT_SRC)_bad/block/
+	sed -i -f tests/cases/hold_open_no_init.sed $(MUTANT_SRC)_bad/block/adm.v
+	$(RESET_WINDOW) --name bad --expect fail --rtl $(addprefix $(MUTANT_SRC)_bad/block/,$(notdir $(RTL_FILES)))
+	@echo "mutant-proof-bad: all three proofs fail on their bad inputs, as they must"
 
 # One testbench run in the four-state simulator
 SIM_TEST ?= workload
