@@ -185,11 +185,11 @@ pass on the mutant, which is why the sign-off keeps it as a survivor.
 Proof that nothing else changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make mutant-proof`` runs two proofs by k-induction (``scripts/mutant_proof.py``, harnesses in ``tests/formal/``),
-each on 1.0 and on the grade's patched RTL. Each builds the design and the mutant as two flattened copies with every
-input shared, starts both from one common state that is otherwise free, and keeps every register of the two copies
-equal except those named below. The reset state and every state reached from it are such common states. The mutant
-has the sed applied to every queue bank, which covers bank 0 of both draws.
+``make mutant-proof`` runs three proofs by k-induction, each on 1.0 and on the grade's patched RTL. The first two
+(``scripts/mutant_proof.py``, harnesses in ``tests/formal/``) build the design and the mutant as two flattened copies
+with every input shared, start both from one common state that is otherwise free, and keep every register of the two
+copies equal except those named below. The reset state and every state reached from it are such common states. The
+mutant has the sed applied to every queue bank, which covers bank 0 of both draws.
 
 .. list-table::
    :header-rows: 1
@@ -210,24 +210,30 @@ has the sed applied to every queue bank, which covers bank 0 of both draws.
        valid bit is 0.
 
 The register file is cut, and both copies take one free read word in every cycle. This holds because the queue bank
-proof shows equal enables, addresses and data, so the two register files hold the same words. The proofs join at the
-top level by reading ``rtl/adm.v``, not by a tool:
+proof shows equal enables, addresses and data, so the two register files hold the same words.
 
-- The queue banks' reset and the return path's reset are flops on ``clk`` with the same input, so they agree at
-  every edge.
-- Every region clock gate is held open from the first reset edge until two edges after initialization, which ends
-  more than 64 edges after the release, so the queue banks and the return path see the same edges wherever the
-  copies can differ.
-- Queue bank results feed only the return crossbar, the return path feeds only ``dec_valid``, ``dec_data`` and the
-  drop counters that APB reads, and ``init_done`` agrees.
+The first two proofs count edges of their own region clock, so the third (``scripts/reset_window_proof.py``) joins
+them on the whole block. It flattens ``adm`` once, turns each clock gate into a load enable of the registers behind
+it (a gate passes an edge when its enable or ``scan_en`` is high), and leaves the activity terms of the gate enables
+free, so that only the reset and initialization terms can hold a gate open. It proves two claims from any start:
 
-Every port except ``dec_data`` therefore agrees at every edge, and ``dec_data`` agrees in every lane and cycle in which
-``dec_valid`` is high. Each proof covers the functional mode on one clock. The APB half on ``pclk`` is left out,
-because it reads only the drop counters and the core's ready flag, both of which agree. The return path's products
-need the z3 solver, because Yices had not finished the base case after 30 minutes. The proofs that ``make
-mutant-proof-bad`` runs must fail, and ``make mutant-trace-bad`` must find a differing valid decision. These are run
-on a bank that forwards the last write to every word (``tests/cases/queue_forward_hit_any_word.sed``) and on a return
-crossbar whose read-stage valid bits are not reset (``tests/cases/return_read_valid_unreset.sed``).
+- After the first edge, the reset of both queue bank rows equals the return path's reset.
+- At every reset edge and at the 8 edges after each one, the queue bank gates and the return path's gate pass the
+  edge. The copies can differ only up to the second edge after the last reset edge, so the queue banks and the return
+  path see the same edges there and the first two proofs join.
+
+The rest is read from ``rtl/adm.v``. Queue bank results feed only the return crossbar, the return path feeds only
+``dec_valid``, ``dec_data`` and the drop counters that APB reads, and ``init_done`` agrees. Every port except
+``dec_data`` therefore agrees at every edge, and ``dec_data`` agrees in every lane and cycle in which ``dec_valid`` is
+high.
+
+The proofs cover the functional mode on ``clk``, with ``scan_en`` free. The APB half on ``pclk`` is left out, because
+it reads only the drop counters and the core's ready flag, both of which agree. The return path's products need the z3
+solver, because Yices had not finished the base case after 30 minutes. The proofs that ``make mutant-proof-bad`` runs
+must fail, and ``make mutant-trace-bad`` must find a differing valid decision. These are run on a bank that forwards
+the last write to every word (``tests/cases/queue_forward_hit_any_word.sed``), on a return crossbar whose read-stage
+valid bits are not reset (``tests/cases/return_read_valid_unreset.sed``) and on region gates that are held open only
+while the reset is high (``tests/cases/hold_open_no_init.sed``).
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +251,19 @@ crossbar whose read-stage valid bits are not reset (``tests/cases/return_read_va
      - ``make mutant-proof``
      - proved, depth 2, 23 s
      - proved, depth 2, 21 s
+   * - reset and gates of the block
+     - ``make mutant-proof``
+     - proved, depth 12, 8 s, 6 gates
+     - proved, depth 12, 7 s, 54 gates
    * - port trace
      - ``make mutant-trace``
      - 1 edge, ``dec_data`` only, ``dec_valid`` low
      - 1 edge, ``dec_data`` only, ``dec_valid`` low
-   * - bad cases of both proofs and the trace
+   * - bad cases of the three proofs and the trace
      - ``make mutant-proof-bad``, ``make mutant-trace-bad``
      - each fails as it must
      - not run on the grade
 
-The mutants stay in the draws as survivors, since the bench cannot catch them. Not checked: the composition above is
-an argument from the RTL and was not run as one proof of the whole block.
+The mutants stay in the draws as survivors, since the bench cannot catch them. Not checked: the proofs were not run as
+one proof of the whole block, and the connections between them named above were read from the RTL. The reset window
+of 8 edges was checked, not the whole initialization.
