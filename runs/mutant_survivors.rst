@@ -249,8 +249,8 @@ while the reset is high (``tests/cases/hold_open_no_init.sed``).
      - proved, depth 8, 1 s
    * - return path proof
      - ``make mutant-proof``
-     - proved, depth 2, 23 s
-     - proved, depth 2, 21 s
+     - proved, depth 2, 23 to 26 s
+     - proved, depth 2, 21 to 26 s
    * - reset and gates of the block
      - ``make mutant-proof``
      - proved, depth 12, 8 s, 6 gates
