@@ -486,3 +486,12 @@ grade's 0.832 ns they are 45.1%, 50.1% and 55.2%.
 ``clk`` runs at 10 ns in mode shift and ``pclk`` at 10 ns, as in 1.0. The crossings between ``pclk`` and ``clk``
 inside the block are bounded to one core period, 0.832 ns. The drop-counter read interval is counted in core cycles
 and is given for both clocks under APB transfers.
+
+From release 2.1 each register-file clock pin of the grade has a clock gate of its own: ``rclk`` is enabled by the
+signal on ``ren_in`` and ``wclk`` by the signal on ``wen_in``. A gate latches its enable while ``clk`` is low, so a
+pin pulses only at the rising edges whose enable was high through the low phase before them, which are exactly the
+edges at which the register file reads or writes. While ``scan_en`` is high every gate is open. In the grade's
+configuration the testbench checks this on the RTL and on both netlists: every pulse at ``rclk`` or ``wclk`` of every
+register file, from the first release of ``rst_n`` on and while ``scan_en`` is low, must come with its enable high
+before the edge, and the number of pulses checked is printed for each register file. Releases 1.0 and 1.1 have no
+such gates, and their register-file clocks run whenever the region gate of their row is open.
