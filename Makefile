@@ -200,6 +200,67 @@ ci-flow: place check-floorplan early
 bench:
 	sh tb/run.sh
 
+# Mutant of the queue banks' forward_hit reset value, which the sign-off's
+# mutant check leaves as a survivor: the trace of the only port that shows it
+# after a core reset in traffic, and the proofs that it shows at no other port
+# and at no valid decision, in the queue bank, in the return path, and in the
+# reset and clock gates that join them. The -bad targets must fail on their
+# bad inputs.
+FORWARD_HIT_SED := tests/cases/queue_forward_hit_reset.sed
+MUTANT_PROOF := python3 scripts/mutant_proof.py --work build/mutant_proof
+MUTANT_SRC := build/mutant_proof/src
+QUEUE_PAIR := --top adm_queue_bank --harness tests/formal/queue_bank_pair.sv \
+	--may-differ forward_hit forward_data res_thr --invariants tests/formal/queue_bank_invariants.vh
+BACK_DIFFER := u_xbar_return.rt_thr $(foreach lane,0 1 2 3,$(foreach reg,operand_limit product_limit dec_data_q,\
+	'gen_decide[$(lane)].u_decide.$(reg)'))
+BACK_PAIR := --top adm_back_path --harness tests/formal/back_path_pair.sv --wrapper tests/formal/back_path.v \
+	--engine "smtbmc z3" --depth 2 --may-differ $(BACK_DIFFER) --invariants tests/formal/back_path_invariants.vh
+RESET_WINDOW := python3 scripts/reset_window_proof.py --work build/reset_window --depth 12
+GRADE_QUEUE_FILES = $(addprefix $(GRADE_SRC)/rtl/,adm_sram_queue.v adm_clock_gate.v)
+GRADE_BACK_FILES = $(addprefix $(GRADE_SRC)/rtl/,adm_xbar_return.v adm_decide.v)
+.PHONY: mutant-trace mutant-trace-bad mutant-proof mutant-proof-bad
+mutant-trace: grade-src
+	sh scripts/port_trace.sh rtl $(FORWARD_HIT_SED) 1.0 build/port_trace/adm
+	sh scripts/port_trace.sh $(GRADE_SRC)/rtl $(FORWARD_HIT_SED) 0.832 build/port_trace/adm_1200
+
+mutant-trace-bad:
+	! sh scripts/port_trace.sh rtl tests/cases/queue_forward_hit_any_word.sed 1.0 build/port_trace/bad \
+		> build/port_trace_bad.log 2>&1
+	grep -q 'with a decision valid' build/port_trace_bad.log
+	@echo "mutant-trace-bad: forwarding to any word shows at valid decisions, and the trace fails as it must"
+
+mutant-proof: grade-src
+	rm -rf $(MUTANT_SRC)
+	mkdir -p $(MUTANT_SRC)/adm $(MUTANT_SRC)/adm_1200
+	sed -f $(FORWARD_HIT_SED) rtl/adm_queue_bank.v > $(MUTANT_SRC)/adm/adm_queue_bank.v
+	sed -f $(FORWARD_HIT_SED) $(GRADE_SRC)/rtl/adm_queue_bank.v > $(MUTANT_SRC)/adm_1200/adm_queue_bank.v
+	$(MUTANT_PROOF) --name queue_bank_adm $(QUEUE_PAIR) --gold rtl/adm_queue_bank.v rtl/adm_sram_queue.v \
+		--mutant $(MUTANT_SRC)/adm/adm_queue_bank.v rtl/adm_sram_queue.v
+	$(MUTANT_PROOF) --name queue_bank_adm_1200 $(QUEUE_PAIR) --define GRADE \
+		--gold $(GRADE_SRC)/rtl/adm_queue_bank.v $(GRADE_QUEUE_FILES) \
+		--mutant $(MUTANT_SRC)/adm_1200/adm_queue_bank.v $(GRADE_QUEUE_FILES)
+	$(MUTANT_PROOF) --name back_path_adm $(BACK_PAIR) \
+		--gold rtl/adm_xbar_return.v rtl/adm_decide.v --mutant rtl/adm_xbar_return.v rtl/adm_decide.v
+	$(MUTANT_PROOF) --name back_path_adm_1200 $(BACK_PAIR) --define GRADE \
+		--gold $(GRADE_BACK_FILES) --mutant $(GRADE_BACK_FILES)
+	$(RESET_WINDOW) --name adm --rtl $(RTL_FILES)
+	$(RESET_WINDOW) --name adm_1200 --rtl $(GRADE_RTL_FILES)
+
+mutant-proof-bad:
+	rm -rf $(MUTANT_SRC)_bad
+	mkdir -p $(MUTANT_SRC)_bad
+	sed -f tests/cases/queue_forward_hit_any_word.sed rtl/adm_queue_bank.v > $(MUTANT_SRC)_bad/adm_queue_bank.v
+	sed -f tests/cases/return_read_valid_unreset.sed rtl/adm_xbar_return.v > $(MUTANT_SRC)_bad/adm_xbar_return.v
+	$(MUTANT_PROOF) --name queue_bank_bad --expect fail $(QUEUE_PAIR) --gold rtl/adm_queue_bank.v rtl/adm_sram_queue.v \
+		--mutant $(MUTANT_SRC)_bad/adm_queue_bank.v rtl/adm_sram_queue.v
+	$(MUTANT_PROOF) --name back_path_bad --expect fail $(BACK_PAIR) \
+		--gold $(MUTANT_SRC)_bad/adm_xbar_return.v rtl/adm_decide.v --mutant $(MUTANT_SRC)_bad/adm_xbar_return.v rtl/adm_decide.v
+	mkdir -p $(MUTANT_SRC)_bad/block
+	cp $(RTL_FILES) $(MUTANT_SRC)_bad/block/
+	sed -i -f tests/cases/hold_open_no_init.sed $(MUTANT_SRC)_bad/block/adm.v
+	$(RESET_WINDOW) --name bad --expect fail --rtl $(addprefix $(MUTANT_SRC)_bad/block/,$(notdir $(RTL_FILES)))
+	@echo "mutant-proof-bad: all three proofs fail on their bad inputs, as they must"
+
 # One testbench run in the four-state simulator
 SIM_TEST ?= workload
 SIM_SEED ?= 1
@@ -972,9 +1033,62 @@ bench-fine-1200-bad: $(GRADE_SRC)/patched
 	grep -q '^FAIL bench-fine: [1-9][0-9]* of 12 runs failed' build/bench_fine_bad.log
 	@echo "bench-fine-1200-bad: the 1.0 RTL fails the 1.1 bench as it must"
 
+# The bench checks every register-file clock pulse of the grade against the
+# enable that its gate latched. It must fail on a copy of the grade's RTL in
+# which the write gate of the flow banks is held open. The copy is judged by the
+# sign-off's own bench check, through a scratch design description and
+# configuration in the build folder.
+GATE_OPEN := build/gate_open_$(GRADE)
+GATE_OPEN_CONFIG := $(GATE_OPEN)/$(GRADE).toml
+.PHONY: bench-gate-open-1200 gatesim-gate-open-1200
+bench-gate-open-1200: $(GRADE_SRC)/patched
+	rm -rf $(GATE_OPEN)
+	mkdir -p $(GATE_OPEN)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GATE_OPEN)/
+	sed -i -f tests/cases/regfile_gate_open_rtl.sed $(GATE_OPEN)/rtl/adm_sram_flow.v
+	! cmp -s $(GRADE_SRC)/rtl/adm_sram_flow.v $(GATE_OPEN)/rtl/adm_sram_flow.v
+	sed 's#$(GRADE_SRC)/#$(GATE_OPEN)/#' $(GRADE)/design.json > $(GATE_OPEN)/design.json
+	sed 's#^design = .*#design = "$(GATE_OPEN)/design.json"#' $(GRADE_CONFIG) > $(GATE_OPEN_CONFIG)
+	@echo "bench-gate-open-1200: running the bench on the RTL with the write gates held open"
+	! signoff run $(GATE_OPEN_CONFIG) --only bench --out $(GATE_OPEN)/signoff -j 4 > $(GATE_OPEN)/signoff.log
+	grep '^FAIL  bench' $(GATE_OPEN)/signoff.log
+	grep -q 'run/test=workload: .*gen_flow_bank\[[0-9]*\]\.u_flow_bank\.u_sram\.u_mem.*regfile gate check: wclk pulsed' \
+		$(GATE_OPEN)/signoff.log
+	@echo "bench-gate-open-1200: the open write gates fail the bench as they must"
+
+# The same on a copy of the synthesized netlist in which the write gate of
+# flow bank 3 has its enable tied high, by the sign-off's gate-level check with
+# one run of the bench. The final netlist, left as built, must pass. Both
+# come from the grade's build folder, which this target does not rebuild.
+gatesim-gate-open-1200: $(GRADE_SRC)/patched
+	rm -rf $(GATE_OPEN)_netlist
+	mkdir -p $(GATE_OPEN)_netlist
+	sed -f tests/cases/regfile_gate_open.sed $(GRADE_DIR)/1_synth.v > $(GATE_OPEN)_netlist/1_synth.v
+	! cmp -s $(GRADE_DIR)/1_synth.v $(GATE_OPEN)_netlist/1_synth.v
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = ["+test=bank"]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(GRADE)/design.json $(GATE_OPEN)_netlist/design.json
+	sed -e 's#^design = .*#design = "$(GATE_OPEN)_netlist/design.json"#' \
+		-e 's#^synth = .*#synth = "$(GATE_OPEN)_netlist/1_synth.v"#' $(GRADE_CONFIG) > $(GATE_OPEN)_netlist/$(GRADE).toml
+	@echo "gatesim-gate-open-1200: running the bench on both netlists, the synthesized one with one write gate held open"
+	! signoff run $(GATE_OPEN)_netlist/$(GRADE).toml --only gatesim --out $(GATE_OPEN)_netlist/signoff -j 4 \
+		> $(GATE_OPEN)_netlist/signoff.log
+	grep '^FAIL  gatesim' $(GATE_OPEN)_netlist/signoff.log
+	grep -q 'synth/test=bank: fails from .*gen_flow_bank\[3\]\.u_flow_bank\.u_sram\.u_mem.*regfile gate check: wclk pulsed' \
+		$(GATE_OPEN)_netlist/signoff.log
+	! grep -q 'final/test=bank' $(GATE_OPEN)_netlist/signoff.log
+	@echo "gatesim-gate-open-1200: the open write gate of flow bank 3 fails the synthesized netlist as it must"
+
 # Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
 check-lef-footprint:
 	python3 scripts/check_lef.py --lef $(GRADE_VIEWS_DIR)/adm.lef --def $(ECO_DIR)/7_final.def
+
+# Worst paths of the grade's sign-off run, written to runs/worst_paths_adm_1200.rst
+.PHONY: paths-1200
+paths-1200: $(GRADE_SRC)/patched
+	$(MAKE) --no-print-directory paths SIGNOFF_OUT=build/signoff/$(GRADE) PATHS_DIR=build/paths_$(GRADE) \
+		PATHS_DESIGN=$(GRADE) PATHS_TARGET=paths-1200 PATHS_REPORT=runs/worst_paths_$(GRADE).rst \
+		PATHS_SDC_FUNC=$(GRADE_SDC_FUNC) PATHS_SDC_SHIFT=$(GRADE_SDC_SHIFT) PATHS_TOP_RTL=$(GRADE_SRC)/rtl/adm.v \
+		LAYOUT_COMMIT=$(GRADE_COMMIT)
 
 # The grade's sign-off, from built 1.0 and 1.1 folders
 signoff-1200: adm-1200
