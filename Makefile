@@ -1078,6 +1078,102 @@ gatesim-gate-open-1200: $(GRADE_SRC)/patched
 	! grep -q 'final/test=bank' $(GATE_OPEN)_netlist/signoff.log
 	@echo "gatesim-gate-open-1200: the open write gate of flow bank 3 fails the synthesized netlist as it must"
 
+# Bad cases of the bench's checks on the first cycle after each reset, on reads
+# cut by an APB reset and on drop-edge reads. Each copies the grade's sources,
+# changes one file of the copy (the RTL, the bench or the model) by a sed of
+# tests/cases, and runs one test through the sign-off's bench check. It passes
+# only when that run fails with the message of the check that the change breaks.
+BENCH_BAD := build/bench_bad_$(GRADE)
+
+# $(call bench_bad,NAME,FILE,SED,TEST,PERIOD)
+define bench_bad
+.PHONY: bench-bad-$(1)
+bench-bad-$(1): $(GRADE_SRC)/patched
+	rm -rf $(BENCH_BAD)/$(1)
+	mkdir -p $(BENCH_BAD)/$(1)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD)/$(1)/
+	python3 -c 'import json, sys; text = open(sys.argv[1]).read().replace(sys.argv[3], sys.argv[4]); \
+		design = json.loads(text); design["bench"]["plusargs"] = [sys.argv[5]]; \
+		design["clocks"][0]["period_ns"] = design["clocks"][0]["target_ns"] = float(sys.argv[6]); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+		$(GRADE)/design.json $(BENCH_BAD)/$(1)/design.json $(GRADE_SRC)/ $(BENCH_BAD)/$(1)/ +test=$(4) $(5)
+	cp $(BENCH_BAD)/$(1)/$(2) $(BENCH_BAD)/$(1)/unchanged
+	sed -i -f tests/cases/$(3).sed $(BENCH_BAD)/$(1)/$(2)
+	! cmp -s $(BENCH_BAD)/$(1)/unchanged $(BENCH_BAD)/$(1)/$(2)
+	sed 's#^design = .*#design = "$(BENCH_BAD)/$(1)/design.json"#' $(GRADE_CONFIG) > $(BENCH_BAD)/$(1)/$(GRADE).toml
+	@echo "bench-bad-$(1): running +test=$(4) at $(5) ns with $(2) changed by tests/cases/$(3).sed"
+	! signoff run $(BENCH_BAD)/$(1)/$(GRADE).toml --only bench --out $(BENCH_BAD)/$(1)/signoff -j 4 \
+		> $(BENCH_BAD)/$(1)/signoff.log
+	grep '^FAIL  bench' $(BENCH_BAD)/$(1)/signoff.log
+	grep -h -m 1 -E '$$(BENCH_BAD_MESSAGE_$(1))' $(BENCH_BAD)/$(1)/signoff/bench/run.test=$(4).log \
+		$(BENCH_BAD)/$(1)/signoff.log
+	@echo "bench-bad-$(1): $(3) fails the bench as it must"
+endef
+
+# Access after the core reset one pclk edge late
+BENCH_BAD_MESSAGE_core-reset-late-access := ^ERROR .*: the access after the core reset took its setup phase 2 pclk edges
+$(eval $(call bench_bad,core-reset-late-access,tb/adm_tb.sv,core_reset_late_access,reset_core,0.832))
+
+# A lane idle on the first edge with desc_ready high after the core reset
+BENCH_BAD_MESSAGE_core-reset-lane-idle := ^ERROR .*: bench: lanes 0010 offered no descriptor on the first edge with desc_ready high
+$(eval $(call bench_bad,core-reset-lane-idle,tb/adm_tb.sv,core_reset_lane_idle,reset_core,0.832))
+
+# Lane 0 ready one edge after the others after the core reset in mid-traffic
+BENCH_BAD_MESSAGE_lane-ready-late := ^ERROR .*: desc_ready 1110 on the first edge after the core reset at which any lane is ready
+$(eval $(call bench_bad,lane-ready-late,rtl/adm.v,lane_ready_late,reset_core,0.832))
+
+# Descriptor of lane 0 taken on the first edge with desc_ready high, then lost
+BENCH_BAD_MESSAGE_lane-first-lost := ^ERROR .*: a descriptor taken on the first edge with desc_ready high after the core reset \(edge [0-9]+\) was not decided like any other
+$(eval $(call bench_bad,lane-first-lost,rtl/adm.v,lane_first_lost,reset_core,0.832))
+
+# STATUS without initialization done, read on the first pclk edge after
+# desc_ready rises. The bridge's synchronizer of core ready makes that read end
+# with apb_slverr, so the copy also takes core ready straight across.
+BENCH_BAD_MESSAGE_status-init-low := ^ERROR .*: STATUS 000000[0-9a-f]0 without apb_slverr does not show initialization done
+$(eval $(call bench_bad,status-init-low,rtl/adm_apb.v,status_init_low,reset_core,0.832))
+
+# Access after an APB reset one pclk edge late
+BENCH_BAD_MESSAGE_apb-reset-late-access := ^ERROR .*: the access after the APB reset took its setup phase 2 pclk edges
+$(eval $(call bench_bad,apb-reset-late-access,tb/adm_tb.sv,apb_reset_late_access,reset_apb,0.832))
+
+# A lane idle in the first cycle after presetn rises
+BENCH_BAD_MESSAGE_apb-reset-lane-idle := ^ERROR .*: bench: lanes 0100 offered no descriptor in the first cycle after presetn rose
+$(eval $(call bench_bad,apb-reset-lane-idle,tb/adm_tb.sv,apb_reset_lane_idle,reset_apb,0.832))
+
+# A read taken before presetn fell and not captured, so its count is kept
+BENCH_BAD_MESSAGE_apb-reset-no-capture := ^ERROR .*: presetn fell after the setup edge, before the capture edge: DROP_COUNT[0-3] read [1-9][0-9]* after the APB reset, expected 0
+$(eval $(call bench_bad,apb-reset-no-capture,rtl/adm_apb.v,apb_reset_no_capture,reset_apb,0.832))
+
+# Model that allows a read cut on a busy bridge no loss
+BENCH_BAD_MESSAGE_busy-read-no-loss := ^ERROR .*; reads abandoned on a busy bridge can have lost only one of 0, not [1-9]
+$(eval $(call bench_bad,busy-read-no-loss,tb/adm_model.sv,busy_read_no_loss,reset_apb,0.832))
+
+# Drop-edge read whose lone descriptor comes one clk edge late
+BENCH_BAD_MESSAGE_drop-edge-late := ^ERROR .*: bench: lane [0-3] dropped at clk edge [0-9]+, not on the capture edge
+$(eval $(call bench_bad,drop-edge-late,tb/adm_tb.sv,drop_edge_late,apb,0.832))
+
+# Capture edges predicted from the ideal period at 0.833 ns, which the bench's
+# 1 ps precision runs as 0.834 ns
+BENCH_BAD_MESSAGE_drop-edge-ideal-period := ^ERROR .*: bench: the setup edge fell after clk edge [0-9]+, so the capture edge is [0-9]+, not the [0-9]+ predicted
+$(eval $(call bench_bad,drop-edge-ideal-period,tb/adm_tb.sv,drop_edge_ideal_period,apb,0.833))
+
+# Every bad case of the bench, with the open register-file gate
+BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
+	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
+	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period \
+	bench-gate-open-1200
+.PHONY: bench-bad
+bench-bad:
+	@passed=0; failed=0; failures=""; \
+	for case in $(BENCH_BAD_TARGETS); do \
+		echo "bench-bad: $$case"; \
+		if $(MAKE) --no-print-directory $$case; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$case"; fi; \
+	done; \
+	echo "bench-bad: failed:$${failures:- none}"; \
+	echo "bench-bad: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
 check-lef-footprint:
 	python3 scripts/check_lef.py --lef $(GRADE_VIEWS_DIR)/adm.lef --def $(ECO_DIR)/7_final.def

@@ -136,6 +136,10 @@ The 1.2 GHz grade
        its own on that pin's enable; ``check-rf-gates-bad`` shows it failing)
    * - ``make own-checks-bad-1200``
      - the grade's own checks and reports on their bad inputs in ``tests/cases``, where each must fail
+   * - ``make bench-bad``
+     - the bench's bad cases, each one test of the grade's bench on a copy of its sources changed by a sed of
+       ``tests/cases``: the first cycle after each reset, reads cut by an APB reset and drop-edge reads, and
+       ``bench-gate-open-1200``. Each must fail with its own check's message (``bench-bad-NAME`` runs one).
    * - ``make handoff-1200``
      - the grade's hand-off in ``build/handoff_adm_1200``, compared with ``MANIFEST=FILE`` when given
    * - ``make equiv-1200``
