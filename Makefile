@@ -1148,6 +1148,14 @@ $(eval $(call bench_bad,apb-reset-no-capture,rtl/adm_apb.v,apb_reset_no_capture,
 BENCH_BAD_MESSAGE_busy-read-no-loss := ^ERROR .*; reads abandoned on a busy bridge can have lost only one of 0, not [1-9]
 $(eval $(call bench_bad,busy-read-no-loss,tb/adm_model.sv,busy_read_no_loss,reset_apb,0.832))
 
+# Model that loses nothing to a read cut after its setup edge
+BENCH_BAD_MESSAGE_model-reset-no-loss := ^ERROR .*: bench: the model lost 0 of lane [0-3], not [1-9]
+$(eval $(call bench_bad,model-reset-no-loss,tb/adm_model.sv,model_reset_no_loss,reset_apb,0.832))
+
+# Busy-bridge read after an APB reset that completes before presetn falls
+BENCH_BAD_MESSAGE_busy-read-not-cut := ^ERROR .*: bench: the DROP_COUNT[0-3] read after the APB reset was not cut on a busy bridge
+$(eval $(call bench_bad,busy-read-not-cut,tb/adm_tb.sv,busy_read_not_cut,reset_apb,0.832))
+
 # Drop-edge read whose lone descriptor comes one clk edge late
 BENCH_BAD_MESSAGE_drop-edge-late := ^ERROR .*: bench: lane [0-3] dropped at clk edge [0-9]+, not on the capture edge
 $(eval $(call bench_bad,drop-edge-late,tb/adm_tb.sv,drop_edge_late,apb,0.832))
@@ -1160,8 +1168,8 @@ $(eval $(call bench_bad,drop-edge-ideal-period,tb/adm_tb.sv,drop_edge_ideal_peri
 # Every bad case of the bench, with the open register-file gate
 BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
 	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
-	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period \
-	bench-gate-open-1200
+	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
+	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-gate-open-1200
 .PHONY: bench-bad
 bench-bad:
 	@passed=0; failed=0; failures=""; \
