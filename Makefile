@@ -1170,17 +1170,19 @@ BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-
 	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
 	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
 	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-gate-open-1200
+
+# Cases run BENCH_BAD_JOBS at a time, each with its own log
+BENCH_BAD_JOBS ?= 3
 .PHONY: bench-bad
-bench-bad:
-	@passed=0; failed=0; failures=""; \
-	for case in $(BENCH_BAD_TARGETS); do \
-		echo "bench-bad: $$case"; \
-		if $(MAKE) --no-print-directory $$case; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$case"; fi; \
-	done; \
-	echo "bench-bad: failed:$${failures:- none}"; \
-	echo "bench-bad: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+bench-bad: $(GRADE_SRC)/patched
+	@mkdir -p $(BENCH_BAD)
+	@rm -f $(BENCH_BAD)/summary.txt
+	@printf '%s\n' $(BENCH_BAD_TARGETS) | xargs -P $(BENCH_BAD_JOBS) -I CASE sh -c \
+		'if $(MAKE) --no-print-directory CASE > $(BENCH_BAD)/CASE.log 2>&1; then echo "passed CASE"; \
+		else echo "failed CASE (see $(BENCH_BAD)/CASE.log)"; fi' | tee $(BENCH_BAD)/summary.txt
+	@passed=$$(grep -c '^passed ' $(BENCH_BAD)/summary.txt); failed=$$(grep -c '^failed ' $(BENCH_BAD)/summary.txt); \
+	echo "bench-bad: $$passed passed, $$failed failed of $(words $(BENCH_BAD_TARGETS))"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(BENCH_BAD_TARGETS)) ]
 
 # Footprint, pins and supply pins of the grade's abstract against the 1.1 layout
 check-lef-footprint:

@@ -3,9 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Four groups run side by side: the 1.0 bench with its mutants, the release 1.1
-# bench with its mutants on the patched RTL, the 1.0 flow through placement, and
-# the 1.2 GHz grade's flow through placement.
+# Six groups run side by side: the 1.0 bench with its mutants, the release 1.1
+# bench with its mutants on the patched RTL, the 1.0 flow through placement, the
+# 1.2 GHz grade's flow through placement, the grade's bench with its mutants,
+# and the bench's bad cases.
 jobs=${CI_JOBS:-4}
 flow_threads=${CI_FLOW_THREADS:-4}
 mkdir -p build/ci
@@ -72,21 +73,35 @@ release_20() {
   step release_20 rf_gates_bad_1200 make check-rf-gates-bad GATE_STAGE=4_place
 }
 
+# The grade's bench with its register-file gate check, coverage and mutants
+function_1200() {
+  step function_1200 function_1200 signoff_step signoff/adm_1200.toml build/ci/function_1200 \
+    --only lock,design,bench,coverage,mutants
+}
+
+# Every bad case of the bench, each of which must fail with its check's message
+bench_bad() {
+  step bench_bad bench-bad make bench-bad BENCH_BAD_JOBS=${CI_BENCH_BAD_JOBS:-2}
+}
+
 # The patched sources serve the 1.1 bench and the grade, so they are made once
 # before the groups start
 rm -f build/ci/*.result
 step release_11 patch make read-clear-src > build/ci/release_11.out 2>&1
+step release_20 patch_1200 make grade-src > build/ci/release_20.out 2>&1
 release_10 > build/ci/release_10.out 2>&1 &
 release_11 >> build/ci/release_11.out 2>&1 &
 flow > build/ci/flow.out 2>&1 &
-release_20 > build/ci/release_20.out 2>&1 &
+release_20 >> build/ci/release_20.out 2>&1 &
+function_1200 > build/ci/function_1200.out 2>&1 &
+bench_bad > build/ci/bench_bad.out 2>&1 &
 wait
 
 # Print each group's log and count the steps
 passed=0
 failed=0
 failures=""
-for group in release_10 release_11 flow release_20; do
+for group in release_10 release_11 flow release_20 function_1200 bench_bad; do
   echo "ci: ===== $group"
   cat "build/ci/$group.out"
   if [ ! -s "build/ci/$group.result" ]; then
@@ -106,4 +121,4 @@ done
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
