@@ -36,12 +36,14 @@ all: final
 
 # Content keys. A stage runs again when the content of its inputs or its settings change, never for a date
 # alone: each key holds a hash of both and is rewritten only when that hash changes.
+# Several makes can run side by side in CI, so each writes its new key through
+# a file of its own before it compares.
 # $(call stage_key,STAGE,FILES,SETTINGS)
 define stage_key
 $(RESULTS_DIR)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+		if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 LAYOUT_SETTINGS = $(PLATFORM_DIR) $(FLOW_BANKS) $(NUM_THREADS) $(PNR_VERSION)
@@ -557,8 +559,8 @@ ECO_PNR = RESULTS_DIR=$(ECO_DIR) ECO_START=$(RESULTS_DIR)/7_final.odb ECO_START_
 define eco_key
 $(ECO_DIR)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(ECO) $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+		if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(ECO) $(1): inputs changed"; fi
 endef
 
 # Patched copy of the RTL and the testbench
@@ -674,8 +676,8 @@ GRADE_LAYOUT_FILES := $(GRADE_SETTINGS) $(GRADE_SDC_FUNC) $(GRADE_SDC_SHIFT)
 define grade_key
 $(GRADE_DIR)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(GRADE) $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+		if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(GRADE) $(1): inputs changed"; fi
 endef
 
 # The 1.1 sources, with the grade's own patch where it has one
