@@ -195,8 +195,8 @@ and the run that covers it. The bench runs of rows 13 to 16 are those of the 1.1
      - The mutant figure moves between clean-checkout runs of one commit: 28 or 29 of 30.
      - minor
      - Mutant 11 is equivalent at the ports. The sign-off's proof of it needs 31 to 34 s of CPU on this machine
-       against a limit of 20 s, so on a faster machine it is proved equivalent and drawn again. The README gives
-       the range.
+       against a limit of 20 s, so on a faster machine it is proved equivalent and drawn again. The release 1.1
+       record (Open items) gives the range.
      - ``runs/mutant_survivors.rst``, with the timed proofs and a repeated mutant run.
    * - 21
      - The GDS of a rebuild never matches the release manifest, because its records carry the time it was written.
@@ -342,3 +342,70 @@ each with its fix and the run that covers it. The runs are recorded in ``runs/ad
        enable paths listed before the tap was chosen.
      - The estimate in the plan; ``make skew-1200`` on the layout of clean-2.1 (register into register file at
        least +27.9 ps at SS, enables +287 ps or more).
+
+Release 2.2, the testbench
+--------------------------
+
+Release 2.1 signed off every configuration with the bench of release 1.1, which left the gaps below. Each is listed
+with its failing case, the fix in the bench or the interface, and the run that now covers it. No layout changed. The
+runs are recorded in ``runs/release_2.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The bench placed its resets and APB accesses at fixed times in ns, so their phase against ``clk`` moved with
+       the period. At 0.832 ns an access in the first cycle after a reset ends was no longer certain, and the grade's
+       coverage fell to 99.70% of lines and 98.21% of branches against 100% and 99.1% at 1.0 ns.
+     - moderate
+     - Every reset and APB access is placed by counting observed edges of its own clock. After each reset alone, in
+       mid-traffic, every lane offers a descriptor in the first cycle and an APB access takes its setup phase on the
+       first ``pclk`` edge, and the bench fails if either lands later. The grade's unreached branches are named in
+       the release 2.2 record with their reasons.
+     - ``reset_core`` and ``reset_apb`` in every configuration of clean-2.2; ``make bench-bad`` (the access one
+       ``pclk`` edge late and a lane idle after each reset, a lane ready late or its first descriptor lost after
+       the core reset); the grade's bench at 0.832, 0.833, 0.834, 0.836, 0.9 and 1.0 ns (run b22_periods).
+   * - 34
+     - An APB reset that aborts a DROP_COUNT read on a busy bridge was never run, and the interface did not say what
+       the lane's read-to-clear total is then, so drops could be lost unseen.
+     - serious
+     - The interface states the outcome by where ``presetn`` falls (nothing taken, taken before or after the
+       capture edge), exactly on an idle bridge and as a stated set of outcomes on a busy one. The bench cuts a read
+       on every lane at each of those phases and checks the lane's words read, lost counts and final count.
+     - ``reset_apb`` of the 1.1 bench and the grade's in clean-2.2; ``make bench-bad`` (a read not captured under
+       ``presetn``, a model that allows no loss, a busy-bridge read cut only after it completes).
+   * - 35
+     - Drop-edge reads predicted their capture edge from the ideal period, which failed the ``apb`` run of the grade
+       at 0.833 ns.
+     - moderate
+     - The capture edge is counted from the observed ``clk`` edges after the setup edge.
+     - ``apb`` in clean-2.2 and at the periods of run b22_periods, every one with a whole-picosecond half period;
+       ``make bench-bad`` (the descriptor one edge late, and the old prediction at 0.833 ns).
+   * - 36
+     - The grade's goal on frames a second multiplied the per-cycle rate by 1.2 G cycles a second, 0.16% under the
+       grade's own clock.
+     - minor
+     - The ``distinct`` run prints ``FIGURE distinct_gdesc_per_s``, decisions over the time between the window's
+       observed clock edges, and the grade's limits take it.
+     - ``distinct`` of the grade in clean-2.2 against the specification's 4.76.
+   * - 37
+     - A register-file clock gate held open (mutant 3 of the grade's draw) survived, because no run looked at the
+       register files' clock pins.
+     - moderate
+     - In the grade's configuration the bench checks, on the RTL and both netlists, that each register-file clock
+       pin pulses only in cycles whose enable is high, outside shift.
+     - The grade's mutant check in clean-2.2; ``make bench-gate-open-1200`` and ``make gatesim-gate-open-1200``.
+   * - 38
+     - The reset constant of a queue bank's ``forward_hit`` inverted (mutant 5 of the 1.0 draw, 6 of the grade's)
+       survived, and the proof's counterexample had never been traced to a port.
+     - minor
+     - The counterexample is traced to the drop bit of ``dec_data`` while ``dec_valid`` is low, seven edges after
+       ``rst_n`` falls, and proofs by induction show that no valid decision, count or other port changes. The
+       mutant stays a survivor, since the interface leaves that bit free.
+     - ``make mutant-trace`` and ``make mutant-proof`` with their bad cases; the record of the mutant survivors.

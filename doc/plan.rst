@@ -1021,3 +1021,25 @@ It then clocks later, by one clock buffer a step on their leaf, the registers wh
 pin miss 12 ps of hold at FF, and a step later the registers that capture a register file's read data with less than
 60 ps of setup where what they launch keeps 80 ps. A stage after the hold ECO takes SLVT cells back to LVT wherever
 every path through them keeps 20 ps of setup at SS. ``runs/adm_1200_closure.rst`` records each attempt.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the bench, not the layouts. The 1.0, 1.1 and 2.1 layouts are rebuilt from their own scripts,
+matched against their manifests and signed off again with the new bench.
+
+- Every reset and APB access is placed by counting observed edges of its own clock, so that a run does the same at
+  1.0 ns and at 0.832 ns. After each reset alone, in mid-traffic, every lane offers a descriptor in the first cycle
+  and an APB access takes its setup phase on the first ``pclk`` edge, and the bench fails if either lands later.
+- The 1.1 bench and the grade's cut a DROP_COUNT read with ``presetn`` on every lane, before the setup edge, before
+  the capture edge, at it and on a busy bridge, and check the lane's words read, lost counts and final count
+  against the interface's section on an APB reset during a read.
+- Drop-edge reads and the core reset in the acknowledge window count their capture edge from observed ``clk`` edges.
+- The ``distinct`` run prints ``FIGURE distinct_gdesc_per_s``, decisions over the time between the window's observed
+  clock edges, which the grade's goal on frames a second takes.
+- In the grade's configuration each register-file clock pin may pulse only in cycles whose enable is high, outside
+  shift, on the RTL and both netlists.
+
+The ``workload`` run keeps its stimulus, so the power and idle figures stay comparable with those of release 2.1.
+Each new check has a bad case that must fail (``make bench-bad``), and the queue banks' ``forward_hit`` reset
+mutant is traced to its port and bounded by proofs (``make mutant-trace`` and ``make mutant-proof``).
