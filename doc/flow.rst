@@ -58,7 +58,8 @@ Test and sign-off
        release 1.1, the flow through placement with the floorplan check and the early sign-off, equivalence of the
        placed netlist, and the floorplan check on bad inputs, then the 1.2 GHz grade's flow through placement with
        its floorplan check and early sign-off, the equivalence of its placed netlist, and the register-file
-       clock-gate check on its placed database with its bad case
+       clock-gate check on its placed database with its bad case, and the grade's lock, design, bench, coverage
+       and mutant checks with the bench's bad cases (``make bench-bad``)
    * - ``bash tb/run.sh``
      - every testbench run on the RTL
    * - ``make signoff``
@@ -67,6 +68,12 @@ Test and sign-off
        (``SIGNOFF_FLAGS=--record`` adds an option to all three), and the own checks of each layout
    * - ``make paths``
      - the worst-path record ``runs/worst_paths.rst`` from a sign-off run folder (``SIGNOFF_OUT``)
+   * - ``make paths-1200``
+     - the grade's worst-path record ``runs/worst_paths_adm_1200.rst`` from ``build/signoff/adm_1200``
+   * - ``make mutant-trace``, ``make mutant-proof``
+     - the port trace of the ``forward_hit`` reset mutant after a core reset in traffic, and the proofs that it
+       changes no valid decision, count or other port, on 1.0 and the grade (each with a ``-bad`` target that must
+       fail)
 
 Release 1.0 layout
 ------------------
@@ -139,7 +146,11 @@ The 1.2 GHz grade
    * - ``make bench-bad``
      - the bench's bad cases, each one test of the grade's bench on a copy of its sources changed by a sed of
        ``tests/cases``: the first cycle after each reset, reads cut by an APB reset and drop-edge reads, and
-       ``bench-gate-open-1200``. Each must fail with its own check's message (``bench-bad-NAME`` runs one).
+       ``bench-gate-open-1200``. Each must fail with its own check's message (``bench-bad-NAME`` runs one), and
+       ``BENCH_BAD_JOBS`` of them run at a time.
+   * - ``make bench-gate-open-1200``, ``make gatesim-gate-open-1200``
+     - the register-file gate check of the grade's bench on the RTL with the flow banks' write gates held open,
+       and on the synthesized netlist with one write gate's enable tied high, where each must fail
    * - ``make handoff-1200``
      - the grade's hand-off in ``build/handoff_adm_1200``, compared with ``MANIFEST=FILE`` when given
    * - ``make equiv-1200``
@@ -161,6 +172,7 @@ The 1.2 GHz grade
      - the path classes of a grade stage within 150 ps of its worst (``CLASS_STAGE=4_place``, say)
    * - ``make drc-coverage-1200``
      - the DRC windows of the grade covered by DRC runs of further seeds, counted from their window files
+       (``DRC_SEED_DIRS`` and ``DRC_NOT_COVERED_BEFORE=runs/drc_21_not_covered_seeds1-16.txt`` for seeds after 16)
    * - ``make pictures-1200``
      - the pictures of the grade's routed layout, ``doc/images/adm_1200_*.png``
    * - ``make bench-fine-1200``
