@@ -112,6 +112,43 @@ killed it.
 Both pass the bars of 26 of 30 and 14 of 20. The proof of mutant 5, which finds an output that differs in frame 2
 from a start of zeros, is traced to a port in the section below.
 
+The grade's draw
+----------------
+
+The grade's patched RTL gives its own draw of 30 mutants, 20 of them in control logic. Three survived in release 2.1
+(run release_2.1): 3, 6 and 96. Mutant 6 is the ``forward_hit`` reset fault below, and mutant 96 is mutant 95 of the
+1.0 draw (``thr_issue_now`` stuck at 1 in ``rtl/adm_issue.v`` line 384), which survives for the reason in the table
+above.
+
+Mutant 3 ties ``SE`` of a register-file clock gate at 1 (``rtl/adm_clock_gate.v`` line 10, at the write gate of flow
+bank 5), so the gate passes every clock edge and no value at any port changes. The interface specifies that the
+gates pass only enabled edges, and in release 2.2 the bench checks it: in the grade's configuration each register
+file's model counts the edges on its clock pins and fails any pulse in a cycle whose enable was low while
+``scan_en`` is low, from the first release of ``rst_n`` on. The check is on in the grade's bench on the RTL and on
+both netlists, and off for 1.0 and 1.1, whose register files have no gates. ``make bench-gate-open-1200`` (the flow
+banks' write gates held open in the RTL) and ``make gatesim-gate-open-1200`` (flow bank 3's write gate enable tied
+high in the synthesized netlist) must fail with the check's message.
+
+.. list-table:: The grade's draw before and after the check
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - release_2.1 (bench of 1.1)
+     - 28 of 30
+     - 19 of 20
+     - 3, 6, 96
+   * - b22_mut (bench of 2.2)
+     - 29 of 30
+     - 19 of 20
+     - 6, 96
+
+In run b22_mut mutant 3 was caught by ``+test=threshold``. The 1.0 draw gave 29 of 30 and 19 of 20 with survivors 5
+and 95, and the 1.1 draw 29 of 30 and 19 of 20 with survivors 5 and 96, as in release 2.1.
+
 The forward_hit reset survivors
 -------------------------------
 
