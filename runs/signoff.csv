@@ -2,6 +2,7 @@ name,figure,value
 adm,bench_apb_after_reset_pclk_cycles,11
 adm,bench_apb_idle_pclk_cycles,5
 adm,bench_crowd_passed_entries,2684
+adm,bench_distinct_gdesc_per_s,4
 adm,bench_distinct_rate,4
 adm,bench_drop_count_read_pclk_cycles,6
 adm,bench_epoch_advances,137
@@ -42,6 +43,7 @@ adm,wire_length_um,307746
 adm_1200,bench_apb_after_reset_pclk_cycles,11
 adm_1200,bench_apb_idle_pclk_cycles,5
 adm_1200,bench_crowd_passed_entries,2747
+adm_1200,bench_distinct_gdesc_per_s,4.808
 adm_1200,bench_distinct_rate,4
 adm_1200,bench_drop_count_read_pclk_cycles,6
 adm_1200,bench_epoch_advances,146
@@ -69,7 +71,6 @@ adm_1200,bench_workload_drops,262
 adm_1200,cell_area_um2,6893.42
 adm_1200,core_area_um2,24017.8
 adm_1200,die_area_um2,25404.6
-adm_1200,distinct_gdesc_per_s,4.8
 adm_1200,excepted_endpoints,1318
 adm_1200,exceptions,17
 adm_1200,hold_slack_ns,0.007409
@@ -83,6 +84,7 @@ adm_1200,wire_length_um,315724
 read_clear,bench_apb_after_reset_pclk_cycles,11
 read_clear,bench_apb_idle_pclk_cycles,5
 read_clear,bench_crowd_passed_entries,2684
+read_clear,bench_distinct_gdesc_per_s,4
 read_clear,bench_distinct_rate,4
 read_clear,bench_drop_count_read_pclk_cycles,6
 read_clear,bench_epoch_advances,137
