@@ -20,3 +20,12 @@ and every attempt, with paths before and after. ``release_2.0.rst`` records the 
 built and judged all three levels, the grade's figures against release 1.1, the DRC runs on further seeds of the
 grade's layout, and ``release_2.0_manifest.txt``, the manifest of the grade's hand-off folder.
 ``release_1.0_rebuild_manifest.txt`` is the manifest of the 1.0 layout as it now rebuilds, with the zero-stamp GDS.
+
+``release_2.1.rst`` records the clean-checkout run and the ``--release`` run of the grade's 2.1 layout, its figures
+against release 2.0, and ``release_2.1_manifest.txt``, the manifest of its hand-off folder.
+``drc_21_not_covered_seeds1-16.txt`` lists the DRC windows of that layout that no seed up to 16 checked.
+``release_2.2.rst`` records the testbench release: each new check with its bad case, coverage, mutants, the bench at
+several periods, the clean-checkout run that signed off all three layouts with the new bench, and
+``worst_paths_adm_1200.rst``, the worst paths of the grade written by ``make paths-1200``. The record of the mutant
+survivors, ``mutant_survivors.rst``, gives the reason each survivor stands, with the trace and proofs of the
+``forward_hit`` reset mutant.

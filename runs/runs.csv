@@ -68,3 +68,13 @@ clean-2.1,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 
 release_2.1,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.1 at 24e4a60,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, record 43 of 43; setup func SS/TT/FF +13.4/+131.2/+195.9 ps, shift +426.1/+553.2/+622.4; hold func and shift +26.7/+14.0/+7.4; power 129.73 mW; IR 1.10%; mutants 28 of 30 (survivors 3, 6) and 19 of 20 (96); 22:16 to 22:48"
 handoff_2.1,make handoff-1200 in the clean-2.1 clone at 24e4a60; then make handoff-1200 MANIFEST=runs/release_2.1_manifest.txt on the working build of g21_a16,handoff,,,,,,,"17 files gathered under runs/release_2.1_manifest.txt; the working build matched all 17, database and GDS included"
 drc_21,signoff run signoff/adm_1200.toml --only drc (default draw) and --seed 1 to 16 -j 2 on the layout of g21_a16 (equal to clean-2.1),drc,,,,,0,,"every run passed, 919 to 1,346 s each, three at a time beside the clean-checkout and release runs; make drc-coverage-1200: default and seeds 1 to 10 cover 181 of 280 windows (64.6%), seeds 1 to 16 cover 203 (72.5%); 77 never checked"
+b22_cov,"signoff run --only lock,design,bench,coverage -j 4 of signoff/adm.toml, read_clear.toml and adm_1200.toml on the release 2.2 bench at 7ef2fa5 (tb, eco, rtl and signoff equal to d03452d)",bench,,,,,,,"PASS on all three; coverage 1.0 100% and 99.09% (217 of 219), 1.1 100% and 99.55% (223 of 224), grade 99.70% (662 of 664) and 98.66% (221 of 224); every workload figure equal to clean-2.1's; grade distinct_gdesc_per_s 4.808"
+b22_mut,signoff run --only mutants -j 4 of the three configurations on the bench of b22_cov,mutants,,,,,,,"PASS on all three, 29 of 30 and 19 of 20 each; survivors 1.0 5 and 95, 1.1 5 and 96, grade 6 and 96; grade mutant 3 caught by +test=threshold through the register-file gate check"
+b22_periods,"the grade's bench as the sign-off builds it, with the register-file gate check, every test at 0.832, 0.833, 0.834, 0.836, 0.9 and 1.0 ns",bench,,,,,,,"12 of 12 at every period; distinct_gdesc_per_s 4.808, 4.796, 4.796, 4.785, 4.444, 4.000; 0.833 ns runs as 0.834 ns in steps of 1 ps"
+b22_bad,make bench-bad at 8660476 (one case at a time),bench,,,,,,,"14 of 14 bad cases failed with their own check's message, 1,885 s"
+drc_21b,signoff run signoff/adm_1200.toml --only drc --seed 17 to 24 -j 2 on the working build's grade layout (matches runs/release_2.1_manifest.txt),drc,,,,,0,,"every seed passed, 965 to 1,116 s each; make drc-coverage-1200 from runs/drc_21_not_covered_seeds1-16.txt: 219 of 280 windows (78.2%), new windows per seed 1, 4, 1, 1, 1, 4, 3, 1; 61 never checked"
+ci_s8a,5713ddb in a fresh clone with an empty HOME (stopped),ci,,,,,,,"flow_1200 and regfile_gates_1200 failed at once: makes side by side removed each other's new content key (build/read_clear/0_src.key.new); fixed in 4797786, which writes each key through a file of its own make; run stopped"
+ci_s8,d03452d in a fresh clone with an empty HOME; CI_JOBS=4 CI_FLOW_THREADS=4 and two bad cases at a time beside two DRC runs,ci,,,,,,,"15 of 15 steps passed in 18 minutes 14 s; longest the bench's bad cases (1,093 s), the 1.1 bench with coverage and mutants (609 s) and the grade's (582 s)"
+clean-2.2,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of d03452d with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed, goals 9 of 9, bench_distinct_gdesc_per_s 4.808); own checks 7 of 7, 8 of 8, 13 of 13; 04:13 to 05:20; coverage grade 99.70% and 98.66%; mutants 29 of 30 and 19 of 20 on each; bench figures equal on the RTL and both netlists; record committed in the clone as cc81350 with the worst-path records of make paths and make paths-1200"
+handoff_2.2,"make handoff, handoff-eco and handoff-1200 in the clean-2.2 clone with MANIFEST=runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched, databases and GDS included"
+release_2.2,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.2 at cc81350,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, record 43 of 43; setup func SS/TT/FF +13.4/+131.2/+195.9 ps, shift +426.1/+553.2/+622.4; hold +26.7/+14.0/+7.4 in both modes; power 129.73 mW; IR 1.10%; coverage 99.70% and 98.66%; mutants 29 of 30 (survivor 6) and 19 of 20 (96); bench_distinct_gdesc_per_s 4.808; 05:21 to 05:40"
