@@ -1081,10 +1081,11 @@ gatesim-gate-open-1200: $(GRADE_SRC)/patched
 	@echo "gatesim-gate-open-1200: the open write gate of flow bank 3 fails the synthesized netlist as it must"
 
 # Bad cases of the bench's checks on the first cycle after each reset, on reads
-# cut by an APB reset and on drop-edge reads. Each copies the grade's sources,
-# changes one file of the copy (the RTL, the bench or the model) by a sed of
-# tests/cases, and runs one test through the sign-off's bench check. It passes
-# only when that run fails with the message of the check that the change breaks.
+# cut by an APB reset, on reads across a core reset and on drop-edge reads.
+# Each copies the grade's sources, changes one file of the copy (the RTL, the
+# bench or the model) by a sed of tests/cases, and runs one test through the
+# sign-off's bench check. It passes only when that run fails with the message of
+# the check that the change breaks.
 BENCH_BAD := build/bench_bad_$(GRADE)
 
 # $(call bench_bad,NAME,FILE,SED,TEST,PERIOD)
@@ -1167,11 +1168,15 @@ $(eval $(call bench_bad,drop-edge-late,tb/adm_tb.sv,drop_edge_late,apb,0.832))
 BENCH_BAD_MESSAGE_drop-edge-ideal-period := ^ERROR .*: bench: the setup edge fell after clk edge [0-9]+, so the capture edge is [0-9]+, not the [0-9]+ predicted
 $(eval $(call bench_bad,drop-edge-ideal-period,tb/adm_tb.sv,drop_edge_ideal_period,apb,0.833))
 
+# Read word cleared by the core reset, as in release 1.0
+BENCH_BAD_MESSAGE_ack-window-word-reset := ^ERROR .*: read across a core reset with a pclk edge in the acknowledge window returned 0 \(slverr 0\), expected the captured [1-9][0-9]*$$
+$(eval $(call bench_bad,ack-window-word-reset,rtl/adm_apb.v,ack_window_word_reset,reset_core,0.832))
+
 # Every bad case of the bench, with the open register-file gate
 BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
 	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
 	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
-	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-gate-open-1200
+	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-bad-ack-window-word-reset bench-gate-open-1200
 
 # Cases run BENCH_BAD_JOBS at a time, each with its own log
 BENCH_BAD_JOBS ?= 3
