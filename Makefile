@@ -1176,12 +1176,17 @@ $(eval $(call bench_bad,ack-window-word-reset,rtl/adm_apb.v,ack_window_word_rese
 BENCH_BAD_MESSAGE_ack-window-ack-kept := ^ERROR .*: read across a core reset with no pclk edge in the acknowledge window returned [1-9][0-9]* \(slverr 0\), expected 0 with slverr$$
 $(eval $(call bench_bad,ack-window-ack-kept,rtl/adm_apb.v,ack_window_ack_kept,reset_core,0.832))
 
+# Core reset of each acknowledge-window read placed one clk edge off. Both
+# window checks fail, and the case looks for the late read's apb_slverr.
+BENCH_BAD_MESSAGE_ack-window-placement := ^ERROR .*: read across a core reset with a pclk edge in the acknowledge window returned 0 \(slverr 1\), expected the captured [1-9][0-9]*$$
+$(eval $(call bench_bad,ack-window-placement,tb/adm_tb.sv,ack_window_placement,reset_core,0.832))
+
 # Every bad case of the bench, with the open register-file gate
 BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
 	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
 	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
 	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-bad-ack-window-word-reset \
-	bench-bad-ack-window-ack-kept bench-gate-open-1200
+	bench-bad-ack-window-ack-kept bench-bad-ack-window-placement bench-gate-open-1200
 
 # Cases run BENCH_BAD_JOBS at a time, each with its own log
 BENCH_BAD_JOBS ?= 3
