@@ -145,9 +145,9 @@ The 1.2 GHz grade
      - the grade's own checks and reports on their bad inputs in ``tests/cases``, where each must fail
    * - ``make bench-bad``
      - the bench's bad cases, each one test of the grade's bench on a copy of its sources changed by a sed of
-       ``tests/cases``: the first cycle after each reset, reads cut by an APB reset and drop-edge reads, and
-       ``bench-gate-open-1200``. Each must fail with its own check's message (``bench-bad-NAME`` runs one), and
-       ``BENCH_BAD_JOBS`` of them run at a time.
+       ``tests/cases``: the first cycle after each reset, reads cut by an APB reset, reads across a core reset on
+       both sides of the acknowledge window, drop-edge reads and ``bench-gate-open-1200``. Each must fail with its
+       own check's message (``bench-bad-NAME`` runs one), and ``BENCH_BAD_JOBS`` of them run at a time.
    * - ``make bench-gate-open-1200``, ``make gatesim-gate-open-1200``
      - the register-file gate check of the grade's bench on the RTL with the flow banks' write gates held open,
        and on the synthesized netlist with one write gate's enable tied high, where each must fail
