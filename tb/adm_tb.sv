@@ -113,6 +113,7 @@ module adm_tb;
   longint setup_pclk;
   longint core_release_pclk;
   longint apb_release_pclk;
+  longint ready_rise_pclk;
   longint first_ready_edge;
   bit full_first_required;
   bit offer_after_apb_reset;
@@ -407,6 +408,7 @@ module adm_tb;
         core_change_time = $realtime;
         first_transfer = accepted;
         first_ready_edge = index;
+        ready_rise_pclk = pclk_rises;
         if (full_first_required) begin
           full_first_required = 1'b0;
           $display("[%0.1f ns] %s: first edge with desc_ready high after the core reset is edge %0d, %0d edges after the release, desc_ready %b, desc_valid %b",
@@ -936,6 +938,11 @@ module adm_tb;
       fail("no descriptor offered on the first edge with desc_ready high");
     phase("access on the first pclk edge after desc_ready rises, then the first accesses after initialization");
     apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
+    // Count from the sample that first saw desc_ready high. A pclk edge between the ready register's load and that
+    // sample comes before the bench can act, so it is not counted.
+    if (setup_pclk != ready_rise_pclk + 1)
+      fail($sformatf("the STATUS read after the core reset took its setup phase %0d pclk edges after desc_ready was seen high, not on the first",
+                     setup_pclk - ready_rise_pclk));
     if (!error && read_data[0] != 1'b1)
       fail($sformatf("STATUS %08h without apb_slverr does not show initialization done", read_data));
     status_after_init();
@@ -1472,6 +1479,7 @@ module adm_tb;
     core_reset_request = 1'b0;
     first_transfer = 4'd0;
     first_ready_edge = -1;
+    ready_rise_pclk = -1;
     full_first_required = 1'b0;
     offer_after_apb_reset = 1'b0;
     apb_release_pending = 1'b0;
