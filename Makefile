@@ -1134,6 +1134,10 @@ $(eval $(call bench_bad,lane-first-lost,rtl/adm.v,lane_first_lost,reset_core,0.8
 BENCH_BAD_MESSAGE_status-init-low := ^ERROR .*: STATUS 000000[0-9a-f]0 without apb_slverr does not show initialization done
 $(eval $(call bench_bad,status-init-low,rtl/adm_apb.v,status_init_low,reset_core,0.832))
 
+# STATUS read after the core reset one pclk edge late
+BENCH_BAD_MESSAGE_status-access-late := ^ERROR .*: the STATUS read after the core reset took its setup phase 2 pclk edges after desc_ready was seen high
+$(eval $(call bench_bad,status-access-late,tb/adm_tb.sv,status_access_late,reset_core,0.832))
+
 # Access after an APB reset one pclk edge late
 BENCH_BAD_MESSAGE_apb-reset-late-access := ^ERROR .*: the access after the APB reset took its setup phase 2 pclk edges
 $(eval $(call bench_bad,apb-reset-late-access,tb/adm_tb.sv,apb_reset_late_access,reset_apb,0.832))
@@ -1169,9 +1173,10 @@ $(eval $(call bench_bad,drop-edge-ideal-period,tb/adm_tb.sv,drop_edge_ideal_peri
 
 # Every bad case of the bench, with the open register-file gate
 BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
-	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
-	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
-	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-gate-open-1200
+	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-status-access-late bench-bad-apb-reset-late-access \
+	bench-bad-apb-reset-lane-idle bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss \
+	bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period \
+	bench-gate-open-1200
 
 # Cases run BENCH_BAD_JOBS at a time, each with its own log
 BENCH_BAD_JOBS ?= 3
