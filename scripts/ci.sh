@@ -81,7 +81,7 @@ function_1200() {
 
 # Every bad case of the bench, each of which must fail with its check's message
 bench_bad() {
-  step bench_bad bench-bad make bench-bad BENCH_BAD_JOBS=${CI_BENCH_BAD_JOBS:-4}
+  step bench_bad bench-bad make bench-bad BENCH_BAD_JOBS=${CI_BENCH_BAD_JOBS:-3}
 }
 
 # The patched sources serve the 1.1 bench and the grade, so they are made once
