@@ -20,6 +20,13 @@ PNR_TIMING_HOOK = tools/timing_settings.tcl
 SIM = poppy
 SIM_RUN = $(SIM) sim -f build/tb/files.f --top adm_tb --seed $(SIM_SEED)
 
+# A run of the grade's bench in the four-state simulator: a file list and the
+# run's plusargs follow
+BENCH_SIM = $(SIM) sim --top adm_tb --seed 1 --timescale 1ns/1ps -DREGFILE_GATE_CHECK=adm -f
+
+# Start of the line on which the simulator reports an $$error of the file $(1)
+bench_sim_error = ^ERROR: .*/$(1):[0-9]*:
+
 # Reset check from X: a file list follows; cells run without their specify blocks
 XCHECK_SIM = $(SIM) sim --top xcheck_tb --seed 1 --timescale 1ns/1ps -nospecify -f
 
