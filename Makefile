@@ -1111,7 +1111,26 @@ bench-bad-$(1): $(GRADE_SRC)/patched
 	grep -h -m 1 -E '$$(BENCH_BAD_MESSAGE_$(1))' $(BENCH_BAD)/$(1)/signoff/bench/run.test=$(4).log \
 		$(BENCH_BAD)/$(1)/signoff.log
 	@echo "bench-bad-$(1): $(3) fails the bench as it must"
+
+.PHONY: bench-bad-sim-$(1)
+bench-bad-sim-$(1): $(GRADE_SRC)/patched
+	rm -rf $(BENCH_BAD_SIM)/$(1)
+	mkdir -p $(BENCH_BAD_SIM)/$(1)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD_SIM)/$(1)/
+	sed -i -f tests/cases/$(3).sed $(BENCH_BAD_SIM)/$(1)/$(2)
+	! cmp -s $(GRADE_SRC)/$(2) $(BENCH_BAD_SIM)/$(1)/$(2)
+	$$(call bench_sim_files,$(BENCH_BAD_SIM)/$(1))
+	@echo "bench-bad-sim-$(1): running +test=$(4) at $(5) ns in the simulator with $(2) changed by tests/cases/$(3).sed"
+	! $(BENCH_SIM) $(BENCH_BAD_SIM)/$(1)/files.f +test=$(4) +period_ns=$(5) > $(BENCH_BAD_SIM)/$(1)/run.log 2>&1
+	grep '^BENCH FAIL' $(BENCH_BAD_SIM)/$(1)/run.log
+	grep -m 1 -E '$$(BENCH_BAD_MESSAGE_$(1))' $(BENCH_BAD_SIM)/$(1)/run.log
+	@echo "bench-bad-sim-$(1): $(3) fails the bench as it must"
 endef
+
+# The same cases run in the four-state simulator straight from the sources,
+# which takes seconds where the sign-off's bench check compiles for minutes
+BENCH_BAD_SIM := build/bench_bad_sim_$(GRADE)
+bench_sim_files = ls $(1)/rtl/*.v $(1)/tb/models/*.v $(1)/tb/adm_model.sv $(1)/tb/adm_tb.sv > $(1)/files.f
 
 # Access after the core reset one pclk edge late
 BENCH_BAD_MESSAGE_core-reset-late-access := ^ERROR .*: the access after the core reset took its setup phase 2 pclk edges
@@ -1191,6 +1210,48 @@ BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-
 	bench-bad-apb-reset-lane-idle bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss \
 	bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period \
 	bench-bad-ack-window-word-reset bench-bad-ack-window-ack-kept bench-bad-ack-window-placement bench-gate-open-1200
+
+# Open register-file write gates in the simulator. The register-file model
+# reports the pulse as a simulator error, which fails the run, while the bench
+# itself still ends with BENCH PASS; the flow banks are the 128x64 files.
+bench-gate-open-sim-1200: $(GRADE_SRC)/patched
+	rm -rf $(BENCH_BAD_SIM)/gate-open
+	mkdir -p $(BENCH_BAD_SIM)/gate-open
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD_SIM)/gate-open/
+	sed -i -f tests/cases/regfile_gate_open_rtl.sed $(BENCH_BAD_SIM)/gate-open/rtl/adm_sram_flow.v
+	! cmp -s $(GRADE_SRC)/rtl/adm_sram_flow.v $(BENCH_BAD_SIM)/gate-open/rtl/adm_sram_flow.v
+	$(call bench_sim_files,$(BENCH_BAD_SIM)/gate-open)
+	@echo "bench-gate-open-sim-1200: running +test=workload in the simulator with the write gates held open"
+	! $(BENCH_SIM) $(BENCH_BAD_SIM)/gate-open/files.f +test=workload +period_ns=0.832 > $(BENCH_BAD_SIM)/gate-open/run.log 2>&1
+	grep -m 1 '$(call bench_sim_error,fakeregfile_128x64\.v) regfile gate check: wclk pulsed' $(BENCH_BAD_SIM)/gate-open/run.log
+	@echo "bench-gate-open-sim-1200: the open write gates fail the bench as they must"
+
+# Every test that a case runs, on the unchanged sources, which must pass, so
+# that each case fails by its change alone
+BENCH_SIM_TESTS := reset_core:0.832 reset_apb:0.832 apb:0.832 apb:0.833 workload:0.832
+bench-sim-clean-1200: $(GRADE_SRC)/patched
+	rm -rf $(BENCH_BAD_SIM)/clean
+	mkdir -p $(BENCH_BAD_SIM)/clean
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD_SIM)/clean/
+	$(call bench_sim_files,$(BENCH_BAD_SIM)/clean)
+	@for run in $(BENCH_SIM_TESTS); do \
+		test=$${run%%:*}; period=$${run##*:}; log=$(BENCH_BAD_SIM)/clean/$$test-$$period.log; \
+		$(BENCH_SIM) $(BENCH_BAD_SIM)/clean/files.f +test=$$test +period_ns=$$period > $$log 2>&1; \
+		if [ $$? -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "bench-sim-clean-1200: $$test at $$period ns FAILED, see $$log"; exit 1; fi; \
+		echo "bench-sim-clean-1200: $$test at $$period ns passed"; \
+	done
+
+# Every case in the simulator, after the unchanged runs
+BENCH_BAD_SIM_TARGETS := $(patsubst bench-bad-%,bench-bad-sim-%,$(filter bench-bad-%,$(BENCH_BAD_TARGETS))) \
+	bench-gate-open-sim-1200
+.PHONY: bench-bad-sim bench-gate-open-sim-1200 bench-sim-clean-1200
+bench-bad-sim: bench-sim-clean-1200
+	@failed=0; for case in $(BENCH_BAD_SIM_TARGETS); do \
+		if $(MAKE) --no-print-directory $$case > $(BENCH_BAD_SIM)/$$case.log 2>&1; then echo "passed $$case"; \
+		else echo "failed $$case (see $(BENCH_BAD_SIM)/$$case.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "bench-bad-sim: $$(( $(words $(BENCH_BAD_SIM_TARGETS)) - failed )) passed, $$failed failed of $(words $(BENCH_BAD_SIM_TARGETS))"; \
+	[ $$failed -eq 0 ]
 
 # Cases run BENCH_BAD_JOBS at a time, each with its own log
 BENCH_BAD_JOBS ?= 3
