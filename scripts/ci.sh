@@ -79,9 +79,11 @@ function_1200() {
     --only lock,design,bench,coverage,mutants
 }
 
-# Every bad case of the bench, each of which must fail with its check's message
+# Every bad case of the bench, each of which must fail with its check's
+# message. CI runs them in the four-state simulator, in under a minute; make
+# bench-bad runs them through the sign-off's bench check for a release.
 bench_bad() {
-  step bench_bad bench-bad make bench-bad BENCH_BAD_JOBS=${CI_BENCH_BAD_JOBS:-3}
+  step bench_bad bench-bad-sim make bench-bad-sim
 }
 
 # The patched sources serve the 1.1 bench and the grade, so they are made once
