@@ -59,7 +59,7 @@ Test and sign-off
        placed netlist, and the floorplan check on bad inputs, then the 1.2 GHz grade's flow through placement with
        its floorplan check and early sign-off, the equivalence of its placed netlist, and the register-file
        clock-gate check on its placed database with its bad case, and the grade's lock, design, bench, coverage
-       and mutant checks with the bench's bad cases (``make bench-bad``)
+       and mutant checks with the bench's bad cases in the simulator (``make bench-bad-sim``)
    * - ``bash tb/run.sh``
      - every testbench run on the RTL
    * - ``make signoff``
@@ -147,7 +147,12 @@ The 1.2 GHz grade
      - the bench's bad cases, each one test of the grade's bench on a copy of its sources changed by a sed of
        ``tests/cases``: the first cycle after each reset, reads cut by an APB reset, reads across a core reset on
        both sides of the acknowledge window, drop-edge reads and ``bench-gate-open-1200``. Each must fail with its
-       own check's message (``bench-bad-NAME`` runs one), and ``BENCH_BAD_JOBS`` of them run at a time.
+       own check's message (``bench-bad-NAME`` runs one), and ``BENCH_BAD_JOBS`` of them run at a time. Each
+       compiles the bench for the sign-off's bench check, so the 18 cases take about 25 minutes.
+   * - ``make bench-bad-sim``
+     - the same cases with the same seds and messages in the four-state simulator, straight from the copied
+       sources, in under a minute. ``bench-sim-clean-1200`` first runs each test that the cases use on the
+       unchanged sources, where each must pass. CI runs this form, and ``make bench-bad`` is run for a release.
    * - ``make bench-gate-open-1200``, ``make gatesim-gate-open-1200``
      - the register-file gate check of the grade's bench on the RTL with the flow banks' write gates held open,
        and on the synthesized netlist with one write gate's enable tied high, where each must fail
