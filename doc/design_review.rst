@@ -409,3 +409,20 @@ runs are recorded in ``runs/release_2.2.rst``.
        ``rst_n`` falls, and proofs by induction show that no valid decision, count or other port changes. The
        mutant stays a survivor, since the interface leaves that bit free.
      - ``make mutant-trace`` and ``make mutant-proof`` with their bad cases; the record of the mutant survivors.
+   * - 39
+     - The two checks of a core reset during a DROP_COUNT read, one with a ``pclk`` edge in the acknowledge window
+       and one with none, had no bad case, so neither had been seen to fail.
+     - minor
+     - Three bad cases: the bridge's read word cleared by the core reset as in release 1.0, the acknowledge kept up
+       through the core reset, and the bench's ``rst_n`` fall placed one ``clk`` edge off, which swaps the two
+       outcomes.
+     - ``make bench-bad-ack-window-word-reset``, ``-ack-window-ack-kept`` and ``-ack-window-placement`` in
+       ``make bench-bad``, in CI.
+   * - 40
+     - The STATUS read placed on the first ``pclk`` edge after ``desc_ready`` rises at the end of a core reset was
+       never checked to land there.
+     - minor
+     - The bench notes the ``pclk`` edge count where it first sees ``desc_ready`` high and fails when the read takes
+       its setup phase on a later edge. It counts from its own sample, so at 1.0 ns a ``pclk`` edge between the
+       port's rise and that sample is not counted.
+     - ``reset_core`` in every configuration of clean-2.2b; ``make bench-bad-status-access-late``.

@@ -1031,6 +1031,8 @@ matched against their manifests and signed off again with the new bench.
 - Every reset and APB access is placed by counting observed edges of its own clock, so that a run does the same at
   1.0 ns and at 0.832 ns. After each reset alone, in mid-traffic, every lane offers a descriptor in the first cycle
   and an APB access takes its setup phase on the first ``pclk`` edge, and the bench fails if either lands later.
+  The STATUS read at the end of the core reset's initialization must take its setup phase on the first ``pclk``
+  edge after the bench sees ``desc_ready`` high.
 - The 1.1 bench and the grade's cut a DROP_COUNT read with ``presetn`` on every lane, before the setup edge, before
   the capture edge, at it and on a busy bridge, and check the lane's words read, lost counts and final count
   against the interface's section on an APB reset during a read.
@@ -1041,5 +1043,6 @@ matched against their manifests and signed off again with the new bench.
   shift, on the RTL and both netlists.
 
 The ``workload`` run keeps its stimulus, so the power and idle figures stay comparable with those of release 2.1.
-Each new check has a bad case that must fail (``make bench-bad``), and the queue banks' ``forward_hit`` reset
+Each new check, and each check of a core reset in the acknowledge window, has a bad case that must fail
+(``make bench-bad``), and the queue banks' ``forward_hit`` reset
 mutant is traced to its port and bounded by proofs (``make mutant-trace`` and ``make mutant-proof``).
