@@ -61,12 +61,41 @@ The bench's figures are the same on the RTL, the synthesized netlist and the fin
      - 16,676, 274
      - 16,881, 262
 
+The final bench and run clean-2.2b
+----------------------------------
+
+After clean-2.2 the bench gained one check, that the STATUS read at the end of the core reset's initialization takes
+its setup phase on the first ``pclk`` edge after the bench sees ``desc_ready`` high, and ``make bench-bad`` gained four
+cases (the table below). No stimulus changed. ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` then ran again in a
+fresh clone of ``7b2c938`` with an empty build folder, from 08:00 to 10:29 (8,929 s, beside CI run ci_s9 and on a
+slower machine than clean-2.2's):
+
+.. code-block:: text
+
+   SIGNOFF PASS adm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS read_clear: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS adm_1200: 30 passed; not applicable: antenna, levels, faults, record
+   own-checks: 7 passed, 0 failed
+   own-checks-eco: 8 passed, 0 failed
+   own-checks-1200: 13 passed, 0 failed
+
+In the same clone the three layouts matched their manifests (14, 17 and 17 files). The record left
+``runs/signoff.csv`` unchanged, so every recorded figure equals clean-2.2's. Coverage is the same (100% and 99.09% on
+1.0, 100% and 99.55% on 1.1, 99.70% and 98.66% on the grade), and so are the grade's mutants (29 of 30 and 19 of 20,
+survivors 6 and 96). On 1.0 and 1.1 mutant 11 survived this time, so both read 28 of 30 (survivors 5 and 11) and 19
+of 20 (95 and 96), against the specification's 26 of 30. The release 1.1 record (Open items) gives the cause: the
+sign-off's proof that mutant 11 changes no port value needs more CPU time than its limit on a slower machine.
+``signoff/pending`` stays empty. The README's figures come from clean-2.2b.
+
 The new checks and their bad cases
 ----------------------------------
 
 Every new check has a bad case, a copy of the grade's sources with one file changed by a sed of ``tests/cases``. Its
 make target runs one test through the sign-off's bench check and passes only when that run fails with the check's own
-message. ``make bench-bad`` runs them three at a time and passes only when all 14 do.
+message. ``make bench-bad`` runs them three at a time and passes only when all 18 do. ``make bench-bad-sim`` runs the
+same cases, with the same seds and messages, in the four-state simulator, after each test that they use has passed on
+the unchanged sources. The four rows marked (clean-2.2b) were added after clean-2.2, as the section on the final bench
+below describes.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +126,25 @@ message. ``make bench-bad`` runs them three at a time and passes only when all 1
      - ``reset_core``
      - ``status-init-low``
      - the RTL reads bit 0 as 0 and takes core ready without its synchronizer
+   * - the STATUS read at the end of initialization takes its setup phase on the first ``pclk`` edge after the bench
+       sees ``desc_ready`` high (clean-2.2b)
+     - ``reset_core``
+     - ``status-access-late``
+     - the bench places it one ``pclk`` edge late
+   * - a read across a core reset with a ``pclk`` edge in the acknowledge window returns the captured count without
+       ``apb_slverr`` (a check of release 1.1, bad case in clean-2.2b)
+     - ``reset_core``
+     - ``ack-window-word-reset``
+     - the RTL clears the read word in the core reset, as release 1.0 did
+   * - a read across a core reset with no ``pclk`` edge in the acknowledge window ends with ``apb_slverr`` and 0 (a
+       check of release 1.1, bad case in clean-2.2b)
+     - ``reset_core``
+     - ``ack-window-ack-kept``
+     - the RTL keeps the acknowledge up through the core reset
+   * - the same two checks, placed by counted ``clk`` edges against the capture edge (clean-2.2b)
+     - ``reset_core``
+     - ``ack-window-placement``
+     - the bench drops ``rst_n`` one ``clk`` edge off in both cases, which swaps the two outcomes
    * - the first access after an APB reset takes its setup phase on the first ``pclk`` edge after ``presetn``
        rises
      - ``reset_apb``
@@ -135,7 +183,11 @@ message. ``make bench-bad`` runs them three at a time and passes only when all 1
      - ``bench-gate-open-1200`` (and ``gatesim-gate-open-1200`` on the netlist, not in ``make bench-bad``)
      - the RTL holds the flow banks' write gates open
 
-``make bench-bad`` passed 14 of 14 in CI run ci_s8. Each case takes 90 to 150 s, most of it the bench's compile.
+``make bench-bad`` passed 14 of 14 in CI run ci_s8 and 18 of 18 in CI run ci_s9b. Each case takes 90 to 320 s on
+the machines used, most of it the bench's compile. ``make bench-bad-sim`` passed 18 of 18 in 39 s (run b22b_sim), and
+its first run ended 17 passed, 1 failed, since the open-gate case looked for a BENCH FAIL line. In the simulator the
+register-file model's error fails the run while the bench itself ends with BENCH PASS, so the case now looks for that
+error in the 128x64 model of the flow banks.
 
 The ``distinct`` run prints ``FIGURE distinct_gdesc_per_s``, decisions over the time between the observed ``clk``
 edges that open and close its window. No bench check judges it. The grade's limit of at least 4.76 does, in the
@@ -268,14 +320,20 @@ Weaknesses of the new bench
   after ``desc_ready`` rises always ends with ``apb_slverr``, because core ready crosses through two ``pclk``
   flops and ``desc_ready`` rises one ``clk`` edge after it. Its bad case needs a bridge that takes core ready
   without the synchronizer.
-- Nothing checks that this STATUS access lands on the first ``pclk`` edge after ``desc_ready`` rises. The accesses
-  after ``rst_n`` and ``presetn`` are checked.
-- The core reset in the acknowledge window has no bad case of its own. It uses the capture-edge count that
-  ``drop-edge-ideal-period`` breaks, but only the ``apb`` run was run with that change.
+- The check that this STATUS read lands on the first ``pclk`` edge after ``desc_ready`` rises (added in clean-2.2b)
+  counts from the bench's own sample of ``desc_ready``, taken just before each ``clk`` edge. At 1.0 ns a ``pclk``
+  edge falls between the port's rise and that sample, so the read lands on the second ``pclk`` edge after the
+  port rises and the check still passes. At 0.832 and 0.9 ns no edge falls there. Closing this needs the bench to
+  start the read on the port's change itself.
+- The acknowledge-window checks gained their bad cases in clean-2.2b. ``drop-edge-ideal-period``, which breaks the
+  capture-edge count that they also use, was run only on the ``apb`` run.
 - The model keeps at most 256 sets of allowed losses and drops the rest, which can only make a run fail that should
   pass, never the reverse.
-- ``make gatesim-gate-open-1200`` needs the grade's synthesized netlist, so it is not part of ``make bench-bad`` or
-  CI.
+- ``make gatesim-gate-open-1200`` needs the grade's synthesized and final netlists, so it is not part of ``make
+  bench-bad`` or CI.
+- CI runs the bad cases in the four-state simulator, not through the sign-off's bench check, which is left to ``make
+  bench-bad`` at a release. The simulator and the sign-off's Verilator build could in principle differ on a case;
+  all 18 fail in both with a line that matches the same pattern.
 
 DRC on further seeds
 --------------------
@@ -302,12 +360,55 @@ outer columns and rows:
    6,12 7,13 9,0 9,1 9,3 9,12 9,13 10,0 10,1 10,6 10,10 10,12 10,13 12,0 12,6 12,7 12,12 12,13 13,0 13,1
    13,2 13,10 13,11 13,13 14,13 16,2 16,13 18,5 19,1 19,2 19,3 19,4 19,6 19,7 19,8 19,9 19,10 19,11 19,13
 
+Seeds 25 to 30 ran on the layout of a new working build, rebuilt by ``make adm-1200 NUM_THREADS=8`` and matched
+against all 17 files of the manifest, three at a time with ``-j 2`` each (run drc_21c). Every seed passed, in 1,996 to
+2,482 s on a busier and slower machine. They were counted from the list above, which
+``runs/drc_21_not_covered_seeds1-24.txt`` now holds:
+
+.. code-block:: text
+
+   drc-coverage: earlier runs (runs/drc_21_not_covered_seeds1-24.txt): 219 of 280 covered
+   drc-coverage: build/drc_21/seed25: 56 windows, 55 distinct, 1 new, 220 of 280 covered
+   drc-coverage: build/drc_21/seed28: 56 windows, 56 distinct, 1 new, 224 of 280 covered
+   drc-coverage: build/drc_21/seed30: 56 windows, 56 distinct, 0 new, 224 of 280 covered
+   drc-coverage: 224 of 280 windows (80.0%)
+
+The six seeds added 1, 2, 1, 1, 0 and 0 new windows. The 56 windows never checked, 31 of them in the die's outer
+columns and rows:
+
+.. code-block:: text
+
+   0,2 0,10 0,11 0,12 0,13 1,7 1,13 2,13 3,0 3,2 3,3 3,10 3,11 3,13 5,13 6,0 6,1 6,2 6,3 6,10 6,12 7,13
+   9,0 9,1 9,3 9,12 9,13 10,0 10,1 10,10 10,12 10,13 12,6 12,7 12,12 12,13 13,0 13,1 13,2 13,10 13,11
+   13,13 14,13 16,2 16,13 18,5 19,1 19,2 19,3 19,4 19,6 19,7 19,8 19,10 19,11 19,13
+
+Each new seed draws its windows afresh, so most of its 56 fall on windows already checked, and the count grows by a
+window or two a seed. The sign-off's draw cannot be aimed at the windows left.
+
 CI
 --
 
 CI ran at ``d03452d`` in a fresh clone with an empty HOME, with six groups side by side, beside DRC runs of two seeds
 (run ci_s8). All 15 steps passed in 18 minutes 14 s. The longest group was the bench's bad cases (1,093 s), then the
 1.1 bench with its coverage and mutants (609 s) and the grade's (582 s).
+
+With the four bad cases added after clean-2.2, CI no longer fitted on the machine of this run, which is slower than
+that of ci_s8. Run ci_s9a, with the bad cases four at a time beside three DRC runs, passed in 29 minutes, and run
+ci_s9b, three at a time with nothing else running, in 27 minutes (the 18 cases took 1,642 s, 226 to 321 s each).
+Nearly all of a case's time is the C++ compile of the sign-off's bench check, while the test itself runs in seconds.
+CI therefore runs the cases in the four-state simulator (``make bench-bad-sim``), which reads the copied sources
+directly. Run ci_s9 at ``f5ab662``, in a fresh clone with an empty HOME and beside the clean-2.2b run at 8 threads,
+passed all 15 steps in 13 minutes 52 s:
+
+.. code-block:: text
+
+   ci: step function passed in 822 s
+   ci: step function_read_clear passed in 823 s
+   ci: step flow passed in 468 s
+   ci: step flow_1200 passed in 477 s
+   ci: step function_1200 passed in 831 s
+   ci: step bench-bad-sim passed in 65 s
+   ci: 15 passed, 0 failed
 
 Worst paths of the grade
 ------------------------
@@ -357,6 +458,7 @@ What stays open
   record of the mutant survivors. The proofs of the ``forward_hit`` mutant are not one proof of the whole block, and
   they leave out the APB side.
 - The weaknesses of the new bench listed above.
-- DRC covers 219 of the die's 280 windows on the 2.1 layout, so the die as a whole has not passed the deck.
+- DRC covers 224 of the die's 280 windows on the 2.1 layout (80.0%), so the die as a whole has not passed the
+  deck.
 - The open items of release 2.1 that the bench does not touch stay as that record gives them: the router's own hold
   repair and the power model of the register files.

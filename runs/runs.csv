@@ -78,3 +78,12 @@ ci_s8,d03452d in a fresh clone with an empty HOME; CI_JOBS=4 CI_FLOW_THREADS=4 a
 clean-2.2,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of d03452d with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed, goals 9 of 9, bench_distinct_gdesc_per_s 4.808); own checks 7 of 7, 8 of 8, 13 of 13; 04:13 to 05:20; coverage grade 99.70% and 98.66%; mutants 29 of 30 and 19 of 20 on each; bench figures equal on the RTL and both netlists; record committed in the clone as cc81350 with the worst-path records of make paths and make paths-1200"
 handoff_2.2,"make handoff, handoff-eco and handoff-1200 in the clean-2.2 clone with MANIFEST=runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched, databases and GDS included"
 release_2.2,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.2 at cc81350,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, record 43 of 43; setup func SS/TT/FF +13.4/+131.2/+195.9 ps, shift +426.1/+553.2/+622.4; hold +26.7/+14.0/+7.4 in both modes; power 129.73 mW; IR 1.10%; coverage 99.70% and 98.66%; mutants 29 of 30 (survivor 6) and 19 of 20 (96); bench_distinct_gdesc_per_s 4.808; 05:21 to 05:40"
+b22b_bad,make bench-bad BENCH_BAD_JOBS=3 at 6d5b7dd (the three acknowledge-window cases added),bench,,,,,,,"17 of 17 bad cases failed with their own check's message, 25 minutes 14 s beside DRC runs; an unchanged copy with +test=reset_core passed the bench check (5 of 5 items)"
+b22b_status,"signoff run --only bench -j 4 of signoff/adm.toml, read_clear.toml and adm_1200.toml at 89d3068 (the STATUS placement check added), one at a time",bench,,,,,,,"PASS on all three (16 of 16 items each, 225, 250 and 258 s); every bench figure equal to runs/signoff.csv; make bench-bad-status-access-late failed as it must (230 s); the grade's reset_core also passed at 1.0 and 0.9 ns"
+drc_21c,signoff run signoff/adm_1200.toml --only drc --seed 25 to 30 -j 2 on a working build of the grade rebuilt by make adm-1200 and matching runs/release_2.1_manifest.txt (17 of 17),drc,,,,,0,,"every seed passed, 1,996 to 2,482 s each, three at a time; make drc-coverage-1200 from runs/drc_21_not_covered_seeds1-24.txt: 224 of 280 windows (80.0%), new windows per seed 1, 2, 1, 1, 0, 0; 56 never checked"
+ci_s9a,d790ccf in a fresh clone with an empty HOME; bad cases four at a time beside three DRC runs,ci,,,,,,,"15 of 15 steps passed in 1,750 s (29 minutes), over the 20-minute aim; the bench groups took 1,268 to 1,295 s and the 18 bad cases 1,749 s"
+ci_s9b,1fcd9a0 in a fresh clone with an empty HOME; bad cases three at a time with nothing else running,ci,,,,,,,"15 of 15 steps passed in 1,643 s (27 minutes), over the 20-minute aim; make bench-bad 18 of 18 in 1,642 s (226 to 321 s a case), the bench groups 911 to 976 s"
+b22b_sim,make bench-bad-sim at c093380 (working tree),bench,,,,,,,"first run 17 passed, 1 failed (the open-gate case looked for BENCH FAIL, which the simulator does not print there); after the fix 18 of 18 in 39 s, the unchanged runs of reset_core, reset_apb, apb (0.832 and 0.833 ns) and workload passing first"
+ci_s9,f5ab662 in a fresh clone with an empty HOME; the bad cases in the simulator; beside the clean-2.2b run at 8 threads,ci,,,,,,,"15 of 15 steps passed in 832 s (13 minutes 52 s); longest the grade's bench with coverage and mutants (831 s) and the 1.0 and 1.1 benches (822 and 823 s); make bench-bad-sim 65 s"
+clean-2.2b,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 7b2c938 (the final bench) with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed); own checks 7 of 7, 8 of 8, 13 of 13; 08:00 to 10:29 beside ci_s9; runs/signoff.csv unchanged; coverage as clean-2.2; grade mutants 29 of 30 and 19 of 20; 1.0 and 1.1 28 of 30 (survivors 5 and 11) and 19 of 20"
+handoff_2.2b,"make handoff, handoff-eco and handoff-1200 in the clean-2.2b clone against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched"
