@@ -87,6 +87,9 @@ of 20 (95 and 96), against the specification's 26 of 30. The release 1.1 record 
 sign-off's proof that mutant 11 changes no port value needs more CPU time than its limit on a slower machine.
 ``signoff/pending`` stays empty. The README's figures come from clean-2.2b.
 
+``signoff run signoff/adm_1200.toml --release -j 8`` on that layout at ``7b2c938`` gave SIGNOFF PASS, 31 passed,
+goals 9 of 9 and record 43 of 43, from 10:32 to 11:27 (3,309 s, run release_2.2b).
+
 The new checks and their bad cases
 ----------------------------------
 

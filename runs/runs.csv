@@ -87,3 +87,4 @@ b22b_sim,make bench-bad-sim at c093380 (working tree),bench,,,,,,,"first run 17 
 ci_s9,f5ab662 in a fresh clone with an empty HOME; the bad cases in the simulator; beside the clean-2.2b run at 8 threads,ci,,,,,,,"15 of 15 steps passed in 832 s (13 minutes 52 s); longest the grade's bench with coverage and mutants (831 s) and the 1.0 and 1.1 benches (822 and 823 s); make bench-bad-sim 65 s"
 clean-2.2b,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 7b2c938 (the final bench) with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed); own checks 7 of 7, 8 of 8, 13 of 13; 08:00 to 10:29 beside ci_s9; runs/signoff.csv unchanged; coverage as clean-2.2; grade mutants 29 of 30 and 19 of 20; 1.0 and 1.1 28 of 30 (survivors 5 and 11) and 19 of 20"
 handoff_2.2b,"make handoff, handoff-eco and handoff-1200 in the clean-2.2b clone against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched"
+release_2.2b,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.2b at 7b2c938,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, goals 9 of 9, record 43 of 43; 10:32 to 11:27 (3,309 s)"

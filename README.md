@@ -65,7 +65,8 @@ Closed in release 2.2:
 - SIGNOFF PASS of `adm` (29 checks passed), `read_clear` (30) and `adm_1200` (30, goals 9 of 9) in clean-2.2b with the
   new bench, with the own checks 7 of 7, 8 of 8 and 13 of 13, and the 1.0, 1.1 and 2.1 layouts matched against
   their manifests. `signoff/pending` is empty: no new test failed on a released layout.
-- SIGNOFF PASS of `signoff run signoff/adm_1200.toml --release` at `cc81350` (31 passed, record 43 of 43).
+- SIGNOFF PASS of `signoff run signoff/adm_1200.toml --release` at `7b2c938` (run release_2.2b, 31 passed, record 43
+  of 43), as at `cc81350` before the last check.
 - Every reset and APB access of the bench counted on observed clock edges, the first cycle after each reset
   checked, DROP_COUNT reads cut by an APB reset on every lane at each phase and checked against the interface's
   statement, drop-edge reads passing at every whole-picosecond half period tried (0.832 to 1.0 ns), frames a second
