@@ -681,7 +681,7 @@ $(GRADE_DIR)/$(1).key: $(2) FORCE
 endef
 
 # The 1.1 sources, with the grade's own patch where it has one
-$(eval $(call grade_key,0_src,$(ECO_SRC)/patched $(RTL_FILES) $(ECO_PATCHES) $(GRADE_PATCHES),))
+$(eval $(call grade_key,0_src,$(ECO_SRC)/patched $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(GRADE_PATCHES),))
 $(GRADE_SRC)/patched: $(GRADE_DIR)/0_src.key
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
