@@ -1155,7 +1155,7 @@ BENCH_BAD_MESSAGE_status-init-low := ^ERROR .*: STATUS 000000[0-9a-f]0 without a
 $(eval $(call bench_bad,status-init-low,rtl/adm_apb.v,status_init_low,reset_core,0.832))
 
 # STATUS read after the core reset one pclk edge late
-BENCH_BAD_MESSAGE_status-access-late := ^ERROR .*: the STATUS read after the core reset took its setup phase 2 pclk edges after desc_ready was seen high
+BENCH_BAD_MESSAGE_status-access-late := ^ERROR .*: the STATUS read after the core reset took its setup phase 2 pclk edges after desc_ready rose
 $(eval $(call bench_bad,status-access-late,tb/adm_tb.sv,status_access_late,reset_core,0.832))
 
 # Access after an APB reset one pclk edge late

@@ -114,6 +114,7 @@ module adm_tb;
   longint core_release_pclk;
   longint apb_release_pclk;
   longint ready_rise_pclk;
+  logic [3:0] ready_port_last;
   longint first_ready_edge;
   bit full_first_required;
   bit offer_after_apb_reset;
@@ -183,6 +184,14 @@ module adm_tb;
 
   always @(posedge rst_n)
     core_release_pclk = pclk_rises;
+
+  // Count pclk edges when desc_ready leaves all low. A pclk edge at the same time as that change counts as before
+  // it, because the bridge samples apb_sel on that edge ahead of the nonblocking update that raises desc_ready.
+  always @(desc_ready) begin
+    if (ready_port_last == 4'd0 && desc_ready != 4'd0)
+      ready_rise_pclk = pclk_rises;
+    ready_port_last = desc_ready;
+  end
 
   always @(posedge presetn) begin
     apb_release_pclk = pclk_rises;
@@ -408,7 +417,6 @@ module adm_tb;
         core_change_time = $realtime;
         first_transfer = accepted;
         first_ready_edge = index;
-        ready_rise_pclk = pclk_rises;
         if (full_first_required) begin
           full_first_required = 1'b0;
           $display("[%0.1f ns] %s: first edge with desc_ready high after the core reset is edge %0d, %0d edges after the release, desc_ready %b, desc_valid %b",
@@ -933,18 +941,19 @@ module adm_tb;
     phase("initialization: accesses answer with an error");
     wait_edges(20);
     apb_transfer(1'b1, 12'h000, 32'd7, read_data, error, aborted);
-    wait_core_ready();
-    if (first_transfer == 4'd0)
-      fail("no descriptor offered on the first edge with desc_ready high");
+
+    // Start the read on the port's change, ahead of the bench's own sample of desc_ready before the next clk edge
+    wait (desc_ready != 4'd0);
     phase("access on the first pclk edge after desc_ready rises, then the first accesses after initialization");
     apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
-    // Count from the sample that first saw desc_ready high. A pclk edge between the ready register's load and that
-    // sample comes before the bench can act, so it is not counted.
     if (setup_pclk != ready_rise_pclk + 1)
-      fail($sformatf("the STATUS read after the core reset took its setup phase %0d pclk edges after desc_ready was seen high, not on the first",
+      fail($sformatf("the STATUS read after the core reset took its setup phase %0d pclk edges after desc_ready rose, not on the first",
                      setup_pclk - ready_rise_pclk));
     if (!error && read_data[0] != 1'b1)
       fail($sformatf("STATUS %08h without apb_slverr does not show initialization done", read_data));
+    wait_core_ready();
+    if (first_transfer == 4'd0)
+      fail("no descriptor offered on the first edge with desc_ready high");
     status_after_init();
     apb_read_expect(12'h000, 32'd1024);
     read_drop_counts();
