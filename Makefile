@@ -1158,6 +1158,12 @@ $(eval $(call bench_bad,status-init-low,rtl/adm_apb.v,status_init_low,reset_core
 BENCH_BAD_MESSAGE_status-access-late := ^ERROR .*: the STATUS read after the core reset took its setup phase 2 pclk edges after desc_ready rose
 $(eval $(call bench_bad,status-access-late,tb/adm_tb.sv,status_access_late,reset_core,0.832))
 
+# STATUS read after the core reset started once the bench's sample has seen
+# desc_ready high. Only at 1.0 ns does a pclk edge fall between the port's rise
+# and that sample, so the case runs at 1.0 ns.
+BENCH_BAD_MESSAGE_status-access-after-sample := ^ERROR .*: the STATUS read after the core reset took its setup phase 2 pclk edges after desc_ready rose
+$(eval $(call bench_bad,status-access-after-sample,tb/adm_tb.sv,status_access_after_sample,reset_core,1.0))
+
 # Access after an APB reset one pclk edge late
 BENCH_BAD_MESSAGE_apb-reset-late-access := ^ERROR .*: the access after the APB reset took its setup phase 2 pclk edges
 $(eval $(call bench_bad,apb-reset-late-access,tb/adm_tb.sv,apb_reset_late_access,reset_apb,0.832))
@@ -1191,6 +1197,12 @@ $(eval $(call bench_bad,drop-edge-late,tb/adm_tb.sv,drop_edge_late,apb,0.832))
 BENCH_BAD_MESSAGE_drop-edge-ideal-period := ^ERROR .*: bench: the setup edge fell after clk edge [0-9]+, so the capture edge is [0-9]+, not the [0-9]+ predicted
 $(eval $(call bench_bad,drop-edge-ideal-period,tb/adm_tb.sv,drop_edge_ideal_period,apb,0.833))
 
+# The same edge count in the core resets placed against the acknowledge window.
+# By then the count runs about ten clk edges ahead, so the reset meant to leave
+# no pclk edge in the window falls after the read has returned its word.
+BENCH_BAD_MESSAGE_drop-edge-ideal-period-reset-core := ^ERROR .*: read across a core reset with no pclk edge in the acknowledge window returned [1-9][0-9]* \(slverr 0\), expected 0 with slverr$$
+$(eval $(call bench_bad,drop-edge-ideal-period-reset-core,tb/adm_tb.sv,drop_edge_ideal_period,reset_core,0.833))
+
 # Read word cleared by the core reset, as in release 1.0
 BENCH_BAD_MESSAGE_ack-window-word-reset := ^ERROR .*: read across a core reset with a pclk edge in the acknowledge window returned 0 \(slverr 0\), expected the captured [1-9][0-9]*$$
 $(eval $(call bench_bad,ack-window-word-reset,rtl/adm_apb.v,ack_window_word_reset,reset_core,0.832))
@@ -1206,9 +1218,10 @@ $(eval $(call bench_bad,ack-window-placement,tb/adm_tb.sv,ack_window_placement,r
 
 # Every bad case of the bench, with the open register-file gate
 BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
-	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-status-access-late bench-bad-apb-reset-late-access \
-	bench-bad-apb-reset-lane-idle bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss \
-	bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period \
+	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-status-access-late \
+	bench-bad-status-access-after-sample bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
+	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
+	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-bad-drop-edge-ideal-period-reset-core \
 	bench-bad-ack-window-word-reset bench-bad-ack-window-ack-kept bench-bad-ack-window-placement bench-gate-open-1200
 
 # Open register-file write gates in the simulator. The register-file model
@@ -1228,7 +1241,7 @@ bench-gate-open-sim-1200: $(GRADE_SRC)/patched
 
 # Every test that a case runs, on the unchanged sources, which must pass, so
 # that each case fails by its change alone
-BENCH_SIM_TESTS := reset_core:0.832 reset_apb:0.832 apb:0.832 apb:0.833 workload:0.832
+BENCH_SIM_TESTS := reset_core:0.832 reset_core:0.833 reset_core:1.0 reset_apb:0.832 apb:0.832 apb:0.833 workload:0.832
 bench-sim-clean-1200: $(GRADE_SRC)/patched
 	rm -rf $(BENCH_BAD_SIM)/clean
 	mkdir -p $(BENCH_BAD_SIM)/clean
