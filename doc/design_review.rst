@@ -426,3 +426,12 @@ runs are recorded in ``runs/release_2.2.rst``.
        its setup phase on a later edge. It counts from its own sample, so at 1.0 ns a ``pclk`` edge between the
        port's rise and that sample is not counted.
      - ``reset_core`` in every configuration of clean-2.2b; ``make bench-bad-status-access-late``.
+   * - 41
+     - The check of row 40 counted from the bench's sample of ``desc_ready`` before the next ``clk`` edge. At 1.0 ns
+       a ``pclk`` edge falls between the port's rise and that sample, so a read on the second edge after the rise
+       passed.
+     - minor
+     - The bench counts ``pclk`` edges when ``desc_ready`` leaves all low, starts the read on that change and fails
+       when it lands later than the first edge after it.
+     - ``reset_core`` at 1.0 ns in run b22c_bench_adm; ``make bench-bad-status-access-after-sample`` at 1.0 ns (run
+       b22c_place).

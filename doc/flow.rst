@@ -148,7 +148,7 @@ The 1.2 GHz grade
        ``tests/cases``: the first cycle after each reset, reads cut by an APB reset, reads across a core reset on
        both sides of the acknowledge window, drop-edge reads and ``bench-gate-open-1200``. Each must fail with its
        own check's message (``bench-bad-NAME`` runs one), and ``BENCH_BAD_JOBS`` of them run at a time. Each
-       compiles the bench for the sign-off's bench check, so the 18 cases take about 25 minutes.
+       compiles the bench for the sign-off's bench check, so the 20 cases take about 30 minutes.
    * - ``make bench-bad-sim``
      - the same cases with the same seds and messages in the four-state simulator, straight from the copied
        sources, in under a minute. ``bench-sim-clean-1200`` first runs each test that the cases use on the

@@ -324,12 +324,17 @@ Weaknesses of the new bench
   flops and ``desc_ready`` rises one ``clk`` edge after it. Its bad case needs a bridge that takes core ready
   without the synchronizer.
 - The check that this STATUS read lands on the first ``pclk`` edge after ``desc_ready`` rises (added in clean-2.2b)
-  counts from the bench's own sample of ``desc_ready``, taken just before each ``clk`` edge. At 1.0 ns a ``pclk``
-  edge falls between the port's rise and that sample, so the read lands on the second ``pclk`` edge after the
-  port rises and the check still passes. At 0.832 and 0.9 ns no edge falls there. Closing this needs the bench to
-  start the read on the port's change itself.
-- The acknowledge-window checks gained their bad cases in clean-2.2b. ``drop-edge-ideal-period``, which breaks the
-  capture-edge count that they also use, was run only on the ``apb`` run.
+  counted from the bench's own sample of ``desc_ready``, taken just before each ``clk`` edge, so at 1.0 ns a read
+  on the second ``pclk`` edge after the port's rise passed. Since run b22c_place the bench counts ``pclk`` edges
+  when the port itself leaves all low and starts the read on that change, and at 1.0 ns the read must take the
+  ``pclk`` edge that falls before the bench's sample. The bad case ``status-access-after-sample`` starts the read
+  after the sample again and fails at 1.0 ns, where the bench before b22c_place passes the same run.
+- ``drop-edge-ideal-period`` breaks the capture-edge count, which only the ``apb`` and ``reset_core`` runs use.
+  Since run b22c_place it also runs on ``reset_core`` at 0.833 ns (``drop-edge-ideal-period-reset-core``). There
+  the count runs about ten ``clk`` edges ahead, so the core reset meant to leave no ``pclk`` edge in the
+  acknowledge window falls after the read has returned its word, and that check fails. The reset meant to leave
+  an edge in the window also falls after the read, whose word is then the expected one, so that check does not
+  fail on this case. The other ten runs pass with the sed, since they never use the count.
 - The model keeps at most 256 sets of allowed losses and drops the rest, which can only make a run fail that should
   pass, never the reverse.
 - ``make gatesim-gate-open-1200`` needs the grade's synthesized and final netlists, so it is not part of ``make

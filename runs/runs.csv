@@ -88,3 +88,8 @@ ci_s9,f5ab662 in a fresh clone with an empty HOME; the bad cases in the simulato
 clean-2.2b,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 7b2c938 (the final bench) with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed); own checks 7 of 7, 8 of 8, 13 of 13; 08:00 to 10:29 beside ci_s9; runs/signoff.csv unchanged; coverage as clean-2.2; grade mutants 29 of 30 and 19 of 20; 1.0 and 1.1 28 of 30 (survivors 5 and 11) and 19 of 20"
 handoff_2.2b,"make handoff, handoff-eco and handoff-1200 in the clean-2.2b clone against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched"
 release_2.2b,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.2b at 7b2c938,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, goals 9 of 9, record 43 of 43; 10:32 to 11:27 (3,309 s)"
+b22c_place,"make bench-bad-sim at 765cfca; reset_core at 1.0 ns in the simulator on the benches of ad11157 and 765cfca with tests/cases/status_access_after_sample.sed; tests/cases/drop_edge_ideal_period.sed on all twelve runs at 0.833 ns",bench,,,,,,,"20 of 20 in 50 s, after the unchanged reset_core at 0.832, 0.833 and 1.0 ns passed; the sed fails the 765cfca bench at 1.0 ns (setup phase 2 pclk edges after desc_ready rose) and passes at 0.832 ns; it finds no line in the ad11157 bench, whose read already starts after the sample, and that bench passes reset_core at 1.0 ns; the ideal-period sed fails apb and reset_core only"
+b22c_bench_adm,signoff run signoff/adm.toml --only bench --out build/so_adm -j 4 at 869aba0,bench,,,,,,,"PASS bench, 16 of 16 items, 210 s (212 s wall); the STATUS read after the core reset starts at 2147.5 ns, on desc_ready's rise"
+b22c_bench_read_clear,signoff run signoff/read_clear.toml --only bench --out build/so_read_clear -j 4 at 869aba0 after make read-clear-src,bench,,,,,,,"PASS bench, 16 of 16 items, 284 s (287 s wall)"
+b22c_bench_1200,signoff run signoff/adm_1200.toml --only bench --out build/so_adm_1200 -j 4 at 765cfca after make grade-src,bench,,,,,,,"PASS bench, 16 of 16 items, 219 s (222 s wall)"
+b22c_bad,"make bench-bad-status-access-after-sample, bench-bad-drop-edge-ideal-period-reset-core and bench-bad-status-access-late at 765cfca",bench,,,,,,,"each passed, failing the bench with its message through the sign-off's bench check, in 219, 214 and 251 s; the other 17 cases of make bench-bad were not rerun"
