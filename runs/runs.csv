@@ -93,3 +93,6 @@ b22c_bench_adm,signoff run signoff/adm.toml --only bench --out build/so_adm -j 4
 b22c_bench_read_clear,signoff run signoff/read_clear.toml --only bench --out build/so_read_clear -j 4 at 869aba0 after make read-clear-src,bench,,,,,,,"PASS bench, 16 of 16 items, 284 s (287 s wall)"
 b22c_bench_1200,signoff run signoff/adm_1200.toml --only bench --out build/so_adm_1200 -j 4 at 765cfca after make grade-src,bench,,,,,,,"PASS bench, 16 of 16 items, 219 s (222 s wall)"
 b22c_bad,"make bench-bad-status-access-after-sample, bench-bad-drop-edge-ideal-period-reset-core and bench-bad-status-access-late at 765cfca",bench,,,,,,,"each passed, failing the bench with its message through the sign-off's bench check, in 219, 214 and 251 s; the other 17 cases of make bench-bad were not rerun"
+ci_s10a,ad11157 in a fresh clone with an empty HOME on a replaced machine (build folder and tool caches empty),ci,,,,,,,"15 of 15 steps passed in 869 s (14 minutes 29 s), alone on the machine; make bench-bad-sim 18 of 18 in 60 s"
+layouts_2.2c,"make final read-clear adm-1200 NUM_THREADS=8 in an empty working build on the replaced machine, then make handoff, handoff-eco and handoff-1200 against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"the three layouts in 19 minutes 49 s; all 14, 17 and 17 files matched"
+drc_21d,signoff run signoff/adm_1200.toml --only drc --seed 31 to 33 -j 2 on the layouts_2.2c build of the grade,drc,,,,,0,,"every seed passed, 1,905 to 2,105 s each, three at a time; make drc-coverage-1200 from runs/drc_21_not_covered_seeds1-30.txt: 230 of 280 windows (82.1%), 2 new windows per seed; 50 never checked"
