@@ -96,3 +96,4 @@ b22c_bad,"make bench-bad-status-access-after-sample, bench-bad-drop-edge-ideal-p
 ci_s10a,ad11157 in a fresh clone with an empty HOME on a replaced machine (build folder and tool caches empty),ci,,,,,,,"15 of 15 steps passed in 869 s (14 minutes 29 s), alone on the machine; make bench-bad-sim 18 of 18 in 60 s"
 layouts_2.2c,"make final read-clear adm-1200 NUM_THREADS=8 in an empty working build on the replaced machine, then make handoff, handoff-eco and handoff-1200 against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"the three layouts in 19 minutes 49 s; all 14, 17 and 17 files matched"
 drc_21d,signoff run signoff/adm_1200.toml --only drc --seed 31 to 33 -j 2 on the layouts_2.2c build of the grade,drc,,,,,0,,"every seed passed, 1,905 to 2,105 s each, three at a time; make drc-coverage-1200 from runs/drc_21_not_covered_seeds1-30.txt: 230 of 280 windows (82.1%), 2 new windows per seed; 50 never checked"
+b22c_bad_all,make bench-bad at 3590188 in the layouts_2.2c working build (three cases at a time) beside clean-2.2c,bench,,,,,,,"20 of 20 cases failed the sign-off's bench check with their own check's message, in 31 minutes 3 s"
