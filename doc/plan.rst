@@ -1031,8 +1031,8 @@ matched against their manifests and signed off again with the new bench.
 - Every reset and APB access is placed by counting observed edges of its own clock, so that a run does the same at
   1.0 ns and at 0.832 ns. After each reset alone, in mid-traffic, every lane offers a descriptor in the first cycle
   and an APB access takes its setup phase on the first ``pclk`` edge, and the bench fails if either lands later.
-  The STATUS read at the end of the core reset's initialization must take its setup phase on the first ``pclk``
-  edge after the bench sees ``desc_ready`` high.
+  The STATUS read at the end of the core reset's initialization starts when ``desc_ready`` rises and must take its
+  setup phase on the first ``pclk`` edge after that rise.
 - The 1.1 bench and the grade's cut a DROP_COUNT read with ``presetn`` on every lane, before the setup edge, before
   the capture edge, at it and on a busy bridge, and check the lane's words read, lost counts and final count
   against the interface's section on an APB reset during a read.

@@ -95,6 +95,10 @@ a copy of the configuration left the proof's limit at 20 s (same draw, same verd
 of mutant 5 ends "Networks are not equivalent" after 30 s, and that of mutant 95 was still undecided when the limit
 killed it.
 
+In run clean-2.2c, on a replaced machine, mutant 11 survived in the grade's draw as well, so the grade read 28 of 30
+(survivors 6 and 11) for the first time. The grade's mutant 11 is the same fault, in line 56 of its patched
+``adm_decide.v``, and the reason in the table above holds for it unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

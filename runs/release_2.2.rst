@@ -61,8 +61,8 @@ The bench's figures are the same on the RTL, the synthesized netlist and the fin
      - 16,676, 274
      - 16,881, 262
 
-The final bench and run clean-2.2b
-----------------------------------
+The STATUS read check and run clean-2.2b
+----------------------------------------
 
 After clean-2.2 the bench gained one check, that the STATUS read at the end of the core reset's initialization takes
 its setup phase on the first ``pclk`` edge after the bench sees ``desc_ready`` high, and ``make bench-bad`` gained four
@@ -85,20 +85,69 @@ In the same clone the three layouts matched their manifests (14, 17 and 17 files
 survivors 6 and 96). On 1.0 and 1.1 mutant 11 survived this time, so both read 28 of 30 (survivors 5 and 11) and 19
 of 20 (95 and 96), against the specification's 26 of 30. The release 1.1 record (Open items) gives the cause: the
 sign-off's proof that mutant 11 changes no port value needs more CPU time than its limit on a slower machine.
-``signoff/pending`` stays empty. The README's figures come from clean-2.2b.
+``signoff/pending`` stays empty.
 
 ``signoff run signoff/adm_1200.toml --release -j 8`` on that layout at ``7b2c938`` gave SIGNOFF PASS, 31 passed,
 goals 9 of 9 and record 43 of 43, from 10:32 to 11:27 (3,309 s, run release_2.2b).
+
+The STATUS check counted from the port, and run clean-2.2c
+----------------------------------------------------------
+
+The check of the STATUS read at the end of initialization counted ``pclk`` edges from the bench's own sample of
+``desc_ready``, so at 1.0 ns a read on the second edge after the port's rise passed (design review row 41). The bench
+now counts ``pclk`` edges when ``desc_ready`` itself leaves all low and starts the read on that change. Two bad cases
+were added, ``status-access-after-sample`` at 1.0 ns and ``drop-edge-ideal-period-reset-core`` at 0.833 ns (section
+"Weaknesses of the new bench"), and ``make bench-bad`` failed all 20 cases with their own messages through the
+sign-off's bench check (run b22c_bad_all). The grade's copy of the sources is now keyed on the bench as well. A
+working build had kept its old bench after a change of ``tb/``, while a fresh clone always copies the current one,
+so no clean-checkout run was affected.
+
+This run was made on a replaced machine, with an empty build folder and no tool cache. CI at ``ad11157`` passed 15
+of 15 steps in 869 s (run ci_s10a). ``make final read-clear adm-1200 NUM_THREADS=8`` rebuilt the three layouts in
+19 minutes 49 s, and all 14, 17 and 17 files matched their manifests (run layouts_2.2c).
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` then ran in a fresh clone of ``3590188`` with an empty build
+folder, from 12:47 to 15:14 (8,873 s, beside runs ci_s10 and b22c_bad_all and DRC seeds):
+
+.. code-block:: text
+
+   SIGNOFF PASS adm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS read_clear: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS adm_1200: 30 passed; not applicable: antenna, levels, faults, record
+   own-checks: 7 passed, 0 failed
+   own-checks-eco: 8 passed, 0 failed
+   own-checks-1200: 13 passed, 0 failed
+
+In the same clone the three layouts matched their manifests again (14, 17 and 17 files), and the record left
+``runs/signoff.csv`` unchanged. Coverage is that of clean-2.2b on every configuration. The mutant draws read:
+
+==============  ================  ==================  ==========================
+Configuration   All mutants       Control mutants     Survivors
+==============  ================  ==================  ==========================
+1.0             28 of 30          19 of 20            5, 11 and 95
+1.1             28 of 30          19 of 20            5, 11 and 96
+grade           28 of 30          19 of 20            6, 11 and 96
+==============  ================  ==================  ==========================
+
+Mutant 11 survived on the grade for the first time, for the cause that the record of the mutant survivors gives (the
+proof that it changes no port value runs out of CPU time on a slower machine). The specification asks for 26 of 30
+and 14 of 20. ``signoff/pending`` stays empty. CI at ``3590188`` passed 15 of 15 steps in 1,028 s (17 minutes 8 s,
+run ci_s10), beside the clean run. The README's figures come from clean-2.2c and its release run.
+
+``signoff run signoff/adm_1200.toml --release -j 8`` on that layout at ``3590188`` gave SIGNOFF PASS, 31 passed,
+goals 9 of 9 and record 43 of 43, from 15:23 to 16:19 (3,359 s, run release_2.2c). Its figures equal release_2.2b's
+(setup +13.4 ps in func at SS, hold +7.4 ps at FF, power 129.73 mW, IR drop 1.10%, coverage 99.70% and 98.66%,
+frames a second 4.808 G), but for the mutants above.
 
 The new checks and their bad cases
 ----------------------------------
 
 Every new check has a bad case, a copy of the grade's sources with one file changed by a sed of ``tests/cases``. Its
 make target runs one test through the sign-off's bench check and passes only when that run fails with the check's own
-message. ``make bench-bad`` runs them three at a time and passes only when all 18 do. ``make bench-bad-sim`` runs the
+message. ``make bench-bad`` runs them three at a time and passes only when all 20 do. ``make bench-bad-sim`` runs the
 same cases, with the same seds and messages, in the four-state simulator, after each test that they use has passed on
-the unchanged sources. The four rows marked (clean-2.2b) were added after clean-2.2, as the section on the final bench
-below describes.
+the unchanged sources. The rows marked (clean-2.2b) and (clean-2.2c) were added after clean-2.2, as the sections on runs
+clean-2.2b and clean-2.2c above describe.
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +178,15 @@ below describes.
      - ``reset_core``
      - ``status-init-low``
      - the RTL reads bit 0 as 0 and takes core ready without its synchronizer
-   * - the STATUS read at the end of initialization takes its setup phase on the first ``pclk`` edge after the bench
-       sees ``desc_ready`` high (clean-2.2b)
+   * - the STATUS read at the end of initialization takes its setup phase on the first ``pclk`` edge after
+       ``desc_ready`` rises (clean-2.2b, counted from the port itself since clean-2.2c)
      - ``reset_core``
      - ``status-access-late``
      - the bench places it one ``pclk`` edge late
+   * - the same check at 1.0 ns (clean-2.2c)
+     - ``reset_core``
+     - ``status-access-after-sample``
+     - the bench starts the read after its own sample of ``desc_ready``, which at 1.0 ns comes after a ``pclk`` edge
    * - a read across a core reset with a ``pclk`` edge in the acknowledge window returns the captured count without
        ``apb_slverr`` (a check of release 1.1, bad case in clean-2.2b)
      - ``reset_core``
@@ -181,12 +234,16 @@ below describes.
      - ``apb``
      - ``drop-edge-ideal-period``
      - the bench predicts it from the ideal period, at 0.833 ns
+   * - the same count in the core resets placed against the acknowledge window (clean-2.2c)
+     - ``reset_core``
+     - ``drop-edge-ideal-period-reset-core``
+     - the bench predicts it from the ideal period, at 0.833 ns
    * - each register-file clock pin of the grade pulses only in cycles whose enable is high, outside shift
      - every run of the grade
      - ``bench-gate-open-1200`` (and ``gatesim-gate-open-1200`` on the netlist, not in ``make bench-bad``)
      - the RTL holds the flow banks' write gates open
 
-``make bench-bad`` passed 14 of 14 in CI run ci_s8 and 18 of 18 in CI run ci_s9b. Each case takes 90 to 320 s on
+``make bench-bad`` passed 14 of 14 in CI run ci_s8, 18 of 18 in CI run ci_s9b and 20 of 20 in run b22c_bad_all. Each case takes 90 to 320 s on
 the machines used, most of it the bench's compile. ``make bench-bad-sim`` passed 18 of 18 in 39 s (run b22b_sim), and
 its first run ended 17 passed, 1 failed, since the open-gate case looked for a BENCH FAIL line. In the simulator the
 register-file model's error fails the run while the bench itself ends with BENCH PASS, so the case now looks for that
@@ -341,7 +398,7 @@ Weaknesses of the new bench
   bench-bad`` or CI.
 - CI runs the bad cases in the four-state simulator, not through the sign-off's bench check, which is left to ``make
   bench-bad`` at a release. The simulator and the sign-off's Verilator build could in principle differ on a case;
-  all 18 fail in both with a line that matches the same pattern.
+  all 20 fail in both with a line that matches the same pattern (runs b22c_bad_all and ci_s10).
 
 DRC on further seeds
 --------------------
@@ -418,6 +475,21 @@ passed all 15 steps in 13 minutes 52 s:
    ci: step bench-bad-sim passed in 65 s
    ci: 15 passed, 0 failed
 
+Seeds 31 to 39 ran on the layout of the working build of clean-2.2c's machine, which matched all 17 files of the
+manifest (run layouts_2.2c), two or three at a time with ``-j 2`` each (run drc_21d). Every seed passed, in 1,866 to
+2,105 s. They were counted from the 56 windows above, which ``runs/drc_21_not_covered_seeds1-30.txt`` now holds:
+
+.. code-block:: text
+
+   drc-coverage: earlier runs (runs/drc_21_not_covered_seeds1-30.txt): 224 of 280 covered
+   drc-coverage: build/drc_21/seed31: 56 windows, 56 distinct, 2 new, 226 of 280 covered
+   drc-coverage: build/drc_21/seed36: 56 windows, 56 distinct, 2 new, 234 of 280 covered
+   drc-coverage: build/drc_21/seed39: 56 windows, 56 distinct, 1 new, 235 of 280 covered
+   drc-coverage: 235 of 280 windows (83.9%)
+
+The nine seeds added 2, 2, 2, 1, 1, 2, 0, 0 and 1 new windows. The 45 windows never checked are kept in
+``runs/drc_21_not_covered_seeds1-39.txt``.
+
 Worst paths of the grade
 ------------------------
 
@@ -463,10 +535,11 @@ What stays open
   The orphan path of the bridge is not reached at 0.832 ns for the reason given above, which rests on reading the
   RTL and no proof, and the saturated sum of a queue bank is reached in no configuration. No exclusion was added.
 - Mutants 6 and 96 of the grade, 5 and 95 of 1.0, and 5 and 96 of 1.1 survive, each with its written reason in the
-  record of the mutant survivors. The proofs of the ``forward_hit`` mutant are not one proof of the whole block, and
+  record of the mutant survivors. Mutant 11 also survives on a machine where its proof runs out of CPU time, as it
+  did on all three in clean-2.2c. The proofs of the ``forward_hit`` mutant are not one proof of the whole block, and
   they leave out the APB side.
 - The weaknesses of the new bench listed above.
-- DRC covers 224 of the die's 280 windows on the 2.1 layout (80.0%), so the die as a whole has not passed the
-  deck.
+- DRC covers 235 of the die's 280 windows on the 2.1 layout (83.9%, run drc_21d), so the die as a whole has not
+  passed the deck.
 - The open items of release 2.1 that the bench does not touch stay as that record gives them: the router's own hold
   repair and the power model of the register files.

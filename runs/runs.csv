@@ -95,5 +95,9 @@ b22c_bench_1200,signoff run signoff/adm_1200.toml --only bench --out build/so_ad
 b22c_bad,"make bench-bad-status-access-after-sample, bench-bad-drop-edge-ideal-period-reset-core and bench-bad-status-access-late at 765cfca",bench,,,,,,,"each passed, failing the bench with its message through the sign-off's bench check, in 219, 214 and 251 s; the other 17 cases of make bench-bad were not rerun"
 ci_s10a,ad11157 in a fresh clone with an empty HOME on a replaced machine (build folder and tool caches empty),ci,,,,,,,"15 of 15 steps passed in 869 s (14 minutes 29 s), alone on the machine; make bench-bad-sim 18 of 18 in 60 s"
 layouts_2.2c,"make final read-clear adm-1200 NUM_THREADS=8 in an empty working build on the replaced machine, then make handoff, handoff-eco and handoff-1200 against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"the three layouts in 19 minutes 49 s; all 14, 17 and 17 files matched"
-drc_21d,signoff run signoff/adm_1200.toml --only drc --seed 31 to 33 -j 2 on the layouts_2.2c build of the grade,drc,,,,,0,,"every seed passed, 1,905 to 2,105 s each, three at a time; make drc-coverage-1200 from runs/drc_21_not_covered_seeds1-30.txt: 230 of 280 windows (82.1%), 2 new windows per seed; 50 never checked"
+drc_21d,signoff run signoff/adm_1200.toml --only drc --seed 31 to 39 -j 2 on the layouts_2.2c build of the grade,drc,,,,,0,,"every seed passed, 1,866 to 2,105 s each, two or three at a time; make drc-coverage-1200 from runs/drc_21_not_covered_seeds1-30.txt: 235 of 280 windows (83.9%), new windows per seed 2, 2, 2, 1, 1, 2, 0, 0, 1; 45 never checked (runs/drc_21_not_covered_seeds1-39.txt)"
 b22c_bad_all,make bench-bad at 3590188 in the layouts_2.2c working build (three cases at a time) beside clean-2.2c,bench,,,,,,,"20 of 20 cases failed the sign-off's bench check with their own check's message, in 31 minutes 3 s"
+clean-2.2c,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of 3590188 with an empty build folder on the replaced machine,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS adm (29 passed), read_clear (30 passed) and adm_1200 (30 passed); own checks 7 of 7, 8 of 8, 13 of 13; 12:47 to 15:14 (8,873 s) beside ci_s10, b22c_bad_all and DRC seeds; runs/signoff.csv unchanged; coverage as clean-2.2b; mutants 28 of 30 and 19 of 20 on all three (survivors 5, 11, 95 on 1.0; 5, 11, 96 on 1.1; 6, 11, 96 on the grade)"
+handoff_2.2c,"make handoff, handoff-eco and handoff-1200 in the clean-2.2c clone against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched"
+ci_s10,3590188 in a fresh clone with an empty HOME; beside the clean-2.2c run at 8 threads,ci,,,,,,,"15 of 15 steps passed in 1,028 s (17 minutes 8 s); longest the 1.1 bench with coverage and mutants (1,027 s); make bench-bad-sim 20 of 20 in 96 s"
+release_2.2c,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.2c at 3590188,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, goals 9 of 9, record 43 of 43; 15:23 to 16:19 (3,359 s); power 129.73 mW, IR 1.10%, coverage 99.70% and 98.66%, mutants 28 of 30 (survivors 6 and 11) and 19 of 20 (96), frames a second 4.808 G"
