@@ -381,8 +381,8 @@ APB reset alone
    ``pclk`` edge after ``presetn`` rises, completes without ``apb_slverr`` within 16 edges of its access phase. The
    bridge leaves its reset two ``pclk`` edges after ``presetn`` rises and then waits for four ``pclk`` cycles in a row
    with the acknowledge low before it sends a request, so that a late acknowledge of the abandoned access is never
-   taken for the new one. The first access after an APB reset therefore waits up to six cycles longer than one on an
-   idle bridge. The bridge waits in the same way after an access that a core reset cut short.
+   taken for the new one. The first access after an APB reset therefore waits up to seven cycles longer than one on
+   an idle bridge. The bridge waits in the same way after an access that a core reset cut short.
 
 APB reset during a read
    The request of the ``pclk`` half stays up until the first ``pclk`` edge after ``presetn`` falls, and a ``pclk``
