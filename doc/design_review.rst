@@ -85,7 +85,7 @@ simulation pass on the layout at 16 flow banks. The whole sign-off run is ``make
        as lane 0's flow lasts.
      - serious
      - The pick starts at a rotating lane and takes that lane's oldest entry first, so it yields only to a reserved
-       slot. The longest wait is stated in the specification.
+       slot. The plan gives the longest wait under Issue rules.
      - ``bank``, with that traffic. Lane 1's worst latency is 39 cycles and its ``desc_ready`` is low for at most
        3 cycles in a row.
    * - 10

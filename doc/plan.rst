@@ -259,7 +259,7 @@ a write is pending and clears when it issues.
 
 Rule c keeps the descriptors of one flow on one lane in order, because they share a flow bank. Because every lane
 with entries comes first in the order at least once in four cycles, and its oldest entry then loses only to a
-reserved slot, a lane's oldest entry is picked within four cycles plus one cycle for each forced operation that
+reserved slot, a lane's oldest entry is picked within four cycles plus four cycles for each forced operation that
 reserves one of its banks.
 
 Epoch and sweep
