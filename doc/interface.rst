@@ -328,7 +328,8 @@ issued before it. The table gives the outcome wherever requests can meet on one 
        (see Resets, APB reset during a read).
    * - APB access while the core is in reset or initializing
      - The access completes with ``apb_slverr`` high, and ``apb_ready`` is high at the first or second edge of its
-       access phase when its setup phase comes three or more ``pclk`` cycles after ``rst_n`` fell, or during
+       access phase (the third for an access whose setup phase is the first ``pclk`` edge after ``presetn`` rises)
+       when its setup phase comes three or more ``pclk`` cycles after ``rst_n`` fell, or during
        initialization. A read returns 0 and a write has no effect. An access that is already waiting when the core
        reset begins also ends with ``apb_slverr``, about three ``pclk`` cycles after ``rst_n`` falls. The core's
        state reaches the ``pclk`` side through a synchronizer, so an access that starts within two ``pclk`` cycles
