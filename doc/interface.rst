@@ -192,11 +192,11 @@ Fill level and tick
 
 ``bm_fill`` is sampled at every edge. A decision sampled at edge s uses the value of ``bm_fill`` sampled at edge s-5.
 
-Every edge at which ``bm_tick`` is sampled high brings one tick, so a tick held high for k cycles brings k ticks.
-The timer counts from the end of the core reset on, so ticks during initialization count. A tick sampled at edge t
-is counted at edge t+1. The advance is due whenever EPOCH_LEN is not 0 and the count is at least EPOCH_LEN, and
-ticks are not counted while it is due. A write of EPOCH_LEN at or below the ticks already counted in the epoch
-therefore makes it due at once.
+Every edge at which ``bm_tick`` is sampled high brings one tick, so a tick held high for k cycles brings k ticks. The
+first tick counted after a core reset is the one sampled at the fourth rising edge of ``clk`` after ``rst_n`` rises,
+so ticks during initialization count. A tick sampled at edge t is counted at edge t+1. The advance is due whenever
+EPOCH_LEN is not 0 and the count is at least EPOCH_LEN, and ticks are not counted while it is due. A write of
+EPOCH_LEN at or below the ticks already counted in the epoch therefore makes it due at once.
 
 The epoch advances at the first edge at which the advance is due and no bank owed a sweep visit in the cycle before.
 With nothing owed, a tick sampled at edge t that completes EPOCH_LEN advances the epoch at edge t+2. Operations that

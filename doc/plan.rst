@@ -265,13 +265,12 @@ reserves one of its banks.
 Epoch and sweep
 ---------------
 
-The epoch timer counts ``bm_tick`` pulses after a register at the north edge, from the end of the core reset on,
-so ticks during initialization count. Its 16-bit tick count goes up at every edge at which the registered tick is 1
-and the advance is not yet due. With EPOCH_LEN not 0, the advance is due while the count is at least EPOCH_LEN. The
-epoch advances at the first edge at which the advance is due and no bank owes a sweep visit. At that edge the tick
-count returns to 0, every flow bank comes to owe 10 visits and every queue bank 5. EPOCH_LEN = 0 stops the epoch,
-and the count then goes on and wraps at 16 bits. The reset value of EPOCH_LEN is 1024. Ports and registers gives
-the exact edges.
+The epoch timer counts ``bm_tick`` pulses after a register at the north edge, ticks during initialization included.
+Its 16-bit tick count goes up at every edge at which the registered tick is 1 and the advance is not yet due. With
+EPOCH_LEN not 0, the advance is due while the count is at least EPOCH_LEN. The epoch advances at the first edge at
+which the advance is due and no bank owes a sweep visit. At that edge the tick count returns to 0, every flow bank
+comes to owe 10 visits and every queue bank 5. EPOCH_LEN = 0 stops the epoch, and the count then goes on and wraps at
+16 bits. The reset value of EPOCH_LEN is 1024. Ports and registers gives the exact edges.
 
 A flow bank's sweep visit takes the word at the bank's own 7-bit sweep pointer, empties every bucket whose tag
 differs from the visit's stamp, writes the whole word and moves the pointer on by one. A queue bank's visit rolls
