@@ -252,12 +252,12 @@ outside the table reads 0 and ignores writes. None of these raise ``apb_slverr``
 core reset. The threshold of every queue is all ones after initialization. Because an access during initialization
 ends with an error, a read of STATUS that completes without error always shows bit 0 set.
 
-A read returns the value that its register held at its capture edge, the one ``clk`` edge at which the core half of
-the bridge takes the access. On an idle bridge this is the third rising edge of ``clk`` after the ``pclk`` edge that
-takes the setup phase (where the two clocks' edges do not coincide), and it always lies after the setup edge and
-before the edge at which the access completes. The bridge is idle once eight ``pclk`` cycles have passed since its
-last access completed or since ``presetn`` rose, with no access begun since. A write of EPOCH_LEN reaches the core register at its capture edge.
-Every advance after the write has completed uses the new length.
+A read returns the value that its register held just before its capture edge, the one ``clk`` edge at which the core
+half of the bridge takes the access. On an idle bridge this is the third rising edge of ``clk`` after the ``pclk``
+edge that takes the setup phase (where the two clocks' edges do not coincide), and it always lies after the setup edge
+and before the edge at which the access completes. The bridge is idle once eight ``pclk`` cycles have passed since its
+last access completed or since ``presetn`` rose, with no access begun since. A write of EPOCH_LEN reaches the core
+register at its capture edge. Every advance after the write has completed uses the new length.
 
 A drop on lane i is counted at the ``clk`` edge that samples its decision, the edge at the end of the cycle in which
 ``dec_valid[i]`` is high with the drop bit set. From release 1.1 the drop counters are read-to-clear. A read of
