@@ -233,7 +233,7 @@ through the asynchronous clear of the reset synchronizer. The neighbours therefo
 middle of a cycle, and no transfer completes at an edge at which the reset is low. After a core reset the block
 initializes every bank, and ``desc_ready`` rises about 130 cycles after ``rst_n`` is released. Until then an APB
 access completes with ``apb_slverr`` high. An APB reset alone leaves the core running, and the next access completes
-without error within 16 edges of its access phase. Ports and registers gives the exact behaviour of each reset.
+without error. Ports and registers gives the exact behaviour of each reset and the time that an access takes.
 
 Scan
 ----

@@ -209,11 +209,13 @@ APB transfers
 
 The APB port follows APB3 on ``pclk``. A setup phase (``apb_sel`` high, ``apb_enable`` low) is followed by an access
 phase (``apb_sel`` and ``apb_enable`` high) that lasts until ``apb_ready`` is high. ``apb_rdata`` and ``apb_slverr``
-are valid in the cycle in which ``apb_ready`` is high. ``apb_ready`` is ANDed with ``apb_enable``, so it is never
-high in a setup phase. Every access crosses to the core clock and back, so it takes several ``pclk`` cycles (about six
-on an idle bridge), and accesses are handled one at a time in the order they come. A register read or write
-completes once the core has done it. A threshold write completes once the write has been issued into the pipeline,
-which happens within 9 core cycles even when its queue bank is busy in every cycle.
+are valid in the cycle in which ``apb_ready`` is high. ``apb_ready`` is ANDed with ``apb_enable``, so it is never high
+in a setup phase. Every access crosses to the core clock and back, so it takes several ``pclk`` cycles, and accesses
+are handled one at a time in the order they come. An access on an idle bridge completes at the fourth edge of its
+access phase, or the fifth for a threshold write that waits for its slot, and every access completes within 16 edges
+of its access phase. A register read or write completes once the core has done it. A threshold write completes once
+the write has been issued into the pipeline, which happens within 9 core cycles even when its queue bank is busy in
+every cycle.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -379,7 +381,7 @@ APB reset alone
    reset during a read below. A write that was in flight when
    ``presetn`` fell may or may not have taken effect, and either outcome is allowed. A threshold write that the core
    half has already taken is issued exactly once. The next access, even one whose setup phase falls on the first
-   ``pclk`` edge after ``presetn`` rises, completes without ``apb_slverr`` within 16 edges of its access phase. The
+   ``pclk`` edge after ``presetn`` rises, completes without ``apb_slverr``. The
    bridge leaves its reset two ``pclk`` edges after ``presetn`` rises and then waits for four ``pclk`` cycles in a row
    with the acknowledge low before it sends a request, so that a late acknowledge of the abandoned access is never
    taken for the new one. The first access after an APB reset therefore waits up to seven cycles longer than one on
