@@ -421,9 +421,10 @@ Core reset during a read
    samples it. If a rising edge of ``pclk`` falls between the capture edge and that second ``clk`` edge, the access
    completes without ``apb_slverr`` and returns the captured value. If none does, the access ends with ``apb_slverr``
    high and ``apb_rdata`` at 0 once the loss of core ready has crossed. Where the ``pclk`` edge lies within about
-   100 ps of the ``clk`` edge, either outcome can occur. A DROP_COUNT read that ends with the error has cleared its
-   counter, but the core reset clears every counter anyway. In release 1.0 the read word was reset too, so the first
-   case returned 0 without ``apb_slverr``.
+   100 ps of the ``clk`` edge, either outcome can occur. A write follows the same rule, with its acknowledge rising at
+   its capture edge, or for a threshold write at its issue. Either way the core reset then returns its register to the
+   reset value. A DROP_COUNT read that ends with the error has cleared its counter, but the core reset clears every
+   counter anyway. In release 1.0 the read word was reset too, so the first case returned 0 without ``apb_slverr``.
 
 The 1.2 GHz grade
 -----------------
