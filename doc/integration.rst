@@ -231,9 +231,9 @@ released two edges of its own clock after the port rises.
 ``desc_ready`` and ``dec_valid`` fall as soon as ``rst_n`` falls, and ``apb_ready`` as soon as ``presetn`` falls,
 through the asynchronous clear of the reset synchronizer. The neighbours therefore see these outputs drop in the
 middle of a cycle, and no transfer completes at an edge at which the reset is low. After a core reset the block
-initializes every bank, and ``desc_ready`` rises about 130 cycles after ``rst_n`` is released. Until then an APB
-access completes with ``apb_slverr`` high. An APB reset alone leaves the core running, and the next access completes
-without error. Ports and registers gives the exact behaviour of each reset and the time that an access takes.
+initializes every bank before ``desc_ready`` rises, and until then an APB access completes with ``apb_slverr`` high.
+An APB reset alone leaves the core running, and the next access completes without error. Ports and registers gives the
+exact behaviour of each reset, the edge at which ``desc_ready`` rises and the time that an access takes.
 
 Scan
 ----

@@ -371,8 +371,8 @@ Core reset alone
    core half holds for the APB half is not reset, so a read that was captured before the reset returns its captured
    value if the acknowledge has crossed; the outcome of an access that a core reset meets is given under Core
    reset during a read below. Initialization writes every
-   word once, one per cycle, and ``desc_ready`` rises about 130 cycles after the reset is released. A descriptor
-   offered in the first cycle in which ``desc_ready`` is high is accepted like any other.
+   word once, one per cycle, and ``desc_ready`` rises at the 134th rising edge of ``clk`` after ``rst_n`` rises, in
+   every configuration. The first descriptor can be taken at the 135th edge, and it is accepted like any other.
 
 APB reset alone
    Only the ``pclk`` half of the bridge resets. The core keeps running and keeps every register and threshold, and
