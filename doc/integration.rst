@@ -239,9 +239,9 @@ Scan
 ----
 
 The block has eight chains on ``clk``: seven core chains of 1,200 flops (one of them 1,201) and one chain of the 78
-flops of the APB domain, 8,479 scan flops in all. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains are stitched after placement, so the
-layout sets which port pair serves the APB chain (chain 5 in the layout of commit ``1689a9c``). Shift runs at 100 MHz, about
-12 us a pattern.
+flops of the APB domain, 8,479 scan flops in all. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains are
+stitched after placement, so the layout sets which port pair serves the APB chain, and Ports and registers gives it
+for each layout under Scan. Shift runs at 100 MHz, about 12 us a pattern.
 
 .. list-table::
    :header-rows: 1

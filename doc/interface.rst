@@ -347,10 +347,11 @@ moves each chain by one flop, with ``scan_in[c]`` entering chain c and ``scan_ou
 capture is one edge of ``clk`` with ``scan_en`` low and ``scan_mode`` still high. In mode func both inputs must
 be 0.
 
-The chains are stitched after placement, so the layout sets which port pair serves which chain. In the layout at 16
-flow banks, chain 4 holds the 78 flops of the APB domain, which the test clock mux then clocks from ``clk``. Chain 7
-holds 1,201 core flops and the other six chains 1,200 each. Every link runs from a flop's inverted output, so a bit
-leaves a chain of odd length inverted. The synchronizer flops are on no chain.
+The chains are stitched after placement, so the layout sets which port pair serves which chain. Chains are numbered
+from 0, as the scan ports are. In the layout of release 1.0, in that of release 1.1, which keeps the 1.0 stitching,
+and in that of the 1.2 GHz grade, chain 5 holds the 78 flops of the APB domain, which the test clock mux then clocks
+from ``clk``. Chain 7 holds 1,201 core flops and the other six chains 1,200 each. Every link runs from a flop's
+inverted output, so a bit leaves a chain of odd length inverted. The synchronizer flops are on no chain.
 
 The specification's limits give the functional ports no budget in mode shift. The constraints bound every path from
 or to them by 1 ns there and check no hold on them, so the tester must change and strobe them only between capture

@@ -558,7 +558,7 @@ Scan
 The block has eight chains. After global placement the core flops are cut into seven stripes of equal count from
 west to east, so the seven core chains hold 1,200 or 1,201 flops each. Inside a chain the flops are grouped by their
 gated clock, so that a chain crosses between differently gated clocks, and needs hold buffers there, only a few
-times. The eighth chain holds the 78 flops of the APB domain behind the test clock mux. The six synchronizer flops
+times. An eighth chain holds the 78 flops of the APB domain behind the test clock mux. The six synchronizer flops
 and the reset synchronizers stay off the chains. Shift runs at 100 MHz on ``clk``, about 12 us a pattern. The scan
 ports stand in the RTL with their outputs tied low until the chains are stitched.
 
