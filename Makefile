@@ -198,9 +198,9 @@ early: $(EARLY_DB)
 # endpoint), then the early sign-off of the constraints on the placed design (names that match nothing)
 ci-flow: place check-floorplan early
 
-# Testbench, every run
-bench:
-	sh tb/run.sh
+# Testbench, every run, on the repaired 1.0 sources
+bench: build/adm_bridge/src/patched
+	sh tb/run.sh build/adm_bridge/src
 
 # Mutant of the queue banks' forward_hit reset value, which the sign-off's
 # mutant check leaves as a survivor: the trace of the only port that shows it
@@ -263,32 +263,33 @@ mutant-proof-bad:
 	$(RESET_WINDOW) --name bad --expect fail --rtl $(addprefix $(MUTANT_SRC)_bad/block/,$(notdir $(RTL_FILES)))
 	@echo "mutant-proof-bad: all three proofs fail on their bad inputs, as they must"
 
-# One testbench run in the four-state simulator
+# One testbench run in the four-state simulator, on the repaired 1.0 sources
 SIM_TEST ?= workload
 SIM_SEED ?= 1
-sim:
+sim: build/adm_bridge/src/patched
 	@mkdir -p build/tb
-	ls rtl/*.v tb/models/*.v tb/adm_model.sv tb/adm_tb.sv > build/tb/files.f
+	ls $(addprefix build/adm_bridge/src/,rtl/*.v tb/models/*.v tb/adm_model.sv tb/adm_tb.sv) > build/tb/files.f
 	$(SIM_RUN) +test=$(SIM_TEST) +period_ns=1
 
-# Every level from a clean checkout: the 1.0 layout and its whole sign-off,
-# the 1.1 ECO on that layout and its sign-off, then the 1.2 GHz grade's layout
-# and its sign-off, with the project's own checks of the targets that the
-# sign-off does not measure on each layout. The own checks of 1.0 run beside
-# the 1.1 sign-off and those of 1.1 and the grade beside the grade's, one whole
-# sign-off at a time. SIGNOFF_FLAGS adds
+# Every level from a clean checkout: the 1.0 layout, the 1.1 ECO on it and the
+# 1.2 GHz grade's layout, each repaired by the APB bridge ECO, and the whole
+# sign-off of each repaired layout with the project's own checks of the
+# targets that the sign-off does not measure. The start layouts are built as
+# the ECOs' start and are not signed off again, since their bridge carries the
+# fault that the repair removes. The own checks of one level run beside the
+# next level's sign-off, one whole sign-off at a time. SIGNOFF_FLAGS adds
 # options of every run, such as --record.
 SIGNOFF_FLAGS ?=
-signoff: final read-clear adm-1200
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) own-checks > build/own_checks.log 2>&1 & checks=$$!; \
-		signoff run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		wait $$checks || status=1; cat build/own_checks.log; \
-		$(MAKE) own-checks-eco > build/own_checks_eco.log 2>&1 & checks=$$!; \
-		$(MAKE) own-checks-1200 > build/own_checks_1200.log 2>&1 & grade_checks=$$!; \
-		signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		wait $$checks || status=1; cat build/own_checks_eco.log; \
-		wait $$grade_checks || status=1; cat build/own_checks_1200.log; exit $$status
+signoff: final read-clear adm-1200 bridge
+	status=0; signoff run signoff/adm_bridge.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) own-checks-adm_bridge > build/own_checks_adm_bridge.log 2>&1 & checks=$$!; \
+		signoff run signoff/read_clear_bridge.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		wait $$checks || status=1; cat build/own_checks_adm_bridge.log; \
+		$(MAKE) own-checks-read_clear_bridge > build/own_checks_read_clear_bridge.log 2>&1 & checks=$$!; \
+		$(MAKE) own-checks-adm_1200_bridge > build/own_checks_adm_1200_bridge.log 2>&1 & grade_checks=$$!; \
+		signoff run signoff/adm_1200_bridge.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		wait $$checks || status=1; cat build/own_checks_read_clear_bridge.log; \
+		wait $$grade_checks || status=1; cat build/own_checks_adm_1200_bridge.log; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR) $(EARLY_OUT)
@@ -803,8 +804,9 @@ skew-1200:
 # Delay cells of the grade's final netlist by the pins they serve and the
 # stage that put them in
 .PHONY: delay-cells-1200 delay-cells-bad
+DELAY_CELLS_NETLIST ?= $(GRADE_DIR)/7_final.v
 delay-cells-1200:
-	python3 scripts/delay_cells.py --netlist $(GRADE_DIR)/7_final.v --max-hold $(GRADE_MAX_HOLD_CELLS) \
+	python3 scripts/delay_cells.py --netlist $(DELAY_CELLS_NETLIST) --max-hold $(GRADE_MAX_HOLD_CELLS) \
 		$(foreach stage,5_cts 6_route 6_eco,--stage $(stage)=$(GRADE_DIR)/$(stage).def)
 
 delay-cells-bad:
@@ -1085,25 +1087,29 @@ gatesim-gate-open-1200: $(GRADE_SRC)/patched
 # Each copies the grade's sources, changes one file of the copy (the RTL, the
 # bench or the model) by a sed of tests/cases, and runs one test through the
 # sign-off's bench check. It passes only when that run fails with the message of
-# the check that the change breaks.
+# the check that the change breaks. They run on the repaired grade.
+BENCH_LEVEL := adm_1200_bridge
+BENCH_SRC := build/$(BENCH_LEVEL)/src
+BENCH_DESIGN := eco/bridge/$(BENCH_LEVEL).json
+BENCH_CONFIG := signoff/$(BENCH_LEVEL).toml
 BENCH_BAD := build/bench_bad_$(GRADE)
 
 # $(call bench_bad,NAME,FILE,SED,TEST,PERIOD)
 define bench_bad
 .PHONY: bench-bad-$(1)
-bench-bad-$(1): $(GRADE_SRC)/patched
+bench-bad-$(1): $(BENCH_SRC)/patched
 	rm -rf $(BENCH_BAD)/$(1)
 	mkdir -p $(BENCH_BAD)/$(1)
-	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD)/$(1)/
+	cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_BAD)/$(1)/
 	python3 -c 'import json, sys; text = open(sys.argv[1]).read().replace(sys.argv[3], sys.argv[4]); \
 		design = json.loads(text); design["bench"]["plusargs"] = [sys.argv[5]]; \
 		design["clocks"][0]["period_ns"] = design["clocks"][0]["target_ns"] = float(sys.argv[6]); \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' \
-		$(GRADE)/design.json $(BENCH_BAD)/$(1)/design.json $(GRADE_SRC)/ $(BENCH_BAD)/$(1)/ +test=$(4) $(5)
+		$(BENCH_DESIGN) $(BENCH_BAD)/$(1)/design.json $(BENCH_SRC)/ $(BENCH_BAD)/$(1)/ +test=$(4) $(5)
 	cp $(BENCH_BAD)/$(1)/$(2) $(BENCH_BAD)/$(1)/unchanged
 	sed -i -f tests/cases/$(3).sed $(BENCH_BAD)/$(1)/$(2)
 	! cmp -s $(BENCH_BAD)/$(1)/unchanged $(BENCH_BAD)/$(1)/$(2)
-	sed 's#^design = .*#design = "$(BENCH_BAD)/$(1)/design.json"#' $(GRADE_CONFIG) > $(BENCH_BAD)/$(1)/$(GRADE).toml
+	sed 's#^design = .*#design = "$(BENCH_BAD)/$(1)/design.json"#' $(BENCH_CONFIG) > $(BENCH_BAD)/$(1)/$(GRADE).toml
 	@echo "bench-bad-$(1): running +test=$(4) at $(5) ns with $(2) changed by tests/cases/$(3).sed"
 	! signoff run $(BENCH_BAD)/$(1)/$(GRADE).toml --only bench --out $(BENCH_BAD)/$(1)/signoff -j 4 \
 		> $(BENCH_BAD)/$(1)/signoff.log
@@ -1113,12 +1119,12 @@ bench-bad-$(1): $(GRADE_SRC)/patched
 	@echo "bench-bad-$(1): $(3) fails the bench as it must"
 
 .PHONY: bench-bad-sim-$(1)
-bench-bad-sim-$(1): $(GRADE_SRC)/patched
+bench-bad-sim-$(1): $(BENCH_SRC)/patched
 	rm -rf $(BENCH_BAD_SIM)/$(1)
 	mkdir -p $(BENCH_BAD_SIM)/$(1)
-	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD_SIM)/$(1)/
+	cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_BAD_SIM)/$(1)/
 	sed -i -f tests/cases/$(3).sed $(BENCH_BAD_SIM)/$(1)/$(2)
-	! cmp -s $(GRADE_SRC)/$(2) $(BENCH_BAD_SIM)/$(1)/$(2)
+	! cmp -s $(BENCH_SRC)/$(2) $(BENCH_BAD_SIM)/$(1)/$(2)
 	$$(call bench_sim_files,$(BENCH_BAD_SIM)/$(1))
 	@echo "bench-bad-sim-$(1): running +test=$(4) at $(5) ns in the simulator with $(2) changed by tests/cases/$(3).sed"
 	! $(BENCH_SIM) $(BENCH_BAD_SIM)/$(1)/files.f +test=$(4) +period_ns=$(5) > $(BENCH_BAD_SIM)/$(1)/run.log 2>&1
@@ -1227,12 +1233,12 @@ BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-
 # Open register-file write gates in the simulator. The register-file model
 # reports the pulse as a simulator error, which fails the run, while the bench
 # itself still ends with BENCH PASS; the flow banks are the 128x64 files.
-bench-gate-open-sim-1200: $(GRADE_SRC)/patched
+bench-gate-open-sim-1200: $(BENCH_SRC)/patched
 	rm -rf $(BENCH_BAD_SIM)/gate-open
 	mkdir -p $(BENCH_BAD_SIM)/gate-open
-	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD_SIM)/gate-open/
+	cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_BAD_SIM)/gate-open/
 	sed -i -f tests/cases/regfile_gate_open_rtl.sed $(BENCH_BAD_SIM)/gate-open/rtl/adm_sram_flow.v
-	! cmp -s $(GRADE_SRC)/rtl/adm_sram_flow.v $(BENCH_BAD_SIM)/gate-open/rtl/adm_sram_flow.v
+	! cmp -s $(BENCH_SRC)/rtl/adm_sram_flow.v $(BENCH_BAD_SIM)/gate-open/rtl/adm_sram_flow.v
 	$(call bench_sim_files,$(BENCH_BAD_SIM)/gate-open)
 	@echo "bench-gate-open-sim-1200: running +test=workload in the simulator with the write gates held open"
 	! $(BENCH_SIM) $(BENCH_BAD_SIM)/gate-open/files.f +test=workload +period_ns=0.832 > $(BENCH_BAD_SIM)/gate-open/run.log 2>&1
@@ -1242,10 +1248,10 @@ bench-gate-open-sim-1200: $(GRADE_SRC)/patched
 # Every test that a case runs, on the unchanged sources, which must pass, so
 # that each case fails by its change alone
 BENCH_SIM_TESTS := reset_core:0.832 reset_core:0.833 reset_core:1.0 reset_apb:0.832 apb:0.832 apb:0.833 workload:0.832
-bench-sim-clean-1200: $(GRADE_SRC)/patched
+bench-sim-clean-1200: $(BENCH_SRC)/patched
 	rm -rf $(BENCH_BAD_SIM)/clean
 	mkdir -p $(BENCH_BAD_SIM)/clean
-	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(BENCH_BAD_SIM)/clean/
+	cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_BAD_SIM)/clean/
 	$(call bench_sim_files,$(BENCH_BAD_SIM)/clean)
 	@for run in $(BENCH_SIM_TESTS); do \
 		test=$${run%%:*}; period=$${run##*:}; log=$(BENCH_BAD_SIM)/clean/$$test-$$period.log; \
@@ -1269,7 +1275,7 @@ bench-bad-sim: bench-sim-clean-1200
 # Cases run BENCH_BAD_JOBS at a time, each with its own log
 BENCH_BAD_JOBS ?= 3
 .PHONY: bench-bad
-bench-bad: $(GRADE_SRC)/patched
+bench-bad: $(BENCH_SRC)/patched
 	@mkdir -p $(BENCH_BAD)
 	@rm -f $(BENCH_BAD)/summary.txt
 	@printf '%s\n' $(BENCH_BAD_TARGETS) | xargs -P $(BENCH_BAD_JOBS) -I CASE sh -c \
@@ -1301,3 +1307,8 @@ GRADE_HANDOFF_DIR ?= build/handoff_$(GRADE)
 handoff-1200:
 	python3 scripts/handoff.py --results $(GRADE_DIR) --views $(GRADE_VIEWS_DIR) --shift-views --pins $(PIN_ORDER) \
 		--constraints $(GRADE)/constraints --out $(GRADE_HANDOFF_DIR) $(if $(strip $(MANIFEST)),--manifest $(MANIFEST))
+
+# ===========================================================================
+# The APB bridge repair, an ECO on each delivered layout
+# ===========================================================================
+include eco/bridge/bridge.mk

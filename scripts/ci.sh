@@ -3,10 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Six groups run side by side: the 1.0 bench with its mutants, the release 1.1
-# bench with its mutants on the patched RTL, the 1.0 flow through placement, the
-# 1.2 GHz grade's flow through placement, the grade's bench with its mutants,
-# and the bench's bad cases.
+# Six groups run side by side: the bench with its mutants on the 1.0, 1.1 and
+# grade sources with the bridge repair, the 1.0 flow through placement, the
+# 1.2 GHz grade's flow through placement, and the bench's bad cases.
 jobs=${CI_JOBS:-4}
 flow_threads=${CI_FLOW_THREADS:-4}
 mkdir -p build/ci
@@ -45,11 +44,11 @@ signoff_step() {
 }
 
 release_10() {
-  step release_10 function signoff_step signoff/adm.toml build/ci/function --only lock,design,bench,coverage,mutants
+  step release_10 function signoff_step signoff/adm_bridge.toml build/ci/function --only lock,design,bench,coverage,mutants
 }
 
 release_11() {
-  step release_11 function_read_clear signoff_step signoff/read_clear.toml build/ci/function_read_clear \
+  step release_11 function_read_clear signoff_step signoff/read_clear_bridge.toml build/ci/function_read_clear \
     --only lock,design,bench,coverage,mutants
 }
 
@@ -75,7 +74,7 @@ release_20() {
 
 # The grade's bench with its register-file gate check, coverage and mutants
 function_1200() {
-  step function_1200 function_1200 signoff_step signoff/adm_1200.toml build/ci/function_1200 \
+  step function_1200 function_1200 signoff_step signoff/adm_1200_bridge.toml build/ci/function_1200 \
     --only lock,design,bench,coverage,mutants
 }
 
@@ -86,12 +85,13 @@ bench_bad() {
   step bench_bad bench-bad-sim make bench-bad-sim
 }
 
-# The patched sources serve the 1.1 bench and the grade, so they are made once
-# before the groups start
+# The patched sources serve the 1.1 bench and the grade, and the sources with
+# the bridge repair every bench, so they are made once before the groups start
 rm -f build/ci/*.result
 step release_11 patch make read-clear-src > build/ci/release_11.out 2>&1
 step release_20 patch_1200 make grade-src > build/ci/release_20.out 2>&1
-release_10 > build/ci/release_10.out 2>&1 &
+step release_10 patch_bridge make bridge-src > build/ci/release_10.out 2>&1
+release_10 >> build/ci/release_10.out 2>&1 &
 release_11 >> build/ci/release_11.out 2>&1 &
 flow > build/ci/flow.out 2>&1 &
 release_20 >> build/ci/release_20.out 2>&1 &

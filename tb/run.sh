@@ -3,15 +3,18 @@
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/tb"
+
+# Sources: the folder that holds rtl/ and tb/, the checkout itself unless given
+sources=$(cd "${1:-$root}" && pwd)
 tests="workload distinct hot_queue two_hot_queues reset_core reset_apb apb epoch bank threshold mixed limits"
 mkdir -p "$build"
 
 # Build once
-echo "building the testbench in $build"
+echo "building the testbench of $sources in $build"
 start=$(date +%s)
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module adm_tb \
     -Mdir "$build/obj" -o adm_tb \
-    "$root"/rtl/*.v "$root"/tb/models/*.v "$root"/tb/*.sv > "$build/build.log" 2>&1; then
+    "$sources"/rtl/*.v "$sources"/tb/models/*.v "$sources"/tb/*.sv > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"
   exit 1
