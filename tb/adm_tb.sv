@@ -14,6 +14,9 @@ module adm_tb;
   localparam int APB_ERROR_LIMIT = 2;
   localparam int APB_RESET_DRAIN = 6;
   localparam int INIT_MIN = 128;
+  localparam int INIT_EDGES = 134;
+  localparam int INIT_END_SWEEP = 10;
+  localparam int INIT_END_ROTATIONS [3] = '{0, 5, 6};
   localparam int INIT_LIMIT = 400;
   localparam int LATENCY_LIMIT = 20;
   localparam int FAIR_LATENCY_LIMIT = 48;
@@ -152,6 +155,7 @@ module adm_tb;
   int ready_low_longest [LANES];
   bit ready_required;
   int apb_last_cycles;
+  string decision_rule;
 
   // Clocks
   initial begin
@@ -442,6 +446,8 @@ module adm_tb;
       if (first_ready_edge >= 0 && has_text(model.failure, $sformatf("accepted at edge %0d)", first_ready_edge)))
         fail($sformatf("a descriptor taken on the first edge with desc_ready high after the core reset (edge %0d) was not decided like any other",
                        first_ready_edge));
+      if (decision_rule != "")
+        fail(decision_rule);
       fail($sformatf("model mismatch: %s", model.failure));
       finish_bench();
     end
@@ -906,6 +912,121 @@ module adm_tb;
     read_drop_counts();
   endtask
 
+  // Core reset with an APB reset over it. presetn rises before_ready pclk cycles ahead of the last pclk edge
+  // before initialization ends, placed from the observed edges, and the accesses follow back to back from the
+  // first pclk edge after it rises.
+  task automatic init_end_accesses(int before_ready, int round);
+    bit [11:0] address [$];
+    bit writes [$];
+    bit [31:0] data [$];
+    int threshold_queues [$];
+    bit threshold_made [$];
+    int drops_before [$];
+    bit [15:0] epoch_length;
+    real first_rise;
+    real period_seen;
+    real ready_time;
+    real ready_seen;
+    longint release_rise;
+    bit [31:0] read_data;
+    bit error;
+    bit aborted;
+    int errors_before;
+    int queue;
+    string what;
+
+    // Choose the accesses of this round
+    for (int i = 0; i < 7; i++) begin
+      case ((i + round) % 7)
+        0: begin writes.push_back(1'b0); address.push_back(12'h000); data.push_back(32'd0); end
+        1: begin writes.push_back(1'b0); address.push_back(12'h004); data.push_back(32'd0); end
+        2: begin writes.push_back(1'b0); address.push_back(12'(12'h010 + 4 * (i % 4))); data.push_back(32'd0); end
+        3: begin writes.push_back(1'b1); address.push_back(12'h000); data.push_back(32'(16'h0100 + 16 * round + i)); end
+        4: begin
+          queue = 100 + 7 * i + 50 * round;
+          writes.push_back(1'b1);
+          address.push_back(12'(12'h800 + 4 * queue));
+          data.push_back(32'd0);
+        end
+        5: begin writes.push_back(1'b0); address.push_back(12'h004); data.push_back(32'd0); end
+        default: begin writes.push_back(1'b0); address.push_back(12'h000); data.push_back(32'd0); end
+      endcase
+    end
+
+    // Reset both domains, the APB reset inside the core reset
+    tick_period = 0;
+    core_reset_request = 1'b1;
+    while (core_reset_request)
+      @(posedge clk);
+    core_change_time = $realtime;
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_edges(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // Count the clk edges from the release
+    @(posedge clk);
+    first_rise = $realtime;
+    @(posedge clk);
+    period_seen = $realtime - first_rise;
+    ready_time = first_rise + real'(INIT_EDGES - 1) * period_seen;
+    release_rise = pclk_rises + longint'($floor((ready_time - pclk_rise_time) / PCLK_PERIOD)) - before_ready;
+    fork
+      begin
+        wait (desc_ready != 4'd0);
+        ready_seen = $realtime;
+      end
+    join_none
+    while (pclk_rises < release_rise - 1)
+      @(posedge pclk);
+    @(negedge pclk);
+    phase($sformatf("presetn rises %0d pclk cycles before initialization ends, then %0d accesses back to back",
+                    before_ready, address.size()));
+
+    // Run the accesses and judge each one
+    epoch_length = 16'd1024;
+    for (int i = 0; i < address.size(); i++) begin
+      errors_before = errors;
+      what = $sformatf("%s of %03h", writes[i] ? "write" : "read", address[i]);
+      apb_transfer(writes[i], address[i], data[i], read_data, error, aborted, 0, i == 0, 1'b1);
+      if (errors != errors_before)
+        fail($sformatf("access %0d (%s) after presetn rose %0d pclk cycles before initialization ended: accesses are handled one at a time in order, and each completes with its own answer",
+                       i + 1, what, before_ready));
+      if (writes[i] && !error && address[i] == 12'h000)
+        epoch_length = data[i][15:0];
+      if (writes[i] && address[i] >= 12'h800) begin
+        threshold_queues.push_back(int'((address[i] - 12'h800) >> 2));
+        threshold_made.push_back(!error);
+      end
+    end
+    if (ready_seen == 0.0 || ready_seen > ready_time + period_seen / 2.0 || ready_seen < ready_time - period_seen / 2.0)
+      fail($sformatf("bench: desc_ready rose at %0.3f ns, not on the %0dth clk edge after the core reset at %0.3f ns",
+                     ready_seen, INIT_EDGES, ready_time));
+    wait_core_ready();
+
+    // An access that ends with apb_slverr was never captured, and one that ends without it was done
+    apb_read_register(12'h000, read_data);
+    if (read_data != {16'd0, epoch_length})
+      fail($sformatf("EPOCH_LEN reads %0d after the accesses at the end of initialization, expected %0d: a write that ends with apb_slverr is never made, and one that ends without it is made",
+                     read_data, epoch_length));
+    decision_rule = "a descriptor on a queue whose THRESHOLD write ended at the end of initialization was not decided by that write's outcome: a write that ends with apb_slverr is never made, and one that ends without it is made";
+    set_lanes(MODE_SCRIPT);
+    foreach (threshold_queues[t])
+      drops_before.push_back(model.primary().queue_drops[threshold_queues[t]]);
+    foreach (threshold_queues[t])
+      for (int l = 0; l < LANES; l++)
+        script[l].push_back(make_descriptor(hash_in_bank((4 * t + l) % FLOW_BANKS), 9'(threshold_queues[t]),
+                                            random_length()));
+    drain();
+    decision_rule = "";
+    foreach (threshold_queues[t])
+      if ((model.primary().queue_drops[threshold_queues[t]] != drops_before[t]) != threshold_made[t])
+        fail($sformatf("THRESHOLD write of 0 to queue %0d ended %s apb_slverr, and %0d descriptors on it were dropped: a write that ends with apb_slverr is never made, and one that ends without it is made",
+                       threshold_queues[t], threshold_made[t] ? "without" : "with",
+                       model.primary().queue_drops[threshold_queues[t]] - drops_before[t]));
+  endtask
+
   task automatic test_reset_core();
     int queues [$];
     bit [31:0] read_data;
@@ -1002,6 +1123,13 @@ module adm_tb;
     bit error;
     bit aborted;
     int idle_cycles;
+    phase("APB reset over a core reset, presetn rising in each of the last pclk cycles of initialization");
+    // Rotate the accesses so that an EPOCH_LEN write, a STATUS read and a DROP_COUNT read each meet the end of the
+    // drain, with writes two accesses later
+    foreach (INIT_END_ROTATIONS[r])
+      for (int ahead = INIT_END_SWEEP; ahead >= 1; ahead--)
+        init_end_accesses(ahead, INIT_END_ROTATIONS[r]);
+
     phase("traffic with EPOCH_LEN 40");
     apb_write_register(12'h000, 32'd40);
     build_flows(512, -1);
