@@ -19,6 +19,11 @@ module adm_tb;
   localparam int INIT_END_ROTATIONS [3] = '{0, 5, 6};
   localparam int INIT_LIMIT = 400;
   localparam int LATENCY_LIMIT = 20;
+  localparam int FIXED_EPOCH_TICKS = 256;
+  localparam int FIXED_TICK_CYCLES = 4;
+  localparam int FIXED_EPOCHS = 8;
+  // Sweep visits owed in every epoch: 10 by each flow bank and 5 by each queue bank
+  localparam int EPOCH_SWEEP_VISITS = 15;
   localparam int FAIR_LATENCY_LIMIT = 48;
   localparam int FAIR_READY_LIMIT = 8;
   localparam real TWO_HOT_RATE = 3.42;
@@ -788,6 +793,14 @@ module adm_tb;
     real rate;
     real start_ns;
     real end_ns;
+    real rotating_rate;
+    real rotating_gdesc;
+    real fixed_rate;
+    real fixed_gdesc;
+    real fixed_bound;
+    longint decisions_before;
+    longint advances_before;
+    longint advances;
     phase("thresholds on the queues in use");
     queue_spread = 2;
     for (int j = 0; j < QUEUE_BANKS; j++) begin
@@ -808,34 +821,61 @@ module adm_tb;
     set_lanes(MODE_DISTINCT);
     wait_edges(100);
     ready_required = 1'b1;
-    measure_rate(2000, rate, start_ns, end_ns);
+    measure_rate(2000, rotating_rate, start_ns, end_ns);
     ready_required = 1'b0;
     drain();
-    $display("FIGURE distinct_rate %0.2f", rate);
     // Decisions per ns between the window's first and last observed clk edges are G decisions a second
-    $display("FIGURE distinct_gdesc_per_s %0.3f", real'(window_decisions) / (end_ns - start_ns));
+    rotating_gdesc = real'(window_decisions) / (end_ns - start_ns);
+    $display("FIGURE rotating_bank_rate %0.3f", rotating_rate);
+    $display("FIGURE rotating_bank_gdesc_per_s %0.3f", rotating_gdesc);
     $display("FIGURE latency_cycles %0d", model.primary().max_latency);
-    if (rate < 4.0)
-      fail($sformatf("distinct rate %0.3f below 4", rate));
+    if (rotating_rate < 4.0)
+      fail($sformatf("distinct rate %0.3f below 4", rotating_rate));
     if (model.primary().max_latency > LATENCY_LIMIT)
       fail($sformatf("latency %0d above the specification's %0d", model.primary().max_latency, LATENCY_LIMIT));
     if (model.primary().epoch_advances < 20)
       fail("too few epoch advances during the distinct run");
 
-    phase("lane i on flow bank i and queue bank i, EPOCH_LEN 256, a tick every 4 cycles");
-    apb_write_register(12'h000, 32'd256);
-    tick_period = 4;
+    phase($sformatf("lane i on flow bank i and queue bank i, EPOCH_LEN %0d, a tick every %0d cycles",
+                    FIXED_EPOCH_TICKS, FIXED_TICK_CYCLES));
+    apb_write_register(12'h000, 32'(FIXED_EPOCH_TICKS));
+    tick_period = FIXED_TICK_CYCLES;
     clear_measurements();
+    decisions_before = port_decisions;
     set_lanes(MODE_FIXED);
-    wait_edges(200);
-    measure_rate(3000, rate, start_ns, end_ns);
+    wait_edges(300);
+    advances_before = model.primary().epoch_advances;
+    measure_rate(FIXED_EPOCHS * FIXED_EPOCH_TICKS * FIXED_TICK_CYCLES, fixed_rate, start_ns, end_ns);
+    advances = model.primary().epoch_advances - advances_before;
+    fixed_gdesc = real'(window_decisions) / (end_ns - start_ns);
     drain();
-    $display("FIGURE fixed_bank_rate %0.3f", rate);
-    $display("FIGURE fixed_bank_epoch_ticks 256");
-    $display("FIGURE fixed_bank_tick_cycles 4");
+    $display("FIGURE fixed_bank_rate %0.3f", fixed_rate);
+    $display("FIGURE fixed_bank_gdesc_per_s %0.3f", fixed_gdesc);
+    $display("FIGURE fixed_bank_epoch_ticks %0d", FIXED_EPOCH_TICKS);
+    $display("FIGURE fixed_bank_tick_cycles %0d", FIXED_TICK_CYCLES);
+    $display("FIGURE fixed_bank_window_epochs %0d", FIXED_EPOCHS);
+    $display("FIGURE fixed_bank_epoch_advances %0d", advances);
     $display("FIGURE fixed_bank_latency_cycles %0d", model.primary().max_latency);
     if (model.primary().forced_flow_sweeps == 0)
       fail("no forced sweep visit in the fixed-bank case");
+
+    // A lane on a bank that never idles loses at most one pick slot for each sweep visit that its flow bank and
+    // its queue bank owe in an epoch
+    fixed_bound = 4.0 * (1.0 - real'(EPOCH_SWEEP_VISITS) / real'(FIXED_EPOCH_TICKS * FIXED_TICK_CYCLES));
+    $display("FIGURE fixed_bank_rate_bound %0.3f", fixed_bound);
+    if (fixed_rate < fixed_bound)
+      fail($sformatf("fixed-bank rate %0.4f below %0.4f: a lane on a bank that never idles may lose only one pick slot for each of the %0d sweep visits its flow bank and queue bank owe in an epoch of %0d cycles",
+                     fixed_rate, fixed_bound, EPOCH_SWEEP_VISITS,
+                     FIXED_EPOCH_TICKS * FIXED_TICK_CYCLES));
+    if (port_decisions - decisions_before != accepted_sum())
+      fail($sformatf("fixed-bank case: %0d descriptors accepted and %0d decided", accepted_sum(),
+                     port_decisions - decisions_before));
+    if (model.primary().max_latency > LATENCY_LIMIT)
+      fail($sformatf("fixed-bank latency %0d above %0d", model.primary().max_latency, LATENCY_LIMIT));
+
+    // The distinct-bank figures are the lower of the two cases
+    $display("FIGURE distinct_rate %0.3f", (fixed_rate < rotating_rate) ? fixed_rate : rotating_rate);
+    $display("FIGURE distinct_gdesc_per_s %0.3f", (fixed_gdesc < rotating_gdesc) ? fixed_gdesc : rotating_gdesc);
   endtask
 
   task automatic test_hot_queue();
