@@ -465,7 +465,7 @@
    localparam int INIT_MIN = 128;
    localparam int INIT_LIMIT = 400;
    localparam int LATENCY_LIMIT = 20;
-@@ -106,6 +118,22 @@
+@@ -114,6 +126,22 @@
    bit core_reset_request;
    bit [3:0] first_transfer;
    longint unsigned random_state;
@@ -488,7 +488,7 @@
  
    // Observed clock edges and the resets placed against them
    longint pclk_rises;
-@@ -178,10 +206,31 @@
+@@ -187,10 +215,31 @@
    always @(posedge pclk) begin
      pclk_rises++;
      pclk_rise_time = $realtime;
@@ -521,7 +521,7 @@
    always @(posedge rst_n)
      core_release_pclk = pclk_rises;
  
-@@ -394,6 +443,14 @@
+@@ -403,6 +452,14 @@
          fail($sformatf("bench: lanes %b offered no descriptor in the first cycle after presetn rose", ~desc_valid));
      end
      if (!rst_n) begin
@@ -536,7 +536,7 @@
        if (ready != 4'd0)
          fail($sformatf("desc_ready %b during core reset", ready));
        if (seen_valid != 4'd0)
-@@ -406,11 +463,18 @@
+@@ -415,11 +472,18 @@
        model.core_reset();
        return;
      end
@@ -555,7 +555,7 @@
      if (!core_ready) begin
        if (ready != 4'd0) begin
          core_ready = 1'b1;
-@@ -541,22 +605,40 @@
+@@ -552,22 +616,40 @@
      rst_n = 1'b1;
    endtask
  
@@ -599,7 +599,7 @@
        presetn = 1'b1;
        apb_release_time = $realtime;
      end
-@@ -566,10 +648,40 @@
+@@ -577,10 +659,40 @@
      apb_addr = address;
      apb_wdata = write ? data : random32();
      setup_time = at_once ? pclk_rise_time + PCLK_PERIOD : $realtime + PCLK_PERIOD / 2.0;
@@ -641,7 +641,7 @@
      @(negedge pclk);
      apb_enable = 1'b1;
      cycles = 0;
-@@ -577,7 +689,7 @@
+@@ -588,7 +700,7 @@
        cycles++;
        #(PCLK_PERIOD / 2.0 - 2.0 * PCLK_LEAD / 2.0);
        if (reset_at == cycles) begin
@@ -650,7 +650,7 @@
          aborted = 1'b1;
        end
        #(PCLK_LEAD / 2.0);
-@@ -604,6 +716,7 @@
+@@ -615,6 +727,7 @@
      apb_sel = 1'b0;
      apb_enable = 1'b0;
      apb_write = 1'b0;
@@ -658,7 +658,7 @@
      if (release_reset && setup_pclk != apb_release_pclk + 1)
        fail($sformatf("the access after the APB reset took its setup phase %0d pclk edges after presetn rose, not on the first",
                       setup_pclk - apb_release_pclk));
-@@ -612,8 +725,6 @@
+@@ -623,8 +736,6 @@
      if (aborted) begin
        if (write)
          model.write_abandon($realtime + 3.0 * PCLK_PERIOD);
@@ -667,7 +667,7 @@
        return;
      end
      // Allow either answer within three pclk cycles of a core reset or of initialization done, because the
-@@ -632,15 +743,22 @@
+@@ -643,15 +754,22 @@
          fail($sformatf("read of %03h with apb_slverr returned %08h", address, read_data));
        if (write)
          model.write_abandon(done_time);
@@ -693,7 +693,7 @@
      end
    endtask
  
-@@ -674,6 +792,94 @@
+@@ -685,6 +803,94 @@
        apb_read_register(12'(12'h010 + 4 * l), value);
    endtask
  
@@ -788,7 +788,7 @@
    // Poll STATUS until the bridge stops answering with an error
    task automatic status_after_init();
      bit [31:0] read_data;
-@@ -930,6 +1136,9 @@
+@@ -1091,6 +1297,9 @@
          wait_edges(30);
          apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted);
          apb_transfer(1'b1, 12'h000, 32'd5, read_data, error, aborted);
@@ -798,7 +798,7 @@
          @(posedge rst_n);
          phase("access on the first pclk edge after rst_n rises");
          apb_transfer(1'b0, 12'h010, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
-@@ -995,6 +1204,72 @@
+@@ -1156,6 +1365,72 @@
      wait_edges(300);
      drain();
      read_drop_counts();
@@ -871,7 +871,7 @@
    endtask
  
    task automatic test_reset_apb();
-@@ -1053,6 +1328,84 @@
+@@ -1221,6 +1496,84 @@
      read_drop_counts();
      if (model.primary().queue_drops[77] == 0)
        fail("no drop on queue 77 after its threshold was lowered");
@@ -956,7 +956,7 @@
    endtask
  
    task automatic test_apb();
-@@ -1149,6 +1502,77 @@
+@@ -1317,6 +1670,77 @@
      read_drop_counts();
      if (model.primary().epoch_advances < 5)
        fail("the epoch hardly advanced");
@@ -1034,7 +1034,7 @@
    endtask
  
    task automatic test_epoch();
-@@ -1476,6 +1900,10 @@
+@@ -1644,6 +2068,10 @@
      pclk_rises = 0;
      pclk_rise_time = 0.0;
      setup_pclk = -1;
@@ -1045,7 +1045,7 @@
      core_release_pclk = -1;
      apb_release_pclk = -1;
      judging = 1'b0;
-@@ -1495,6 +1923,11 @@
+@@ -1663,6 +2091,11 @@
      port_decisions = 0;
      window_decisions = 0;
      ready_required = 1'b0;
@@ -1057,7 +1057,7 @@
      hot_queue = -1;
      one_bank = 0;
      heavy_hash = 32'd0;
-@@ -1517,6 +1950,9 @@
+@@ -1685,6 +2118,9 @@
        accepted_total[l] = 0;
        ready_low_run[l] = 0;
        ready_low_longest[l] = 0;
@@ -1067,7 +1067,7 @@
      end
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1583,6 +2019,7 @@
+@@ -1751,6 +2187,7 @@
      phase("drain and final checks");
      drain();
      wait_edges(30);
