@@ -23,7 +23,6 @@ module adm_tb;
   localparam int EPOCH_SWEEP_VISITS = 15;
   localparam int INIT_EDGES = 134;
   localparam int INIT_END_SWEEP = 10;
-  localparam int INIT_END_ROTATIONS [3] = '{0, 5, 6};
   localparam int FAIR_LATENCY_LIMIT = 48;
   localparam int FAIR_READY_LIMIT = 8;
   localparam real TWO_HOT_RATE = 3.42;
@@ -959,6 +958,7 @@ module adm_tb;
     bit [11:0] address [$];
     bit writes [$];
     bit [31:0] data [$];
+    int kinds [7];
     int threshold_queues [$];
     bit threshold_made [$];
     int drops_before [$];
@@ -975,22 +975,24 @@ module adm_tb;
     int queue;
     string what;
 
-    // Choose the accesses of this round
-    for (int i = 0; i < 7; i++) begin
-      case ((i + round) % 7)
-        0: begin writes.push_back(1'b0); address.push_back(12'h000); data.push_back(32'd0); end
-        1: begin writes.push_back(1'b0); address.push_back(12'h004); data.push_back(32'd0); end
-        2: begin writes.push_back(1'b0); address.push_back(12'(12'h010 + 4 * (i % 4))); data.push_back(32'd0); end
-        3: begin writes.push_back(1'b1); address.push_back(12'h000); data.push_back(32'(16'h0100 + 16 * round + i)); end
-        4: begin
+    // Choose the accesses: 0 EPOCH_LEN, 1 STATUS, 2 DROP_COUNT0, 3 DROP_COUNT1, 4 THRESHOLD, plus 10 for a write.
+    // Where the sweep meets the end of the drain as core ready crosses, the fourth access is answered there, so
+    // round 0 puts an EPOCH_LEN write in that place and a THRESHOLD write two later, and round 1 a DROP_COUNT
+    // read and an EPOCH_LEN write two later.
+    kinds = (round == 0) ? '{0, 1, 2, 10, 1, 14, 0} : '{1, 0, 14, 2, 1, 10, 3};
+    foreach (kinds[i]) begin
+      writes.push_back(kinds[i] >= 10);
+      case (kinds[i] % 10)
+        0: address.push_back(12'h000);
+        1: address.push_back(12'h004);
+        2: address.push_back(12'h010);
+        3: address.push_back(12'h014);
+        default: begin
           queue = 100 + 7 * i + 50 * round;
-          writes.push_back(1'b1);
           address.push_back(12'(12'h800 + 4 * queue));
-          data.push_back(32'd0);
         end
-        5: begin writes.push_back(1'b0); address.push_back(12'h004); data.push_back(32'd0); end
-        default: begin writes.push_back(1'b0); address.push_back(12'h000); data.push_back(32'd0); end
       endcase
+      data.push_back((kinds[i] == 10) ? 32'(16'h0100 + 16 * round + i) : 32'd0);
     end
 
     // Reset both domains, the APB reset inside the core reset
@@ -1164,11 +1166,9 @@ module adm_tb;
     bit aborted;
     int idle_cycles;
     phase("APB reset over a core reset, presetn rising in each of the last pclk cycles of initialization");
-    // Rotate the accesses so that an EPOCH_LEN write, a STATUS read and a DROP_COUNT read each meet the end of the
-    // drain, with writes two accesses later
-    foreach (INIT_END_ROTATIONS[r])
+    for (int round = 0; round < 2; round++)
       for (int ahead = INIT_END_SWEEP; ahead >= 1; ahead--)
-        init_end_accesses(ahead, INIT_END_ROTATIONS[r]);
+        init_end_accesses(ahead, round);
 
     phase("traffic with EPOCH_LEN 40");
     apb_write_register(12'h000, 32'd40);

@@ -465,7 +465,7 @@
    localparam int INIT_MIN = 128;
    localparam int INIT_LIMIT = 400;
    localparam int LATENCY_LIMIT = 20;
-@@ -114,6 +126,22 @@
+@@ -113,6 +125,22 @@
    bit core_reset_request;
    bit [3:0] first_transfer;
    longint unsigned random_state;
@@ -488,7 +488,7 @@
  
    // Observed clock edges and the resets placed against them
    longint pclk_rises;
-@@ -187,10 +215,31 @@
+@@ -186,10 +214,31 @@
    always @(posedge pclk) begin
      pclk_rises++;
      pclk_rise_time = $realtime;
@@ -521,7 +521,7 @@
    always @(posedge rst_n)
      core_release_pclk = pclk_rises;
  
-@@ -403,6 +452,14 @@
+@@ -402,6 +451,14 @@
          fail($sformatf("bench: lanes %b offered no descriptor in the first cycle after presetn rose", ~desc_valid));
      end
      if (!rst_n) begin
@@ -536,7 +536,7 @@
        if (ready != 4'd0)
          fail($sformatf("desc_ready %b during core reset", ready));
        if (seen_valid != 4'd0)
-@@ -415,11 +472,18 @@
+@@ -414,11 +471,18 @@
        model.core_reset();
        return;
      end
@@ -555,7 +555,7 @@
      if (!core_ready) begin
        if (ready != 4'd0) begin
          core_ready = 1'b1;
-@@ -552,22 +616,40 @@
+@@ -551,22 +615,40 @@
      rst_n = 1'b1;
    endtask
  
@@ -599,7 +599,7 @@
        presetn = 1'b1;
        apb_release_time = $realtime;
      end
-@@ -577,10 +659,40 @@
+@@ -576,10 +658,40 @@
      apb_addr = address;
      apb_wdata = write ? data : random32();
      setup_time = at_once ? pclk_rise_time + PCLK_PERIOD : $realtime + PCLK_PERIOD / 2.0;
@@ -641,7 +641,7 @@
      @(negedge pclk);
      apb_enable = 1'b1;
      cycles = 0;
-@@ -588,7 +700,7 @@
+@@ -587,7 +699,7 @@
        cycles++;
        #(PCLK_PERIOD / 2.0 - 2.0 * PCLK_LEAD / 2.0);
        if (reset_at == cycles) begin
@@ -650,7 +650,7 @@
          aborted = 1'b1;
        end
        #(PCLK_LEAD / 2.0);
-@@ -615,6 +727,7 @@
+@@ -614,6 +726,7 @@
      apb_sel = 1'b0;
      apb_enable = 1'b0;
      apb_write = 1'b0;
@@ -658,7 +658,7 @@
      if (release_reset && setup_pclk != apb_release_pclk + 1)
        fail($sformatf("the access after the APB reset took its setup phase %0d pclk edges after presetn rose, not on the first",
                       setup_pclk - apb_release_pclk));
-@@ -623,8 +736,6 @@
+@@ -622,8 +735,6 @@
      if (aborted) begin
        if (write)
          model.write_abandon($realtime + 3.0 * PCLK_PERIOD);
@@ -667,7 +667,7 @@
        return;
      end
      // Allow either answer within three pclk cycles of a core reset or of initialization done, because the
-@@ -643,15 +754,22 @@
+@@ -642,15 +753,22 @@
          fail($sformatf("read of %03h with apb_slverr returned %08h", address, read_data));
        if (write)
          model.write_abandon(done_time);
@@ -693,7 +693,7 @@
      end
    endtask
  
-@@ -685,6 +803,94 @@
+@@ -684,6 +802,94 @@
        apb_read_register(12'(12'h010 + 4 * l), value);
    endtask
  
@@ -788,7 +788,7 @@
    // Poll STATUS until the bridge stops answering with an error
    task automatic status_after_init();
      bit [31:0] read_data;
-@@ -1091,6 +1297,9 @@
+@@ -1093,6 +1299,9 @@
          wait_edges(30);
          apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted);
          apb_transfer(1'b1, 12'h000, 32'd5, read_data, error, aborted);
@@ -798,7 +798,7 @@
          @(posedge rst_n);
          phase("access on the first pclk edge after rst_n rises");
          apb_transfer(1'b0, 12'h010, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
-@@ -1156,6 +1365,72 @@
+@@ -1158,6 +1367,72 @@
      wait_edges(300);
      drain();
      read_drop_counts();
