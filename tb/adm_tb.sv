@@ -979,7 +979,10 @@ module adm_tb;
     // Where the sweep meets the end of the drain as core ready crosses, the fourth access is answered there, so
     // round 0 puts an EPOCH_LEN write in that place and a THRESHOLD write two later, and round 1 a DROP_COUNT
     // read and an EPOCH_LEN write two later.
-    kinds = (round == 0) ? '{0, 1, 2, 10, 1, 14, 0} : '{1, 0, 14, 2, 1, 10, 3};
+    if (round == 0)
+      kinds = '{0, 1, 2, 10, 1, 14, 0};
+    else
+      kinds = '{1, 0, 14, 2, 1, 10, 3};
     foreach (kinds[i]) begin
       writes.push_back(kinds[i] >= 10);
       case (kinds[i] % 10)

@@ -788,7 +788,7 @@
    // Poll STATUS until the bridge stops answering with an error
    task automatic status_after_init();
      bit [31:0] read_data;
-@@ -1093,6 +1299,9 @@
+@@ -1096,6 +1302,9 @@
          wait_edges(30);
          apb_transfer(1'b0, 12'h004, 32'd0, read_data, error, aborted);
          apb_transfer(1'b1, 12'h000, 32'd5, read_data, error, aborted);
@@ -798,7 +798,7 @@
          @(posedge rst_n);
          phase("access on the first pclk edge after rst_n rises");
          apb_transfer(1'b0, 12'h010, 32'd0, read_data, error, aborted, 0, 1'b0, 1'b1);
-@@ -1158,6 +1367,72 @@
+@@ -1161,6 +1370,72 @@
      wait_edges(300);
      drain();
      read_drop_counts();
@@ -871,7 +871,7 @@
    endtask
  
    task automatic test_reset_apb();
-@@ -1221,6 +1496,84 @@
+@@ -1224,6 +1499,84 @@
      read_drop_counts();
      if (model.primary().queue_drops[77] == 0)
        fail("no drop on queue 77 after its threshold was lowered");
@@ -956,7 +956,7 @@
    endtask
  
    task automatic test_apb();
-@@ -1317,6 +1670,77 @@
+@@ -1320,6 +1673,77 @@
      read_drop_counts();
      if (model.primary().epoch_advances < 5)
        fail("the epoch hardly advanced");
@@ -1034,7 +1034,7 @@
    endtask
  
    task automatic test_epoch();
-@@ -1644,6 +2068,10 @@
+@@ -1647,6 +2071,10 @@
      pclk_rises = 0;
      pclk_rise_time = 0.0;
      setup_pclk = -1;
@@ -1045,7 +1045,7 @@
      core_release_pclk = -1;
      apb_release_pclk = -1;
      judging = 1'b0;
-@@ -1663,6 +2091,11 @@
+@@ -1666,6 +2094,11 @@
      port_decisions = 0;
      window_decisions = 0;
      ready_required = 1'b0;
@@ -1057,7 +1057,7 @@
      hot_queue = -1;
      one_bank = 0;
      heavy_hash = 32'd0;
-@@ -1685,6 +2118,9 @@
+@@ -1688,6 +2121,9 @@
        accepted_total[l] = 0;
        ready_low_run[l] = 0;
        ready_low_longest[l] = 0;
@@ -1067,7 +1067,7 @@
      end
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1751,6 +2187,7 @@
+@@ -1754,6 +2190,7 @@
      phase("drain and final checks");
      drain();
      wait_edges(30);
