@@ -16,6 +16,13 @@ module adm_tb;
   localparam int INIT_MIN = 128;
   localparam int INIT_LIMIT = 400;
   localparam int LATENCY_LIMIT = 20;
+  localparam int FIXED_EPOCH_TICKS = 256;
+  localparam int FIXED_TICK_CYCLES = 4;
+  localparam int FIXED_EPOCHS = 8;
+  // Sweep visits owed in every epoch: 10 by each flow bank and 5 by each queue bank
+  localparam int EPOCH_SWEEP_VISITS = 15;
+  localparam int INIT_EDGES = 134;
+  localparam int INIT_END_SWEEP = 10;
   localparam int FAIR_LATENCY_LIMIT = 48;
   localparam int FAIR_READY_LIMIT = 8;
   localparam real TWO_HOT_RATE = 3.42;
@@ -152,6 +159,7 @@ module adm_tb;
   int ready_low_longest [LANES];
   bit ready_required;
   int apb_last_cycles;
+  string decision_rule;
 
   // Clocks
   initial begin
@@ -442,6 +450,8 @@ module adm_tb;
       if (first_ready_edge >= 0 && has_text(model.failure, $sformatf("accepted at edge %0d)", first_ready_edge)))
         fail($sformatf("a descriptor taken on the first edge with desc_ready high after the core reset (edge %0d) was not decided like any other",
                        first_ready_edge));
+      if (decision_rule != "")
+        fail(decision_rule);
       fail($sformatf("model mismatch: %s", model.failure));
       finish_bench();
     end
@@ -782,6 +792,14 @@ module adm_tb;
     real rate;
     real start_ns;
     real end_ns;
+    real rotating_rate;
+    real rotating_gdesc;
+    real fixed_rate;
+    real fixed_gdesc;
+    real fixed_bound;
+    longint decisions_before;
+    longint advances_before;
+    longint advances;
     phase("thresholds on the queues in use");
     queue_spread = 2;
     for (int j = 0; j < QUEUE_BANKS; j++) begin
@@ -802,34 +820,61 @@ module adm_tb;
     set_lanes(MODE_DISTINCT);
     wait_edges(100);
     ready_required = 1'b1;
-    measure_rate(2000, rate, start_ns, end_ns);
+    measure_rate(2000, rotating_rate, start_ns, end_ns);
     ready_required = 1'b0;
     drain();
-    $display("FIGURE distinct_rate %0.2f", rate);
     // Decisions per ns between the window's first and last observed clk edges are G decisions a second
-    $display("FIGURE distinct_gdesc_per_s %0.3f", real'(window_decisions) / (end_ns - start_ns));
+    rotating_gdesc = real'(window_decisions) / (end_ns - start_ns);
+    $display("FIGURE rotating_bank_rate %0.3f", rotating_rate);
+    $display("FIGURE rotating_bank_gdesc_per_s %0.3f", rotating_gdesc);
     $display("FIGURE latency_cycles %0d", model.primary().max_latency);
-    if (rate < 4.0)
-      fail($sformatf("distinct rate %0.3f below 4", rate));
+    if (rotating_rate < 4.0)
+      fail($sformatf("distinct rate %0.3f below 4", rotating_rate));
     if (model.primary().max_latency > LATENCY_LIMIT)
       fail($sformatf("latency %0d above the specification's %0d", model.primary().max_latency, LATENCY_LIMIT));
     if (model.primary().epoch_advances < 20)
       fail("too few epoch advances during the distinct run");
 
-    phase("lane i on flow bank i and queue bank i, EPOCH_LEN 256, a tick every 4 cycles");
-    apb_write_register(12'h000, 32'd256);
-    tick_period = 4;
+    phase($sformatf("lane i on flow bank i and queue bank i, EPOCH_LEN %0d, a tick every %0d cycles",
+                    FIXED_EPOCH_TICKS, FIXED_TICK_CYCLES));
+    apb_write_register(12'h000, 32'(FIXED_EPOCH_TICKS));
+    tick_period = FIXED_TICK_CYCLES;
     clear_measurements();
+    decisions_before = port_decisions;
     set_lanes(MODE_FIXED);
-    wait_edges(200);
-    measure_rate(3000, rate, start_ns, end_ns);
+    wait_edges(300);
+    advances_before = model.primary().epoch_advances;
+    measure_rate(FIXED_EPOCHS * FIXED_EPOCH_TICKS * FIXED_TICK_CYCLES, fixed_rate, start_ns, end_ns);
+    advances = model.primary().epoch_advances - advances_before;
+    fixed_gdesc = real'(window_decisions) / (end_ns - start_ns);
     drain();
-    $display("FIGURE fixed_bank_rate %0.3f", rate);
-    $display("FIGURE fixed_bank_epoch_ticks 256");
-    $display("FIGURE fixed_bank_tick_cycles 4");
+    $display("FIGURE fixed_bank_rate %0.3f", fixed_rate);
+    $display("FIGURE fixed_bank_gdesc_per_s %0.3f", fixed_gdesc);
+    $display("FIGURE fixed_bank_epoch_ticks %0d", FIXED_EPOCH_TICKS);
+    $display("FIGURE fixed_bank_tick_cycles %0d", FIXED_TICK_CYCLES);
+    $display("FIGURE fixed_bank_window_epochs %0d", FIXED_EPOCHS);
+    $display("FIGURE fixed_bank_epoch_advances %0d", advances);
     $display("FIGURE fixed_bank_latency_cycles %0d", model.primary().max_latency);
     if (model.primary().forced_flow_sweeps == 0)
       fail("no forced sweep visit in the fixed-bank case");
+
+    // A lane on a bank that never idles loses at most one pick slot for each sweep visit that its flow bank and
+    // its queue bank owe in an epoch
+    fixed_bound = 4.0 * (1.0 - real'(EPOCH_SWEEP_VISITS) / real'(FIXED_EPOCH_TICKS * FIXED_TICK_CYCLES));
+    $display("FIGURE fixed_bank_rate_bound %0.3f", fixed_bound);
+    if (fixed_rate < fixed_bound)
+      fail($sformatf("fixed-bank rate %0.4f below %0.4f: a lane on a bank that never idles may lose only one pick slot for each of the %0d sweep visits its flow bank and queue bank owe in an epoch of %0d cycles",
+                     fixed_rate, fixed_bound, EPOCH_SWEEP_VISITS,
+                     FIXED_EPOCH_TICKS * FIXED_TICK_CYCLES));
+    if (port_decisions - decisions_before != accepted_sum())
+      fail($sformatf("fixed-bank case: %0d descriptors accepted and %0d decided", accepted_sum(),
+                     port_decisions - decisions_before));
+    if (model.primary().max_latency > LATENCY_LIMIT)
+      fail($sformatf("fixed-bank latency %0d above %0d", model.primary().max_latency, LATENCY_LIMIT));
+
+    // The distinct-bank figures are the lower of the two cases
+    $display("FIGURE distinct_rate %0.3f", (fixed_rate < rotating_rate) ? fixed_rate : rotating_rate);
+    $display("FIGURE distinct_gdesc_per_s %0.3f", (fixed_gdesc < rotating_gdesc) ? fixed_gdesc : rotating_gdesc);
   endtask
 
   task automatic test_hot_queue();
@@ -904,6 +949,127 @@ module adm_tb;
       fail("no drop on one of the two hot queues");
     drain();
     read_drop_counts();
+  endtask
+
+  // Core reset with an APB reset over it. presetn rises before_ready pclk cycles ahead of the last pclk edge
+  // before initialization ends, placed from the observed edges, and the accesses follow back to back from the
+  // first pclk edge after it rises.
+  task automatic init_end_accesses(int before_ready, int round);
+    bit [11:0] address [$];
+    bit writes [$];
+    bit [31:0] data [$];
+    int kinds [7];
+    int threshold_queues [$];
+    bit threshold_made [$];
+    int drops_before [$];
+    bit [15:0] epoch_length;
+    real first_rise;
+    real period_seen;
+    real ready_time;
+    real ready_seen;
+    longint release_rise;
+    bit [31:0] read_data;
+    bit error;
+    bit aborted;
+    int errors_before;
+    int queue;
+    string what;
+
+    // Choose the accesses: 0 EPOCH_LEN, 1 STATUS, 2 DROP_COUNT0, 3 DROP_COUNT1, 4 THRESHOLD, plus 10 for a write.
+    // Where the sweep meets the end of the drain as core ready crosses, the fourth access is answered there, so
+    // round 0 puts an EPOCH_LEN write in that place and a THRESHOLD write two later, and round 1 a DROP_COUNT
+    // read and an EPOCH_LEN write two later.
+    if (round == 0)
+      kinds = '{0, 1, 2, 10, 1, 14, 0};
+    else
+      kinds = '{1, 0, 14, 2, 1, 10, 3};
+    foreach (kinds[i]) begin
+      writes.push_back(kinds[i] >= 10);
+      case (kinds[i] % 10)
+        0: address.push_back(12'h000);
+        1: address.push_back(12'h004);
+        2: address.push_back(12'h010);
+        3: address.push_back(12'h014);
+        default: begin
+          queue = 100 + 7 * i + 50 * round;
+          address.push_back(12'(12'h800 + 4 * queue));
+        end
+      endcase
+      data.push_back((kinds[i] == 10) ? 32'(16'h0100 + 16 * round + i) : 32'd0);
+    end
+
+    // Reset both domains, the APB reset inside the core reset
+    tick_period = 0;
+    core_reset_request = 1'b1;
+    while (core_reset_request)
+      @(posedge clk);
+    core_change_time = $realtime;
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_edges(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // Count the clk edges from the release
+    @(posedge clk);
+    first_rise = $realtime;
+    @(posedge clk);
+    period_seen = $realtime - first_rise;
+    ready_time = first_rise + real'(INIT_EDGES - 1) * period_seen;
+    release_rise = pclk_rises + longint'($floor((ready_time - pclk_rise_time) / PCLK_PERIOD)) - before_ready;
+    fork
+      begin
+        wait (desc_ready != 4'd0);
+        ready_seen = $realtime;
+      end
+    join_none
+    while (pclk_rises < release_rise - 1)
+      @(posedge pclk);
+    @(negedge pclk);
+    phase($sformatf("presetn rises %0d pclk cycles before initialization ends, then %0d accesses back to back",
+                    before_ready, address.size()));
+
+    // Run the accesses and judge each one
+    epoch_length = 16'd1024;
+    for (int i = 0; i < address.size(); i++) begin
+      errors_before = errors;
+      what = $sformatf("%s of %03h", writes[i] ? "write" : "read", address[i]);
+      apb_transfer(writes[i], address[i], data[i], read_data, error, aborted, 0, i == 0, 1'b1);
+      if (errors != errors_before)
+        fail($sformatf("access %0d (%s) after presetn rose %0d pclk cycles before initialization ended: accesses are handled one at a time in order, and each completes with its own answer",
+                       i + 1, what, before_ready));
+      if (writes[i] && !error && address[i] == 12'h000)
+        epoch_length = data[i][15:0];
+      if (writes[i] && address[i] >= 12'h800) begin
+        threshold_queues.push_back(int'((address[i] - 12'h800) >> 2));
+        threshold_made.push_back(!error);
+      end
+    end
+    if (ready_seen == 0.0 || ready_seen > ready_time + period_seen / 2.0 || ready_seen < ready_time - period_seen / 2.0)
+      fail($sformatf("bench: desc_ready rose at %0.3f ns, not on the %0dth clk edge after the core reset at %0.3f ns",
+                     ready_seen, INIT_EDGES, ready_time));
+    wait_core_ready();
+
+    // An access that ends with apb_slverr was never captured, and one that ends without it was done
+    apb_read_register(12'h000, read_data);
+    if (read_data != {16'd0, epoch_length})
+      fail($sformatf("EPOCH_LEN reads %0d after the accesses at the end of initialization, expected %0d: a write that ends with apb_slverr is never made, and one that ends without it is made",
+                     read_data, epoch_length));
+    decision_rule = "a descriptor on a queue whose THRESHOLD write ended at the end of initialization was not decided by that write's outcome: a write that ends with apb_slverr is never made, and one that ends without it is made";
+    set_lanes(MODE_SCRIPT);
+    foreach (threshold_queues[t])
+      drops_before.push_back(model.primary().queue_drops[threshold_queues[t]]);
+    foreach (threshold_queues[t])
+      for (int l = 0; l < LANES; l++)
+        script[l].push_back(make_descriptor(hash_in_bank((4 * t + l) % FLOW_BANKS), 9'(threshold_queues[t]),
+                                            random_length()));
+    drain();
+    decision_rule = "";
+    foreach (threshold_queues[t])
+      if ((model.primary().queue_drops[threshold_queues[t]] != drops_before[t]) != threshold_made[t])
+        fail($sformatf("THRESHOLD write of 0 to queue %0d ended %s apb_slverr, and %0d descriptors on it were dropped: a write that ends with apb_slverr is never made, and one that ends without it is made",
+                       threshold_queues[t], threshold_made[t] ? "without" : "with",
+                       model.primary().queue_drops[threshold_queues[t]] - drops_before[t]));
   endtask
 
   task automatic test_reset_core();
@@ -1002,6 +1168,11 @@ module adm_tb;
     bit error;
     bit aborted;
     int idle_cycles;
+    phase("APB reset over a core reset, presetn rising in each of the last pclk cycles of initialization");
+    for (int round = 0; round < 2; round++)
+      for (int ahead = INIT_END_SWEEP; ahead >= 1; ahead--)
+        init_end_accesses(ahead, round);
+
     phase("traffic with EPOCH_LEN 40");
     apb_write_register(12'h000, 32'd40);
     build_flows(512, -1);
