@@ -1106,9 +1106,11 @@ bench-bad-$(1): $(BENCH_SRC)/patched
 		design["clocks"][0]["period_ns"] = design["clocks"][0]["target_ns"] = float(sys.argv[6]); \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' \
 		$(BENCH_DESIGN) $(BENCH_BAD)/$(1)/design.json $(BENCH_SRC)/ $(BENCH_BAD)/$(1)/ +test=$(4) $(5)
-	cp $(BENCH_BAD)/$(1)/$(2) $(BENCH_BAD)/$(1)/unchanged
-	sed -i -f tests/cases/$(3).sed $(BENCH_BAD)/$(1)/$(2)
-	! cmp -s $(BENCH_BAD)/$(1)/unchanged $(BENCH_BAD)/$(1)/$(2)
+	for file in $(2); do \
+		cp $(BENCH_BAD)/$(1)/$$$$file $(BENCH_BAD)/$(1)/unchanged; \
+		sed -i -f tests/cases/$(3).sed $(BENCH_BAD)/$(1)/$$$$file; \
+		! cmp -s $(BENCH_BAD)/$(1)/unchanged $(BENCH_BAD)/$(1)/$$$$file || exit 1; \
+	done
 	sed 's#^design = .*#design = "$(BENCH_BAD)/$(1)/design.json"#' $(BENCH_CONFIG) > $(BENCH_BAD)/$(1)/$(GRADE).toml
 	@echo "bench-bad-$(1): running +test=$(4) at $(5) ns with $(2) changed by tests/cases/$(3).sed"
 	! signoff run $(BENCH_BAD)/$(1)/$(GRADE).toml --only bench --out $(BENCH_BAD)/$(1)/signoff -j 4 \
@@ -1123,8 +1125,10 @@ bench-bad-sim-$(1): $(BENCH_SRC)/patched
 	rm -rf $(BENCH_BAD_SIM)/$(1)
 	mkdir -p $(BENCH_BAD_SIM)/$(1)
 	cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_BAD_SIM)/$(1)/
-	sed -i -f tests/cases/$(3).sed $(BENCH_BAD_SIM)/$(1)/$(2)
-	! cmp -s $(BENCH_SRC)/$(2) $(BENCH_BAD_SIM)/$(1)/$(2)
+	for file in $(2); do \
+		sed -i -f tests/cases/$(3).sed $(BENCH_BAD_SIM)/$(1)/$$$$file; \
+		! cmp -s $(BENCH_SRC)/$$$$file $(BENCH_BAD_SIM)/$(1)/$$$$file || exit 1; \
+	done
 	$$(call bench_sim_files,$(BENCH_BAD_SIM)/$(1))
 	@echo "bench-bad-sim-$(1): running +test=$(4) at $(5) ns in the simulator with $(2) changed by tests/cases/$(3).sed"
 	! $(BENCH_SIM) $(BENCH_BAD_SIM)/$(1)/files.f +test=$(4) +period_ns=$(5) > $(BENCH_BAD_SIM)/$(1)/run.log 2>&1
@@ -1222,13 +1226,26 @@ $(eval $(call bench_bad,ack-window-ack-kept,rtl/adm_apb.v,ack_window_ack_kept,re
 BENCH_BAD_MESSAGE_ack-window-placement := ^ERROR .*: read across a core reset with a pclk edge in the acknowledge window returned 0 \(slverr 1\), expected the captured [1-9][0-9]*$$
 $(eval $(call bench_bad,ack-window-placement,tb/adm_tb.sv,ack_window_placement,reset_core,0.832))
 
+# Bridge drain that answers a core not ready and moves to P_IDLE in two separate
+# ifs, as released: the access answered with apb_slverr at the end of the drain
+# is still sent to the core, and each later access takes the answer before it
+BENCH_BAD_MESSAGE_bridge-drain-precedence := ^ERROR .*: EPOCH_LEN reads [0-9]+ after the accesses at the end of initialization, expected [0-9]+: a write that ends with apb_slverr is never made
+$(eval $(call bench_bad,bridge-drain-precedence,rtl/adm_apb.v,bridge_drain_precedence,reset_apb,0.832))
+
+# Sweep visits owed twice an epoch and forced after 16 busy cycles, in the
+# design and its model alike, so that a lane on a bank that never idles loses
+# more pick slots than its banks owe visits
+BENCH_BAD_MESSAGE_fixed-bank-sweep-often := ^ERROR .*: fixed-bank rate [0-9.]+ below [0-9.]+: a lane on a bank that never idles may lose only one pick slot
+$(eval $(call bench_bad,fixed-bank-sweep-often,rtl/adm_epoch.v rtl/adm_issue.v tb/adm_model.sv,fixed_bank_sweep_often,distinct,0.832))
+
 # Every bad case of the bench, with the open register-file gate
 BENCH_BAD_TARGETS := bench-bad-core-reset-late-access bench-bad-core-reset-lane-idle bench-bad-lane-ready-late \
 	bench-bad-lane-first-lost bench-bad-status-init-low bench-bad-status-access-late \
 	bench-bad-status-access-after-sample bench-bad-apb-reset-late-access bench-bad-apb-reset-lane-idle \
 	bench-bad-apb-reset-no-capture bench-bad-busy-read-no-loss bench-bad-model-reset-no-loss bench-bad-busy-read-not-cut \
 	bench-bad-drop-edge-late bench-bad-drop-edge-ideal-period bench-bad-drop-edge-ideal-period-reset-core \
-	bench-bad-ack-window-word-reset bench-bad-ack-window-ack-kept bench-bad-ack-window-placement bench-gate-open-1200
+	bench-bad-ack-window-word-reset bench-bad-ack-window-ack-kept bench-bad-ack-window-placement \
+	bench-bad-bridge-drain-precedence bench-bad-fixed-bank-sweep-often bench-gate-open-1200
 
 # Open register-file write gates in the simulator. The register-file model
 # reports the pulse as a simulator error, which fails the run, while the bench
@@ -1247,7 +1264,8 @@ bench-gate-open-sim-1200: $(BENCH_SRC)/patched
 
 # Every test that a case runs, on the unchanged sources, which must pass, so
 # that each case fails by its change alone
-BENCH_SIM_TESTS := reset_core:0.832 reset_core:0.833 reset_core:1.0 reset_apb:0.832 apb:0.832 apb:0.833 workload:0.832
+BENCH_SIM_TESTS := reset_core:0.832 reset_core:0.833 reset_core:1.0 reset_apb:0.832 apb:0.832 apb:0.833 workload:0.832 \
+	distinct:0.832
 bench-sim-clean-1200: $(BENCH_SRC)/patched
 	rm -rf $(BENCH_BAD_SIM)/clean
 	mkdir -p $(BENCH_BAD_SIM)/clean
