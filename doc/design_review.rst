@@ -435,3 +435,41 @@ runs are recorded in ``runs/release_2.2.rst``.
        when it lands later than the first edge after it.
      - ``reset_core`` at 1.0 ns in run b22c_bench_adm; ``make bench-bad-status-access-after-sample`` at 1.0 ns (run
        b22c_place).
+
+Release 2.3, the APB bridge repair
+----------------------------------
+
+Two faults found after release 2.2, one in the bridge of every layout and one in the check of the distinct-bank
+rate, each with its failing case, fix and covering run. The runs are recorded in ``runs/release_2.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - An access answered with ``apb_slverr`` while the bridge drains is sent to the core afterwards. With ``presetn``
+       released about six ``pclk`` cycles before initialization ends and reads back to back from the second edge
+       after, the error answer to read 3 and the drain's move to P_IDLE fall in one cycle, and the later assignment
+       wins. The bridge then takes read 3's access phase as a new access with ``apb_ready_q`` still high, so read 4
+       ends at once with an error and read 5 returns read 3's value. A DROP_COUNT read answered so still clears its
+       counter, and a write answered so is still made.
+     - serious
+     - The error answer takes precedence over the end of the drain, so ``apb_ready_q`` is high only in P_DONE and
+       the bridge never takes a setup phase in a cycle in which it answers. It is an ECO on the 1.0, 1.1 and grade
+       layouts (five cells each).
+     - The ``reset_apb`` run's sweep of ``presetn`` across the last ten ``pclk`` cycles of initialization, on every
+       repaired configuration; its bad case, which undoes the repair.
+   * - 43
+     - The distinct-bank rate was checked only on banks that rotate every cycle, so every bank had idle slots for
+       its sweep visits. With lane i fixed on flow bank i and queue bank i the same run gave 3.977 and reported it
+       with no bound, while the figure that the specification's goal takes read 4.00.
+     - moderate
+     - The figure ``distinct_rate`` (and the grade's ``distinct_gdesc_per_s``) is the lower of the rotating and the
+       fixed case, measured over whole epochs. The fixed case is checked against the plan's bound of 15 lost slots
+       an epoch. The miss of four per cycle stands in ``signoff/pending`` with its figure.
+     - The ``distinct`` run on every repaired configuration; the bad case of the bound.

@@ -4,7 +4,8 @@ Flow and make targets
 The block is built by make from its own checkout and the installed tools. Every layout is rebuilt from the committed
 RTL, constraints and stage scripts: the 1.0 layout from ``rtl/`` and ``flow/``, the 1.1 layout as an ECO on the
 routed 1.0 database, and the 1.2 GHz grade from the 1.1 sources with the grade's own patch, constraints and stage
-scripts. The routed databases, GDS, netlists and SPEF are not committed. The hand-off views are, and the sign-off
+scripts. The delivered layouts are these three with the APB bridge repair, an ECO on each routed database. The
+routed databases, GDS, netlists and SPEF are not committed. The hand-off views are, and the sign-off
 holds them equal to the ones just built. The ASAP7 platform is read from ``$FLOW_HOME/platforms/asap7``.
 
 Folders
@@ -26,11 +27,15 @@ Folders
      - one layout script per stage, with the frozen outline and pin order
    * - ``eco/read_clear/``
      - the release 1.1 patches and ECO scripts
+   * - ``eco/bridge/``
+     - the APB bridge repair: its RTL patch, ECO scripts, make include and the design descriptions of the three
+       repaired levels
    * - ``adm_1200/``
      - the 1.2 GHz grade's RTL patch, constraints, settings and stage scripts
    * - ``views/``
-     - the committed hand-off views of 1.0, with those of 1.1 in ``views/read_clear/`` and those of the grade in
-       ``views/adm_1200/``
+     - the committed hand-off views of 1.0, with those of 1.1 in ``views/read_clear/``, those of the grade in
+       ``views/adm_1200/`` and those of the repaired layouts in ``views/adm_bridge/``, ``views/read_clear_bridge/``
+       and ``views/adm_1200_bridge/``
    * - ``tools/``
      - everything that names the synthesis, place-and-route, simulation and equivalence tools
    * - ``signoff/``
@@ -54,18 +59,20 @@ Test and sign-off
    * - Command
      - What it does
    * - ``bash .ci/run``
-     - the test command: lock, design, bench, coverage and mutant checks of release 1.0 and, on the patched RTL, of
-       release 1.1, the flow through placement with the floorplan check and the early sign-off, equivalence of the
+     - the test command: lock, design, bench, coverage and mutant checks of the repaired 1.0 and 1.1 sources, the
+       1.0 flow through placement with the floorplan check and the early sign-off, equivalence of the
        placed netlist, and the floorplan check on bad inputs, then the 1.2 GHz grade's flow through placement with
        its floorplan check and early sign-off, the equivalence of its placed netlist, and the register-file
-       clock-gate check on its placed database with its bad case, and the grade's lock, design, bench, coverage
-       and mutant checks with the bench's bad cases in the simulator (``make bench-bad-sim``)
-   * - ``bash tb/run.sh``
-     - every testbench run on the RTL
+       clock-gate check on its placed database with its bad case, and the lock, design, bench, coverage and mutant
+       checks of the repaired grade's sources with the bench's bad cases in the simulator (``make bench-bad-sim``)
+   * - ``make bench``
+     - every testbench run on the repaired 1.0 sources (``bash tb/run.sh DIR`` runs them on the ``rtl/`` and ``tb/``
+       of DIR, the checkout itself when DIR is not given)
    * - ``make signoff``
-     - every level from a clean checkout: ``make final``, ``make read-clear`` and ``make adm-1200``, the whole
-       sign-off of ``signoff/adm.toml``, ``signoff/read_clear.toml`` and ``signoff/adm_1200.toml`` one after another
-       (``SIGNOFF_FLAGS=--record`` adds an option to all three), and the own checks of each layout
+     - every level from a clean checkout: ``make final``, ``make read-clear``, ``make adm-1200`` and ``make
+       bridge``, the whole sign-off of ``signoff/adm_bridge.toml``, ``signoff/read_clear_bridge.toml`` and
+       ``signoff/adm_1200_bridge.toml`` one after another (``SIGNOFF_FLAGS=--record`` adds an option to all three),
+       and the own checks of each repaired layout
    * - ``make paths``
      - the worst-path record ``runs/worst_paths.rst`` from a sign-off run folder (``SIGNOFF_OUT``)
    * - ``make paths-1200``
@@ -183,3 +190,29 @@ The 1.2 GHz grade
    * - ``make bench-fine-1200``
      - not a sign-off item: the record of the diagnosis at 0.833 ns, the grade's bench built at 100 fs, where a
        clock of 0.833 ns runs exactly (``make bench-fine-1200-bad`` shows it failing on the 1.0 RTL)
+
+The APB bridge repair
+---------------------
+
+The repair is the same RTL patch on each layout's sources and the same ECO scripts on each routed database. LEVEL is
+``adm_bridge`` (on 1.0), ``read_clear_bridge`` (on 1.1) or ``adm_1200_bridge`` (on the grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Command
+     - What it does
+   * - ``make LEVEL``
+     - the repaired sources, their reference synthesis, the ECO stages on the start's routed database, GDS and views
+       of both modes in ``build/LEVEL``, from a built start folder
+   * - ``make bridge``
+     - all three repaired layouts
+   * - ``make bridge-src``
+     - the repaired sources of all three levels alone, for the benches
+   * - ``make signoff-LEVEL``
+     - ``make LEVEL``, the sign-off of ``signoff/LEVEL.toml`` and the own checks of the repaired layout
+   * - ``make own-checks-LEVEL``
+     - the own checks of the start layout, on the repaired sources and products
+   * - ``make handoff-LEVEL``
+     - the repaired layout's hand-off in ``build/handoff_LEVEL``, compared with ``MANIFEST=FILE`` when given

@@ -405,6 +405,14 @@ own-checks-eco`` runs the view check of both modes and the LEF check on them, an
 1.1 hand-off into ``build/handoff_read_clear``. The outline, pins, pin order and obstructions of 1.1 are those of
 1.0, so the LEF differs from the 1.0 one only in its first line.
 
+The layouts to integrate are those with the APB bridge repair: ``adm_bridge`` on 1.0, ``read_clear_bridge`` on 1.1
+and ``adm_1200_bridge`` on the grade. ``make LEVEL`` builds each into ``build/LEVEL`` from its built start, with the
+same file names and the views of both modes, whose committed copies stand in ``views/LEVEL/``. ``make
+own-checks-LEVEL`` runs the start's own checks on it, and ``make handoff-LEVEL`` gathers its hand-off into
+``build/handoff_LEVEL``. The repair adds five cells in the APB bridge and moves nothing, so the outline, pins, pin
+order, obstructions and clock tree are those of the start, and the LEF differs from the start's only in its first
+line.
+
 The 1.2 GHz grade
 -----------------
 
@@ -434,9 +442,14 @@ the clock gives 4.81 G.
      - Frames a second
      - Line rate for frames of
      - Line rate at that size
-   * - distinct flow and queue banks
+   * - distinct flow and queue banks, rotating every cycle (``+test=distinct``)
      - 4.0
      - 4.81 G
+     - 64 bytes and up
+     - 4.76 G
+   * - distinct flow and queue banks, lane i on banks i, EPOCH_LEN 256, a tick every 4 cycles (``+test=distinct``)
+     - 3.966
+     - 4.76 G
      - 64 bytes and up
      - 4.76 G
    * - uniformly hashed flows, as the 1.1 bench measures at 0.832 ns (``+test=workload``, seed 1)
@@ -450,7 +463,8 @@ the clock gives 4.81 G.
      - 76 bytes and up
      - 4.17 G
 
-Line rate for 64-byte frames therefore holds on distinct banks only. Software must read each drop counter of the
+Line rate for 64-byte frames therefore holds on distinct banks only, and with 0.004 G to spare where those banks never
+idle, so a longer epoch or traffic that rotates its banks keeps it. Software must read each drop counter of the
 grade at least every 3.57 s, as Ports and registers gives under APB transfers.
 
 The specification's static drop limit stays 3% on VDD and on VSS, taken with 1.8 mW drawn by every register file,

@@ -169,9 +169,11 @@ descriptors. During a cycle let F be the number of entries in the lane's FIFO, I
 a descriptor, R be the ready register and P be 1 when the lane is picked in that cycle. At the next edge the ready
 register loads 1 when initialization is done and F + I + R - P is at most 7, and 0 otherwise. ``desc_ready[i]`` is
 this register ANDed with the output of the core reset synchronizer. The transfer at the edge at which ready falls
-still fits. A lane that is picked in every cycle therefore takes a descriptor in every cycle, and when the four
-lanes always find distinct flow banks and distinct queue banks, ``desc_ready`` stays high. It is low during the core
-reset and until initialization is done.
+still fits. A lane that is picked in every cycle therefore takes a descriptor in every cycle. When the four lanes
+always find distinct flow banks and distinct queue banks that have idle slots for their sweep visits, ``desc_ready``
+stays high. A bank that takes a descriptor in every cycle gives a pick slot to each sweep visit that it owes, up to
+15 an epoch for a lane's flow bank and queue bank together (the plan, Pipeline), and ``desc_ready`` of a lane on it
+can then fall. ``desc_ready`` is low during the core reset and until initialization is done.
 
 Decisions
 ---------

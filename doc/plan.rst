@@ -149,11 +149,19 @@ with the run that measured it.
      - 3.92
      -
 
-Traffic whose four lanes always find distinct flow banks and distinct queue banks runs at 4.0 per cycle, which is
-line rate for 80-byte frames, and ``+test=distinct`` measures 4.00. 3.5 per cycle is line rate for frames of 96
-bytes and up. When lane i always sends to flow bank i and queue bank i, those banks never idle and the sweep takes
-its visits from them. With EPOCH_LEN 256 and a tick every 4 cycles the same run measures 3.977 per cycle in that
-case, with a worst latency of 20 cycles.
+Four per cycle is line rate for 80-byte frames, and 3.5 per cycle for frames of 96 bytes and up. Traffic whose four
+lanes always find distinct flow banks and distinct queue banks runs at 4.0 per cycle while those banks have idle
+slots for their sweep visits, as when the lanes' banks rotate every cycle, where ``+test=distinct`` measures 4.000.
+
+When a lane sends to one flow bank and one queue bank in every cycle, those banks never idle. A bank does one
+read-modify-write per cycle and every word must be rewritten within 13 epochs (Epoch and sweep), so each visit that
+such a bank owes takes a pick slot once it has been busy for 64 cycles. A lane then loses at most the 15 slots an
+epoch that its flow bank and queue bank owe, and its rate is at least 4 x (1 - 15 / E) for an epoch of E cycles. With
+lane i on flow bank i and queue bank i, EPOCH_LEN 256 and a tick every 4 cycles (E = 1,024, bound 3.941), the same run
+measures 3.966 per cycle over 8 epochs, with a worst latency of 20 cycles, and ``desc_ready`` falls in some cycles.
+This misses the specification's four per cycle across distinct banks. The figure ``distinct_rate`` that the
+specification's goal takes is the lower of the two cases, so the sign-off shows the miss, which stands in
+``signoff/pending``. The loss per lane falls as the epoch grows (4 x 15 / E).
 
 Known limit
 ~~~~~~~~~~~
@@ -298,7 +306,8 @@ the drop counters to 0 and the epoch to 1. The APB half keeps running and answer
 initialization is done.
 
 ``presetn`` alone resets only the ``pclk`` half of the APB bridge. The core keeps running and keeps every register,
-threshold and count.
+threshold and count, except the count of a DROP_COUNT read that the bridge had taken before ``presetn`` fell, which is
+cleared and lost (Ports and registers, APB reset during a read).
 
 Memories
 --------
@@ -601,9 +610,9 @@ Targets
      - 14
    * - rate on distinct banks
      - 4.0 per cycle
-     - 4.0
-     - bench ``+test=distinct``, figure distinct_rate
-     - 4.00
+     - 4.0 on banks with idle slots, at least 4 x (1 - 15 / E) on banks that never idle
+     - bench ``+test=distinct``, figure distinct_rate (the lower of rotating and fixed banks)
+     - 3.966 (missed; 4.000 on rotating banks)
    * - rate on uniformly hashed flows
      - at least 3.5 per cycle
      - 3.85
@@ -648,7 +657,8 @@ The 1.2 GHz grade
 The grade ``adm_1200`` runs ``clk`` at 1.2 GHz so that four descriptors a cycle carry line rate for the smallest
 frames. A 64-byte frame takes 84 bytes on the wire with its preamble and inter-frame gap, so a 3.2 Tb/s slice carries
 3.2e12 / (84 x 8) = 4.76 G frames a second. Four descriptors a cycle carry that at 1.19 GHz when the lanes find
-distinct banks. The grade's period is 0.832 ns (1.202 GHz): the longest period at or under 1/1.2 GHz whose half period
+distinct banks with idle slots for their sweep visits, and 3.966 a cycle (4.764 G a second at 1.202 GHz) when they
+never idle. The grade's period is 0.832 ns (1.202 GHz): the longest period at or under 1/1.2 GHz whose half period
 is a whole picosecond. The testbench keeps a time precision of 1 ps, so at 0.832 ns its clock runs at exactly the
 constrained period; at 0.833 ns its half period of 0.4165 ns would run as 0.417 ns and its clock at 0.834 ns, slower than
 the grade. The integration notes give the rates for larger frames and other traffic.
@@ -1045,3 +1055,40 @@ The ``workload`` run keeps its stimulus, so the power and idle figures stay comp
 Each new check, and each check of a core reset in the acknowledge window, has a bad case that must fail
 (``make bench-bad``), and the queue banks' ``forward_hit`` reset
 mutant is traced to its port and bounded by proofs (``make mutant-trace`` and ``make mutant-proof``).
+
+Release 2.3
+-----------
+
+Release 2.3 repairs the APB bridge of every layout. In state P_DRAIN the error answer to an access that comes while
+the core is not ready takes precedence over the end of the drain, so ``apb_ready_q`` is high only in P_DONE, and the
+bridge never takes a setup phase in a cycle in which it answers nor carries an answer into a new access. The repair
+is one RTL patch, ``eco/bridge/rtl.patch``, applied to a copy of the sources of 1.0, 1.1 and the grade, and one ECO
+on each routed database, which the start layouts and their scripts leave as they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Level
+     - Start layout
+     - Change
+   * - ``adm_bridge``
+     - 1.0 (``build/adm``)
+     - an AO21 ORs the new term into the D input of ``p_state[1]``, decoded by a NOR2, an AND4 and an AND3, with a
+       delay cell on ``apb_sel`` for hold at FF: 5 cells and 14 nets, no start cell moved or resized
+   * - ``read_clear_bridge``
+     - 1.1 (``build/read_clear``)
+     - the same
+   * - ``adm_1200_bridge``
+     - the grade (``build/adm_1200``)
+     - the same
+
+Bit 0 of the next state is 1 either way, so only bit 1 changes, and the APB reset still clears both. The new term is
+in the ``pclk`` domain, whose paths have nanoseconds of setup slack. Each level has its own sign-off configuration
+with the specification's limits and a ``[frozen]`` table that holds the outline, ports, pins, pin order, clock tree
+and placement of its start, and goals on the cells added (at most 7), removed, moved and resized (none) and the nets
+routed again (at most 19). ``make signoff`` signs off these three levels. The start layouts are built as their start
+and are no longer signed off, because their bridge carries the fault that the bench's ``reset_apb`` run now finds.
+
+In the same release the ``distinct`` run's figure covers banks that never idle (Pipeline), and the miss of four per
+cycle stands in ``signoff/pending``.
