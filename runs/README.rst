@@ -29,3 +29,7 @@ several periods, the clean-checkout run that signed off all three layouts with t
 ``worst_paths_adm_1200.rst``, the worst paths of the grade written by ``make paths-1200``. The record of the mutant
 survivors, ``mutant_survivors.rst``, gives the reason each survivor stands, with the trace and proofs of the
 ``forward_hit`` reset mutant.
+
+``release_2.3.rst`` records the APB bridge repair: the fault, the ECO on each of the three layouts, the bench's new
+case before and after the repair, the distinct-bank figure over banks that never idle, and the clean-checkout run
+that built and judged the three repaired levels, with the manifests of their hand-off folders.

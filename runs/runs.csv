@@ -101,3 +101,10 @@ clean-2.2c,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of
 handoff_2.2c,"make handoff, handoff-eco and handoff-1200 in the clean-2.2c clone against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"all 14, 17 and 17 files matched"
 ci_s10,3590188 in a fresh clone with an empty HOME; beside the clean-2.2c run at 8 threads,ci,,,,,,,"15 of 15 steps passed in 1,028 s (17 minutes 8 s); longest the 1.1 bench with coverage and mutants (1,027 s); make bench-bad-sim 20 of 20 in 96 s"
 release_2.2c,signoff run signoff/adm_1200.toml --release -j 8 on the grade's layout of clean-2.2c at 3590188,signoff,13.4,0.0,7.4,,0,6893.4,"SIGNOFF PASS, 31 passed, nothing open, goals 9 of 9, record 43 of 43; 15:23 to 16:19 (3,359 s); power 129.73 mW, IR 1.10%, coverage 99.70% and 98.66%, mutants 28 of 30 (survivors 6 and 11) and 19 of 20 (96), frames a second 4.808 G"
+layouts_2.3,"make final read-clear adm-1200 NUM_THREADS=8 in an empty working build on a replaced machine, then make handoff, handoff-eco and handoff-1200 against runs/release_1.0_rebuild_manifest.txt, release_1.1_manifest.txt and release_2.1_manifest.txt",handoff,,,,,,,"the three start layouts in 11 minutes 5 s; all 14, 17 and 17 files matched, after the 1.0 and 1.1 stages that a 4-thread ECO build had begun to remake were built again at 8 threads"
+bridge_a,"make adm_bridge, read_clear_bridge and adm_1200_bridge NUM_THREADS=8 at 4705404's scripts without the delay cell",route,25.5,,-3.1,,,,"4 gates and 13 nets on each; hold at FF missed on apb_sel into p_state[1] by 0.6 ps (1.0, 1.1) and 3.1 ps (grade), and the repair stage put in 6, 7 and 34 hold buffers; replaced by a delay cell in the ECO"
+bridge_b,make adm_bridge read_clear_bridge adm_1200_bridge NUM_THREADS=8 at 4705404,final,18.6,,7.5,,,,"5 cells and 14 nets on each level, no start cell moved or resized, no repair; router's view setup +25.5/+25.5/+18.6 ps, hold at FF +7.5/+7.5/+7.6 ps, as the starts; views committed as d4c7058"
+so_quick_1200,"signoff run signoff/adm_1200_bridge.toml --only frozen,equiv,rtl,slack,electrical,routing,antenna,structure,crossings at 4705404",signoff,13.4,,7.4,,,,"8 passed, antenna not applicable: the netlist proved equal to the repaired RTL, frozen 6 of 6"
+so_pre_1200,signoff run signoff/adm_1200_bridge.toml -j 8 at d4c7058 with the release 2.2 bench,signoff,13.4,0.0,7.4,,0,6893.8,"30 passed, failed: record only (no row yet for the new level); power 129.73 mW; own checks 13 of 13 (make own-checks-adm_1200_bridge)"
+so_bench_1200,"signoff run signoff/adm_1200_bridge.toml --only lock,design,bench,gatesim,coverage,mutants,goals -j 8 at 5afaf7e, the new bench",signoff,,,,,,,"bench 16 of 16, gatesim 24 of 24 (2,114 s), coverage and mutants passed (grade survivors 6 and 96); goals could not be judged without the layout checks (an error of the --only choice); distinct_rate 3.966, fixed_bank_gdesc_per_s 4.764"
+bench_bad_sim_2.3,make bench-bad-sim at 5afaf7e in the working build,bench,,,,,,,"22 of 22 after ack_window_ack_kept.sed was made to clear an acknowledge that was never set; before that 21 of 22"
