@@ -168,6 +168,14 @@ pictures-eco:
 	PICTURES_STAGE=eco RESULTS_DIR=build/read_clear PICTURES_START_DEF=$(RESULTS_DIR)/7_final.def $(PICTURES_RUN) 2>&1 \
 		| tee $(PICTURES_WORK)/eco.log
 
+# The zoomed picture of the cells that the bridge repair added to the grade
+pictures-bridge:
+	@mkdir -p $(PICTURES_WORK)
+	PICTURES_STAGE=eco RESULTS_DIR=build/adm_1200_bridge PICTURES_START_DEF=$(GRADE_DIR)/7_final.def \
+		PICTURES_START_LABEL="cells of the grade's release 2.1 layout" PICTURES_ECO_FILE=adm_1200_bridge_eco.png \
+		PICTURES_ECO_CAPTION="APB bridge repair on the grade, %.0f x %.0f um around the new gates, by the APB pins on the south edge." \
+		$(PICTURES_RUN) 2>&1 | tee $(PICTURES_WORK)/bridge.log
+
 # Floorplan and placement against the floorplan and scan targets
 CHECK_FLOORPLAN_DBS ?= $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/4_place.odb
 check-floorplan: $(CHECK_FLOORPLAN_DBS)

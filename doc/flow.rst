@@ -216,3 +216,5 @@ The repair is the same RTL patch on each layout's sources and the same ECO scrip
      - the own checks of the start layout, on the repaired sources and products
    * - ``make handoff-LEVEL``
      - the repaired layout's hand-off in ``build/handoff_LEVEL``, compared with ``MANIFEST=FILE`` when given
+   * - ``make pictures-bridge``
+     - the zoomed picture of the cells that the repair added to the grade, ``doc/images/adm_1200_bridge_eco.png``

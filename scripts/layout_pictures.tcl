@@ -245,10 +245,11 @@ if {$stage eq "eco"} {
   run convert $base ( -size [exec identify -format %wx%h $base] xc:#ffd400 \
     ( $mask -fx {g - r > 0.15 ? 1 : 0} ) -alpha off -compose CopyOpacity -composite ) -compose Over -composite \
     -resize 900x $full
-  legend $full [list #ffd400 "[llength $added] cells added by the ECO" $other_color "cells of release 1.0"] \
-    [format "Read-to-clear ECO, %.0f x %.0f um around the new gates: lane clears beside the drop counters, the\ncapture decode and the clock-gate OR." \
-    [expr {$x_max - $x_min + 2 * $margin}] [expr {$y_max - $y_min + 2 * $margin}]] 13 2
-  shrink $full $pictures_dir/read_clear_eco.png 48
+  set start_label [setting PICTURES_START_LABEL "cells of release 1.0"]
+  set caption [setting PICTURES_ECO_CAPTION "Read-to-clear ECO, %.0f x %.0f um around the new gates: lane clears beside the drop counters, the\ncapture decode and the clock-gate OR."]
+  legend $full [list #ffd400 "[llength $added] cells added by the ECO" $other_color $start_label] \
+    [format $caption [expr {$x_max - $x_min + 2 * $margin}] [expr {$y_max - $y_min + 2 * $margin}]] 13 2
+  shrink $full $pictures_dir/[setting PICTURES_ECO_FILE read_clear_eco.png] 48
   exit
 }
 
