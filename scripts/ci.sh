@@ -123,4 +123,4 @@ done
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
