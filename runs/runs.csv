@@ -108,3 +108,5 @@ so_quick_1200,"signoff run signoff/adm_1200_bridge.toml --only frozen,equiv,rtl,
 so_pre_1200,signoff run signoff/adm_1200_bridge.toml -j 8 at d4c7058 with the release 2.2 bench,signoff,13.4,0.0,7.4,,0,6893.8,"30 passed, failed: record only (no row yet for the new level); power 129.73 mW; own checks 13 of 13 (make own-checks-adm_1200_bridge)"
 so_bench_1200,"signoff run signoff/adm_1200_bridge.toml --only lock,design,bench,gatesim,coverage,mutants,goals -j 8 at 5afaf7e, the new bench",signoff,,,,,,,"bench 16 of 16, gatesim 24 of 24 (2,114 s), coverage and mutants passed (grade survivors 6 and 96); goals could not be judged without the layout checks (an error of the --only choice); distinct_rate 3.966, fixed_bank_gdesc_per_s 4.764"
 bench_bad_sim_2.3,make bench-bad-sim at 5afaf7e in the working build,bench,,,,,,,"22 of 22 after ack_window_ack_kept.sed was made to clear an acknowledge that was never set; before that 21 of 22"
+ci_s11a,a187de3 in a fresh clone with an empty HOME; beside the clean-2.3 run at 8 threads,ci,,,,,,,"16 of 16 steps passed in 2,207 s (36 minutes 47 s), but the script failed on its count of 15 steps, which the new step that makes the repaired sources raised to 16 (fixed in 3af3d05); longest the 1.1 and grade benches with coverage and mutants (2,206 and 2,170 s); make bench-bad-sim 22 of 22 in 48 s"
+b23_bad_new,make bench-bad-bridge-drain-precedence and bench-bad-fixed-bank-sweep-often at 3af3d05 in the working build beside clean-2.3,bench,,,,,,,"both failed the sign-off's bench check with their own check's message (EPOCH_LEN reads 259 ..., expected 1024; fixed-bank rate 3.9243 below 3.9414), in 638 and 710 s"
