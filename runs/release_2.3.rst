@@ -161,6 +161,89 @@ So ``bench_distinct_rate`` reads 3.966 against the specification's 4.0 on every 
 ``bench-bad-fixed-bank-sweep-often`` owes sweep visits twice an epoch and forces them after 16 busy cycles, in the
 RTL and the model alike, and must fail the bound (3.924 against 3.941).
 
+Clean-checkout run clean-2.3
+----------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit ``a187de3`` with an empty build
+folder, from 02:51 to 04:59 (2 h 8 min). It built the three start layouts and the three repaired ones, then ran the
+three whole sign-offs one after another, each with the own checks of its layout:
+
+.. code-block:: text
+
+   SIGNOFF OPEN adm_bridge (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+   SIGNOFF OPEN read_clear_bridge (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+   SIGNOFF OPEN adm_1200_bridge (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+   own-checks-adm_bridge: 8 passed, 0 failed
+   own-checks-read_clear_bridge: 8 passed, 0 failed
+   own-checks-adm_1200_bridge: 13 passed, 0 failed
+
+The one open item on each level is ``bench_distinct_rate`` at 3.966 against 4.0, which ``signoff/pending`` lists;
+every other goal passed, among them the ECO's change (5 cells added, none removed, moved or resized, 14 nets) and the
+grade's frames a second at 4.764 G against 4.76 G. In the same clone the start layouts matched
+``release_1.0_rebuild_manifest.txt`` 14 of 14, ``release_1.1_manifest.txt`` 17 of 17 and ``release_2.1_manifest.txt`` 17
+of 17, and ``make handoff-LEVEL`` of each repaired layout gave the same 17 files as the working build, whose manifests
+are committed as ``release_2.3_adm_bridge_manifest.txt``, ``release_2.3_read_clear_bridge_manifest.txt`` and
+``release_2.3_adm_1200_bridge_manifest.txt``. The record added the three new levels to ``runs/signoff.csv`` and changed
+no other row.
+
+.. list-table:: Figures of clean-2.3
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``adm_bridge``
+     - ``read_clear_bridge``
+     - ``adm_1200_bridge``
+   * - setup, func at SS
+     - +30.2 ps
+     - +30.2 ps
+     - +13.4 ps (estimate)
+   * - hold
+     - +6.5 ps
+     - +6.5 ps
+     - +7.4 ps
+   * - distinct rate (rotating, fixed)
+     - 3.966 (4.000, 3.966)
+     - 3.966 (4.000, 3.966)
+     - 3.966 (4.000, 3.966), 4.764 G/s
+   * - uniform, hot queue
+     - 3.887, 3.970
+     - 3.887, 3.970
+     - 3.891, 3.967
+   * - coverage, lines and branches
+     - 100%, 99.09%
+     - 100%, 99.56%
+     - 99.70%, 98.67%
+   * - mutants caught
+     - 29 of 30, 19 of 20 (survivors 5, 95)
+     - 29 of 30, 19 of 20 (survivors 5, 96)
+     - 29 of 30, 19 of 20 (survivors 6, 96)
+   * - power on the workload (estimate)
+     - 193.1 mW
+     - 193.1 mW
+     - 129.7 mW
+   * - IR drop, VDD (estimate)
+     - 1.46%
+     - 1.46%
+     - 1.10%
+   * - idle against full load (estimate)
+     - 4.60%
+     - 4.60%
+     - 4.46%
+
+Mutant 11, which survived every draw of clean-2.2c where its proof ran out of CPU time, was caught on all three
+levels here. The unreached branches are those of release 2.2 at their new line numbers: on 1.0 line 89 of the repaired
+``adm_apb.v`` (the ``else`` of the settled wait after an APB reset, line 95 before the repair) and the queue bank's
+saturated sum, and on the grade the bridge's orphan path (lines 264 and 265 and the ``else`` of line 230) and the saturated sum.
+
+CI
+--
+
+Run ci_s11a, in a fresh clone of ``a187de3`` with an empty HOME beside clean-2.3, passed all 16 steps in 36 minutes
+47 s, and failed only on the script's count of 15 steps, which the new step that makes the repaired sources raised;
+``3af3d05`` counts 16. The benches with coverage and mutants of 1.1 and the grade took 2,206 and 2,170 s, against
+1,027 s in release 2.2, with ``reset_apb`` twice as long and ``distinct`` longer by its eight-epoch window.
+
 Bad cases
 ---------
 

@@ -110,3 +110,5 @@ so_bench_1200,"signoff run signoff/adm_1200_bridge.toml --only lock,design,bench
 bench_bad_sim_2.3,make bench-bad-sim at 5afaf7e in the working build,bench,,,,,,,"22 of 22 after ack_window_ack_kept.sed was made to clear an acknowledge that was never set; before that 21 of 22"
 ci_s11a,a187de3 in a fresh clone with an empty HOME; beside the clean-2.3 run at 8 threads,ci,,,,,,,"16 of 16 steps passed in 2,207 s (36 minutes 47 s), but the script failed on its count of 15 steps, which the new step that makes the repaired sources raised to 16 (fixed in 3af3d05); longest the 1.1 and grade benches with coverage and mutants (2,206 and 2,170 s); make bench-bad-sim 22 of 22 in 48 s"
 b23_bad_new,make bench-bad-bridge-drain-precedence and bench-bad-fixed-bank-sweep-often at 3af3d05 in the working build beside clean-2.3,bench,,,,,,,"both failed the sign-off's bench check with their own check's message (EPOCH_LEN reads 259 ..., expected 1024; fixed-bank rate 3.9243 below 3.9414), in 638 and 710 s"
+clean-2.3,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of a187de3 with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.8,"SIGNOFF OPEN adm_bridge, read_clear_bridge and adm_1200_bridge (29 passed each; open: goals, bench_distinct_rate 3.966 against 4.0, pending); own checks 8 of 8, 8 of 8, 13 of 13; 02:51 to 04:59 (7,701 s); ECO goals 5 cells, 0 moved, 14 nets on each; grade: power 129.73 mW, IR 1.10%, coverage 99.70%/98.67%, mutants 29/30 and 19/20 (survivors 6, 96), frames a second 4.764 G; 1.0 and 1.1 repaired: setup +30.2 ps, hold +6.5 ps; runs/signoff.csv gains the three levels"
+handoff_2.3,"make handoff, handoff-eco, handoff-1200 and handoff-LEVEL of the three repaired layouts in the clean-2.3 clone",handoff,,,,,,,"the start layouts matched 14/14, 17/17 and 17/17; each repaired hand-off equal file for file to the working build's (manifests committed as runs/release_2.3_*_manifest.txt)"
