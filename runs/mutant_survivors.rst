@@ -99,6 +99,10 @@ In run clean-2.2c, on a replaced machine, mutant 11 survived in the grade's draw
 (survivors 6 and 11) for the first time. The grade's mutant 11 is the same fault, in line 56 of its patched
 ``adm_decide.v``, and the reason in the table above holds for it unchanged.
 
+In run clean-2.3, on the repaired sources of the three levels and on another machine, the proof of mutant 11 ended
+within its limit on all three, so each level caught 29 of 30 and 19 of 20, with survivors 5 and 95 (1.0), 5 and 96
+(1.1) and 6 and 96 (grade).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
