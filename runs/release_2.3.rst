@@ -242,7 +242,14 @@ CI
 Run ci_s11a, in a fresh clone of ``a187de3`` with an empty HOME beside clean-2.3, passed all 16 steps in 36 minutes
 47 s, and failed only on the script's count of 15 steps, which the new step that makes the repaired sources raised;
 ``3af3d05`` counts 16. The benches with coverage and mutants of 1.1 and the grade took 2,206 and 2,170 s, against
-1,027 s in release 2.2, with ``reset_apb`` twice as long and ``distinct`` longer by its eight-epoch window.
+1,027 s in release 2.2.
+
+Run ci_s11, in a fresh clone of ``8dd1f17`` with an empty HOME, nearly alone on the machine (``make bench`` ran beside
+it for its first 6 minutes), passed 16 of 16 steps in 39 minutes 18 s. The 1.0 bench with coverage and mutants took
+847 s, and those of 1.1 and the grade 2,339 and 2,354 s. Most of that is the sign-off's build of the bench: for 1.1
+and the grade its ``Vbench_adm_tb__0.cpp`` is 11.0 MB and compiles from 05:04 to 05:29, where that of 1.0 is 6.6 MB
+and compiles in about 4 minutes. The runs themselves take seconds. CI therefore misses its aim of 20 minutes, and the
+bench's code was not restructured to shorten the build in this release.
 
 Bad cases
 ---------

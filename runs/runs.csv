@@ -112,3 +112,5 @@ ci_s11a,a187de3 in a fresh clone with an empty HOME; beside the clean-2.3 run at
 b23_bad_new,make bench-bad-bridge-drain-precedence and bench-bad-fixed-bank-sweep-often at 3af3d05 in the working build beside clean-2.3,bench,,,,,,,"both failed the sign-off's bench check with their own check's message (EPOCH_LEN reads 259 ..., expected 1024; fixed-bank rate 3.9243 below 3.9414), in 638 and 710 s"
 clean-2.3,make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record in a fresh clone of a187de3 with an empty build folder,signoff,13.4,0.0,7.4,,0,6893.8,"SIGNOFF OPEN adm_bridge, read_clear_bridge and adm_1200_bridge (29 passed each; open: goals, bench_distinct_rate 3.966 against 4.0, pending); own checks 8 of 8, 8 of 8, 13 of 13; 02:51 to 04:59 (7,701 s); ECO goals 5 cells, 0 moved, 14 nets on each; grade: power 129.73 mW, IR 1.10%, coverage 99.70%/98.67%, mutants 29/30 and 19/20 (survivors 6, 96), frames a second 4.764 G; 1.0 and 1.1 repaired: setup +30.2 ps, hold +6.5 ps; runs/signoff.csv gains the three levels"
 handoff_2.3,"make handoff, handoff-eco, handoff-1200 and handoff-LEVEL of the three repaired layouts in the clean-2.3 clone",handoff,,,,,,,"the start layouts matched 14/14, 17/17 and 17/17; each repaired hand-off equal file for file to the working build's (manifests committed as runs/release_2.3_*_manifest.txt)"
+ci_s11,8dd1f17 in a fresh clone with an empty HOME; make bench beside it for 6 minutes,ci,,,,,,,"16 of 16 steps passed in 2,358 s (39 minutes 18 s); 1.0 bench with coverage and mutants 847 s, 1.1 2,339 s, grade 2,354 s, mostly the bench build (Vbench_adm_tb__0.cpp 11.0 MB for 1.1 and the grade, 25 minutes); make bench-bad-sim 22 of 22"
+bench_2.3,make bench at 28b7a87 in the working build (the repaired 1.0 sources),bench,,,,,,,"12 of 12 runs BENCH PASS, built in 5 minutes 40 s, runs 6.7 s"

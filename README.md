@@ -79,7 +79,8 @@ Closed in release 2.3:
   hand-off is equal file for file to that of the working build.
 - The distinct-bank figure that the goals take covers banks that never idle, with a bound checked by the bench and
   a bad case for it (design review row 43).
-- `make bench-bad-sim` 22 of 22, and both new cases through the sign-off's bench check (run b23_bad_new).
+- `make bench-bad-sim` 22 of 22, and both new cases through the sign-off's bench check (run b23_bad_new). `make
+  bench` passes all 12 runs on the repaired 1.0 sources.
 - The documents' figures on the first access after a short APB reset, the oldest entry's wait, the access at the
   first edge after an APB reset, the APB scan chain, the first tick counted, reads at a changing register, a core
   reset during a write, the length of initialization and the time of an access.
@@ -91,9 +92,9 @@ Open, with where each is detailed:
   descriptor in every cycle gives pick slots to the sweep, at most 15 an epoch for a lane (plan, Pipeline). 4.0
   holds where the banks have idle slots. The grade's frames a second (4.764 G) pass the 4.76 G goal by 0.004 G in
   that case.
-- CI took 36 minutes 47 s beside the clean run (run ci_s11a), against the aim of 20 minutes. The benches with
-  coverage and mutants doubled with the longer `reset_apb` and `distinct` runs. The figure alone on the machine is
-  in the release record.
+- CI passes (run ci_s11 at `8dd1f17`, 16 of 16 steps) but takes 39 minutes 18 s, against the aim of 20 minutes. The
+  sign-off's build of the 1.1 and grade benches compiles a 11 MB C++ file for about 25 minutes, against 4 minutes for
+  the 1.0 bench, since the new cases were added ([release 2.3, CI](runs/release_2.3.rst#ci)).
 - The grade's coverage, 99.70% of lines and 98.67% of branches, stays under the 100% and 99.1% of 1.0 ns
   ([release 2.2, Coverage](runs/release_2.2.rst#coverage)).
 - Survivors 5 or 6 and 95 or 96 on each level, each with its written reason
